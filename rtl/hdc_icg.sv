@@ -1,0 +1,19 @@
+// ============================================================================
+// hdc_icg.sv : Integrated clock gate, SLVT kit cell
+// ============================================================================
+
+module hdc_icg (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx4_ASAP7_75t_SL u_cell (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+// ============================================================================
+// hdc_sync.sv : Two-flop synchronizer, W bits wide
+// ============================================================================
+
+// Each bit is synchronized on its own, so only a toggle, a level held for
+// several destination cycles or a static signal may pass through it.
+
+module hdc_sync #(
+  parameter int W = 1
+) (
+  input  logic          clk,
+  input  logic [W-1:0]  d,
+  output logic [W-1:0]  q
+);
+
+  logic [W-1:0] stage1;
+  logic [W-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
