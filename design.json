@@ -25,6 +25,7 @@
     "rtl/hdc_rls_mac.sv",
     "rtl/hdc_rls_mul.sv",
     "rtl/hdc_rls_recip.sv",
+    "rtl/hdc_rls_ring.sv",
     "rtl/hdc_rls_seq.sv",
     "rtl/hdc_square.sv",
     "rtl/hdc_sync.sv",

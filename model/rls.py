@@ -16,6 +16,8 @@ Use:
 
 process_row(), regularise(), end_block(), coef_write() and init_command()
 give the single steps. Every function updates `state` in place.
+reset_state(), write_coefs() and applied_coefs() serve the testbench's
+vector generator.
 """
 
 # ---- Sizes and formats ------------------------------------------------------
@@ -188,6 +190,11 @@ def init_state():
     return state
 
 
+def reset_state():
+    """Alias of init_state(), the state after reset."""
+    return init_state()
+
+
 def init_command(state):
     """INIT: Q and lambda^n to their start values; w is kept."""
     start_q(state)
@@ -198,6 +205,17 @@ def coef_write(state, index, code_value):
     value = wrap(code_value, COEF_W)
     state["dw"][index] = (value - state["shadow"][index]) << COEF_FRAC
     send_shadow(state)
+
+
+def write_coefs(state, codes):
+    """COEF writes of a whole set, index 0 first."""
+    for index, code_value in enumerate(codes):
+        coef_write(state, index, code_value)
+
+
+def applied_coefs(state):
+    """The 10-bit coefficients in the shadow register."""
+    return list(state["shadow"])
 
 
 def weights(state):
@@ -294,12 +312,31 @@ def upper_triangle():
 UPPER_TRIANGLE = upper_triangle()
 
 
+def symmetric_pair(i, j):
+    """(a, b) of the product k_a v_b for entry (i, j), i <= j, of Q11 or Q22.
+
+    The MAC lanes sweep wrapped diagonals, so an entry whose indices are at
+    most four apart takes k of the larger index and the others k of the
+    smaller one.
+    """
+    if j - i <= 4:
+        return j, i
+    return i, j
+
+
+def cross_pair(i, j):
+    """(a, b) of the product k_a v_b for entry (i, j) of Q12."""
+    if (i - j) % HALF in (1, 2, 3, 4):
+        return i, HALF + j
+    return HALF + j, i
+
+
 def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
     """Q <- Q - k v^T into fresh partitions; tracks the normalising shifts.
 
-    Entry (i, j) of Q11 and Q22 takes k_i v_j with i <= j and is written to
-    both halves. Rows 0 to 3 of Q12 take k_i v_(8+j) and rows 4 to 7 take
-    k_(8+j) v_i, as the two MAC lanes share them.
+    Each distinct entry takes one product k_a v_b, chosen by symmetric_pair()
+    and cross_pair(). Entries of Q11 and Q22 are written to both halves, so
+    the partitions stay exactly symmetric.
     """
     q = state["q"]
     exp = state["exp"]
@@ -320,17 +357,15 @@ def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
 
     for part, base in (("11", 0), ("22", HALF)):
         for i, j in UPPER_TRIANGLE:
-            value = one(part, i, j, base + i, base + j)
+            a, b = symmetric_pair(i, j)
+            value = one(part, i, j, base + a, base + b)
             fresh[part][8 * i + j] = value
             fresh[part][8 * j + i] = value
 
     for i in range(HALF):
         for j in range(HALF):
-            if i < HALF // 2:
-                value = one("12", i, j, i, HALF + j)
-            else:
-                value = one("12", i, j, HALF + j, i)
-            fresh["12"][8 * i + j] = value
+            a, b = cross_pair(i, j)
+            fresh["12"][8 * i + j] = one("12", i, j, a, b)
 
     state["q"] = fresh
     state["exp"] = write_exp

@@ -97,39 +97,6 @@ module hdc_rls
     return (x > y) ? x : y;
   endfunction
 
-  function automatic logic [5:0] upper_address(input logic [4:0] n);
-    case (n)
-      5'd0    : upper_address = 6'd1;
-      5'd1    : upper_address = 6'd2;
-      5'd2    : upper_address = 6'd3;
-      5'd3    : upper_address = 6'd4;
-      5'd4    : upper_address = 6'd5;
-      5'd5    : upper_address = 6'd6;
-      5'd6    : upper_address = 6'd7;
-      5'd7    : upper_address = 6'd10;
-      5'd8    : upper_address = 6'd11;
-      5'd9    : upper_address = 6'd12;
-      5'd10   : upper_address = 6'd13;
-      5'd11   : upper_address = 6'd14;
-      5'd12   : upper_address = 6'd15;
-      5'd13   : upper_address = 6'd19;
-      5'd14   : upper_address = 6'd20;
-      5'd15   : upper_address = 6'd21;
-      5'd16   : upper_address = 6'd22;
-      5'd17   : upper_address = 6'd23;
-      5'd18   : upper_address = 6'd28;
-      5'd19   : upper_address = 6'd29;
-      5'd20   : upper_address = 6'd30;
-      5'd21   : upper_address = 6'd31;
-      5'd22   : upper_address = 6'd37;
-      5'd23   : upper_address = 6'd38;
-      5'd24   : upper_address = 6'd39;
-      5'd25   : upper_address = 6'd46;
-      5'd26   : upper_address = 6'd47;
-      default : upper_address = 6'd55;
-    endcase
-  endfunction
-
   // --------------------------------------------------------------------------
   // Handshakes on the always-on clock
   // --------------------------------------------------------------------------
@@ -177,7 +144,7 @@ module hdc_rls
   // --------------------------------------------------------------------------
 
   logic                  row_active;
-  logic [7:0]            cycle;
+  logic [8:0]            cycle;
   logic                  row_regularise;
   logic                  row_end;
   logic                  load_row;
@@ -189,6 +156,9 @@ module hdc_rls
   logic                  rebase;
   logic [3:0]            rebase_index;
   logic [15:0]           blocks_done;
+  logic [2:0]            phase;
+  logic                  fetch_slot;
+  logic                  coef_slot;
 
   hdc_rls_seq u_seq (
     .clk             (clk),
@@ -200,6 +170,8 @@ module hdc_rls
     .init_pending    (init_pending),
     .coef_pending    (coef_pending),
     .resync_pending  (resync_pending),
+    .fetch_slot      (fetch_slot),
+    .coef_slot       (coef_slot),
     .init_taken      (init_taken),
     .coef_taken      (coef_taken),
     .resync_taken    (resync_taken),
@@ -227,27 +199,108 @@ module hdc_rls
 
   assign status = {blocks_done, 13'd0, outstanding | coef_pending | load_busy, block_ready, busy};
 
+  // Ring phase. The vector rings turn on every edge, and the entry with index
+  // i (or 8 + i) is at the head whenever phase equals i. Rows are 280 cycles
+  // long and start at phase 0.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  assign fetch_slot = (phase == 3'd6);
+  assign coef_slot  = (phase == pending_index[2:0]);
+
   // --------------------------------------------------------------------------
-  // Row data
+  // Vector rings
   // --------------------------------------------------------------------------
 
-  logic [PHI_W-1:0]   phi [NB];
+  // Entries of v and k hold {exponent, mantissa}. Lane A owns indices 0 to 7
+  // of v and k (rings A), lane B indices 8 to 15 (rings B).
+  localparam int VW = 38;
+
+  logic [8*VW-1:0]    va_slots;
+  logic [8*VW-1:0]    vb_slots;
+  logic [8*VW-1:0]    ka_slots;
+  logic [8*VW-1:0]    kb_slots;
+  logic [8*PHI_W-1:0] pa_slots;
+  logic [8*PHI_W-1:0] pb_slots;
+  logic [8*28-1:0]    da_slots;
+  logic [8*28-1:0]    db_slots;
+  logic [7:0]         fa_slots;
+  logic [7:0]         fb_slots;
+
+  logic [27:0]        va_mant;
+  logic signed [9:0]  va_exp;
+  logic [27:0]        vb_mant;
+  logic signed [9:0]  vb_exp;
+  logic [27:0]        ka_mant;
+  logic signed [9:0]  ka_exp;
+  logic [27:0]        kb_mant;
+  logic signed [9:0]  kb_exp;
+
+  assign va_mant = va_slots[27:0];
+  assign va_exp  = va_slots[37:28];
+  assign vb_mant = vb_slots[27:0];
+  assign vb_exp  = vb_slots[37:28];
+  assign ka_mant = ka_slots[27:0];
+  assign ka_exp  = ka_slots[37:28];
+  assign kb_mant = kb_slots[27:0];
+  assign kb_exp  = kb_slots[37:28];
+
+  // Row data: phi in two rings, loaded in parallel at phase 7
+  logic [8*PHI_W-1:0] phi_load [2];
   logic [ERROR_W-1:0] d;
+
+  always_comb begin
+    for (int i = 0; i < NB; i++) begin
+      if (load_regularise) begin
+        phi_load[i/HALF][PHI_W*(i%HALF) +: PHI_W] = (4'(i) == load_index) ? EPSILON : '0;
+      end else begin
+        phi_load[i/HALF][PHI_W*(i%HALF) +: PHI_W] = rd_data[CAP_WORD_W*(i/4) + PHI_W*(i%4) +: PHI_W];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_row) begin
-      for (int i = 0; i < NB; i++) begin
-        if (load_regularise) begin
-          phi[i] <= (4'(i) == load_index) ? EPSILON : '0;
-        end else begin
-          phi[i] <= rd_data[CAP_WORD_W*(i/4) + PHI_W*(i%4) +: PHI_W];
-        end
-      end
       for (int j = 0; j < CAP_RAMS; j++) begin
         d[4*j +: 4] <= load_regularise ? 4'd0 : rd_data[CAP_WORD_W*j + 56 +: 4];
       end
     end
   end
+
+  hdc_rls_ring #(.W(PHI_W)) u_phi_a (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (load_row),
+    .load_data   (phi_load[0]),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (pa_slots)
+  );
+
+  hdc_rls_ring #(.W(PHI_W)) u_phi_b (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (load_row),
+    .load_data   (phi_load[1]),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (pb_slots)
+  );
 
   // --------------------------------------------------------------------------
   // Engine state: lambda^n and partition exponents
@@ -273,50 +326,49 @@ module hdc_rls
   logic [5:0]         fix_q [3];
   logic               hold_forgetting;
 
-  // Write exponents and row constants, taken in cycle 0 of each row. A row
-  // that starts with a partition exponent at EXP_HOLD or above runs without
+  // Write exponents and row constants. They follow from the exponents and
+  // normalising shifts, which change only at the end of a row. A row that
+  // starts with a partition exponent at EXP_HOLD or above runs without
   // forgetting, so P cannot wind up where the rows carry no information.
-  logic signed [9:0]  exp_write_next [3];
   logic signed [11:0] max_a;
   logic signed [11:0] max_b;
   logic signed [11:0] max_all;
 
   always_comb begin
     logic signed [10:0] pair;
-    exp_write_next[0] = clamp_exp(13'(exp_read[0]) - 13'(norm_shift[0]));
-    exp_write_next[2] = clamp_exp(13'(exp_read[2]) - 13'(norm_shift[2]));
-    pair              = (11'(exp_write_next[0]) + 11'(exp_write_next[2]) + 11'sd1) >>> 1;
-    exp_write_next[1] = clamp_exp(13'(exp_read[1]) - 13'(norm_shift[1]));
-    if (pair > 11'(exp_write_next[1])) begin
-      exp_write_next[1] = 10'(pair);
+    exp_write[0] = clamp_exp(13'(exp_read[0]) - 13'(norm_shift[0]));
+    exp_write[2] = clamp_exp(13'(exp_read[2]) - 13'(norm_shift[2]));
+    pair         = (11'(exp_write[0]) + 11'(exp_write[2]) + 11'sd1) >>> 1;
+    exp_write[1] = clamp_exp(13'(exp_read[1]) - 13'(norm_shift[1]));
+    if (pair > 11'(exp_write[1])) begin
+      exp_write[1] = 10'(pair);
     end
   end
 
-  assign max_a   = max12(12'(exp_read[0]), 12'(exp_read[1]));
-  assign max_b   = max12(12'(exp_read[1]), 12'(exp_read[2]));
-  assign max_all = max12(max_a, max_b);
+  assign max_a           = max12(12'(exp_read[0]), 12'(exp_read[1]));
+  assign max_b           = max12(12'(exp_read[1]), 12'(exp_read[2]));
+  assign max_all         = max12(max_a, max_b);
+  assign hold_forgetting = (max_all >= EXP_HOLD);
+  assign shift_a11       = max_a - 12'(exp_read[0]);
+  assign shift_a12       = max_a - 12'(exp_read[1]);
+  assign shift_b12       = max_b - 12'(exp_read[1]);
+  assign shift_b22       = max_b - 12'(exp_read[2]);
 
+  // The constants used at t+6 are registered, one cycle behind the
+  // exponents. They are first used in cycle 23 of a row.
   always_ff @(posedge clk) begin
-    if (row_active && cycle == 8'd0) begin
-      exp_write <= exp_write_next;
-      target_a  <= max_a - 12'sd14;
-      target_b  <= max_b - 12'sd14;
-      target_s  <= max12(max_all + 12'sd3, -12'sd53);
-      hold_forgetting <= (max_all >= EXP_HOLD);
-      shift_a11 <= max_a - 12'(exp_read[0]);
-      shift_a12 <= max_a - 12'(exp_read[1]);
-      shift_b12 <= max_b - 12'(exp_read[1]);
-      shift_b22 <= max_b - 12'(exp_read[2]);
-      for (int p = 0; p < 3; p++) begin
-        logic signed [11:0] fix;
-        fix = 12'sd12 - (12'(exp_write_next[p]) - 12'(exp_read[p]));
-        if (fix < 0) begin
-          fix_q[p] <= 6'd0;
-        end else if (fix > 12'sd63) begin
-          fix_q[p] <= 6'd63;
-        end else begin
-          fix_q[p] <= fix[5:0];
-        end
+    target_a <= max_a - 12'sd14;
+    target_b <= max_b - 12'sd14;
+    target_s <= max12(max_all + 12'sd3, -12'sd53);
+    for (int p = 0; p < 3; p++) begin
+      logic signed [11:0] fix;
+      fix = 12'sd12 - (12'(exp_write[p]) - 12'(exp_read[p]));
+      if (fix < 0) begin
+        fix_q[p] <= 6'd0;
+      end else if (fix > 12'sd63) begin
+        fix_q[p] <= 6'd63;
+      end else begin
+        fix_q[p] <= fix[5:0];
       end
     end
   end
@@ -362,36 +414,256 @@ module hdc_rls
   end
 
   // --------------------------------------------------------------------------
-  // Vector registers
+  // Row schedule
   // --------------------------------------------------------------------------
 
-  logic [27:0]        v_mant [NB];
-  logic signed [9:0]  v_exp [NB];
-  logic [27:0]        k_mant [NB];
-  logic signed [9:0]  k_exp [NB];
-  logic [27:0]        dw [NB];
-  logic [COEF_W-1:0]  coef [NB];
-  logic [NB-1:0]      frozen;
-  logic [27:0]        e_mant;
-  logic signed [9:0]  e_exp;
-  logic [27:0]        x_mant;
-  logic signed [9:0]  x_exp;
-  logic [27:0]        r_mant;
-  logic signed [9:0]  r_exp;
-  logic [27:0]        y0_q;
-  logic [27:0]        y1_q;
+  // Issue slots of one row (lane A / lane B):
+  //   1           L' = L lambda                  / -
+  //   2-137       v = Q phi, eight groups of 17   / the same
+  //   137-146     x: L' term, 8 terms, combine   / 8 terms
+  //   145-160     -                              / e = d - phi^T dw
+  //   153-164     reciprocal                     / -
+  //   170-177     k = r v                        / the same
+  //   184-223     Q11                            / Q12 and dw
+  //   224-267     dw and Q12                     / Q22
+  // A group of v takes 17 slots, so each v entry is written one ring
+  // position after the previous one and the ring stays in index order.
+  localparam logic [8:0] SLOT_SDOT_A = 9'd138;
+  localparam logic [8:0] SLOT_SDOT_B = 9'd137;
+  localparam logic [8:0] SLOT_COMB   = 9'd146;
+  localparam logic [8:0] SLOT_EDOT   = 9'd145;
+  localparam logic [8:0] SLOT_R1     = 9'd153;
+  localparam logic [8:0] SLOT_R2     = 9'd158;
+  localparam logic [8:0] SLOT_R3     = 9'd164;
+  localparam logic [8:0] SLOT_KPROD  = 9'd170;
+  localparam logic [8:0] SLOT_FIRST  = 9'd184;
+  localparam logic [8:0] SLOT_SECOND = 9'd224;
+  localparam logic [8:0] SLOT_END    = 9'd268;
+
+  logic [8:0] slot;
+  logic [2:0] slot_phase;
+
+  assign slot       = cycle + 9'd1;
+  assign slot_phase = slot[2:0];
+
+  // Group counters of v = Q phi at read time, two cycles ahead of issue
+  logic [4:0] read_n;
+  logic [2:0] read_g;
+  logic [4:0] issue_n;
+  logic [2:0] issue_g;
+  logic       read_live;
+  logic       issue_live;
+
+  assign read_live = row_active & (cycle <= 9'd135);
+
+  always_ff @(posedge clk) begin
+    if (!read_live) begin
+      read_n <= '0;
+      read_g <= '0;
+    end else if (read_n == 5'd16) begin
+      read_n <= '0;
+      read_g <= read_g + 3'd1;
+    end else begin
+      read_n <= read_n + 5'd1;
+    end
+    issue_n    <= read_n;
+    issue_g    <= read_g;
+    issue_live <= read_live & (read_n != 5'd16);
+  end
+
+  // Update counters for the next slot: window (diagonal) and position in it
+  logic [3:0] update_m;
+  logic [2:0] update_w;
+
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_FIRST - 9'd1 || slot == SLOT_SECOND - 9'd1) begin
+      update_m <= '0;
+      update_w <= '0;
+    end else if (update_m == 4'd8) begin
+      update_m <= '0;
+      update_w <= update_w + 3'd1;
+    end else begin
+      update_m <= update_m + 4'd1;
+    end
+  end
+
+  // In the update the k rings stay in index order and the v ring in use
+  // runs in insert mode, so in window w the heads hold k_a and v_(a-w),
+  // a = phase. Position 8 of each window repeats a pair and is skipped.
+  logic       first_half;
+  logic       second_half;
+  logic       pair_skip;
+  logic       half_window;
+  logic [2:0] pair_a;
+  logic [2:0] pair_b;
+  logic [5:0] pair_upper;
+  logic [5:0] pair_cross_a;
+  logic [5:0] pair_cross_b;
+
+  assign first_half   = row_active & (slot >= SLOT_FIRST) & (slot < SLOT_SECOND);
+  assign second_half  = row_active & (slot >= SLOT_SECOND) & (slot < SLOT_END);
+  assign pair_skip    = (update_m == 4'd8);
+  assign half_window  = (update_w == 3'd4);
+  assign pair_a       = slot_phase;
+  assign pair_b       = slot_phase - update_w;
+  assign pair_upper   = (pair_a >= pair_b) ? {pair_b, pair_a} : {pair_a, pair_b};
+  assign pair_cross_a = {pair_a, pair_b};
+  assign pair_cross_b = {pair_b, pair_a};
+
+  op_t        next_op_a;
+  logic       next_first_a;
+  logic       next_sub_a;
+  op_t        next_op_b;
+  logic       next_first_b;
+  logic       next_sub_b;
+
+  always_comb begin
+    next_op_a    = '0;
+    next_first_a = 1'b1;
+    next_sub_a   = 1'b0;
+    next_op_b    = '0;
+    next_first_b = 1'b1;
+    next_sub_b   = 1'b0;
+
+    if (row_active) begin
+      // Lane A
+      if (slot == 9'd1) begin
+        next_op_a.kind = K_LPROD;
+      end else if (issue_live) begin
+        next_op_a.kind  = K_VDOT;
+        next_op_a.index = {3'd0, issue_g};
+        next_op_a.last  = (issue_n == 5'd15);
+        next_first_a    = (issue_n == 5'd0);
+        next_sub_a      = issue_n[3];
+      end else if (slot == SLOT_SDOT_A - 9'd1) begin
+        next_op_a.kind = K_SDOTL;
+      end else if (slot >= SLOT_SDOT_A && slot < SLOT_COMB) begin
+        next_op_a.kind = K_SDOT;
+        next_first_a   = 1'b0;
+      end else if (slot == SLOT_COMB) begin
+        next_op_a.kind = K_COMB;
+        next_op_a.last = 1'b1;
+        next_first_a   = 1'b0;
+      end else if (slot == SLOT_R1) begin
+        next_op_a.kind = K_R1;
+      end else if (slot == SLOT_R2) begin
+        next_op_a.kind = K_R2;
+      end else if (slot == SLOT_R2 + 9'd1) begin
+        next_op_a.kind = K_R2S;
+      end else if (slot == SLOT_R3) begin
+        next_op_a.kind = K_R3;
+      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'd8) begin
+        next_op_a.kind = K_KPROD;
+      end else if (first_half) begin
+        if (!pair_skip && (!half_window || !update_m[2])) begin
+          next_op_a.kind  = K_Q11;
+          next_op_a.index = pair_upper;
+        end
+      end else if (second_half) begin
+        if (pair_skip) begin
+          next_op_a.kind = K_NOP;
+        end else if (update_w == 3'd0) begin
+          next_op_a.kind  = row_regularise ? K_NOP : K_DW;
+          next_op_a.index = {3'd0, pair_a};
+        end else begin
+          next_op_a.kind  = K_Q12;
+          next_op_a.index = pair_cross_a;
+        end
+      end
+
+      // Lane B
+      if (issue_live) begin
+        next_op_b.kind  = K_VDOT;
+        next_op_b.index = {3'd1, issue_g};
+        next_op_b.last  = (issue_n == 5'd15);
+        next_first_b    = (issue_n == 5'd0);
+        next_sub_b      = issue_n[3];
+      end else if (slot >= SLOT_SDOT_B && slot < SLOT_SDOT_B + 9'd8) begin
+        next_op_b.kind = K_SDOT;
+        next_op_b.last = (slot == SLOT_SDOT_B + 9'd7);
+        next_first_b   = (slot == SLOT_SDOT_B);
+      end else if (slot >= SLOT_EDOT && slot < SLOT_EDOT + 9'd16 && !row_regularise) begin
+        next_op_b.kind = K_EDOT;
+        next_op_b.last = (slot == SLOT_EDOT + 9'd15);
+        next_first_b   = (slot == SLOT_EDOT);
+        next_sub_b     = (slot >= SLOT_EDOT + 9'd8);
+      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'd8) begin
+        next_op_b.kind = K_KPROD;
+      end else if (first_half) begin
+        if (!pair_skip && !half_window) begin
+          next_op_b.kind  = K_Q12;
+          next_op_b.index = pair_cross_b;
+        end else begin
+          next_op_b.kind  = row_regularise ? K_NOP : K_DW;
+          next_op_b.index = {3'd1, pair_a};
+        end
+      end else if (second_half) begin
+        if (!pair_skip && (!half_window || !update_m[2])) begin
+          next_op_b.kind  = K_Q22;
+          next_op_b.index = pair_upper;
+        end
+      end
+    end
+  end
+
+  op_t  op_a;
+  logic first_a;
+  logic sub_a;
+  op_t  op_b;
+  logic first_b;
+  logic sub_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_a <= '0;
+      op_b <= '0;
+    end else begin
+      op_a <= next_op_a;
+      op_b <= next_op_b;
+    end
+    first_a <= next_first_a;
+    sub_a   <= next_sub_a;
+    first_b <= next_first_b;
+    sub_b   <= next_sub_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Operation pipeline
+  // --------------------------------------------------------------------------
+
+  op_t stage_a [1:7];
+  op_t stage_b [1:7];
+
+  always_ff @(posedge clk) begin
+    stage_a[1] <= op_a;
+    stage_b[1] <= op_b;
+    for (int s = 2; s <= 7; s++) begin
+      stage_a[s] <= stage_a[s-1];
+      stage_b[s] <= stage_b[s-1];
+    end
+    if (rst) begin
+      for (int s = 1; s <= 7; s++) begin
+        stage_a[s].kind <= K_NOP;
+        stage_b[s].kind <= K_NOP;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Covariance read data
   // --------------------------------------------------------------------------
 
+  // Only the bank being read is registered. The bank changes at the end of
+  // a row, when no read is in flight.
   logic [27:0] q_rd [3];
   logic [27:0] ram_rdata [2][3];
-  logic [27:0] rdata_q [2][3];
+  logic [27:0] rdata_q [3];
   logic [1:0]  diag_delay [3];
 
   always_ff @(posedge clk) begin
-    rdata_q <= ram_rdata;
+    for (int p = 0; p < 3; p++) begin
+      rdata_q[p] <= bank ? ram_rdata[1][p] : ram_rdata[0][p];
+    end
   end
 
   // Until the first update after reset or INIT, Q reads as its start value.
@@ -400,287 +672,33 @@ module hdc_rls
       if (q_start) begin
         q_rd[p] = (p != 1 && diag_delay[p][1]) ? Q_START : '0;
       end else begin
-        q_rd[p] = rdata_q[bank][p];
+        q_rd[p] = rdata_q[p];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Row schedule, lane A
+  // Operands
   // --------------------------------------------------------------------------
 
-  op_t        op_a;
-  logic       first_a;
-  logic       sub_a;
-  logic [3:0] phi_index_a;
-  op_t        next_op_a;
-  logic       next_first_a;
-  logic       next_sub_a;
-  logic [3:0] next_phi_a;
+  logic [27:0]       e_mant;
+  logic signed [9:0] e_exp;
+  logic [27:0]       x_mant;
+  logic signed [9:0] x_exp;
+  logic [27:0]       r_mant;
+  logic signed [9:0] r_exp;
+  logic [27:0]       y1_q;
+  logic [27:0]       y0;
+  logic [27:0]       recip_error;
+  logic [27:0]       recip_estimate;
+  logic [27:0]       r_mant_new;
+  logic signed [9:0] r_exp_new;
+  logic [27:0]       phi_head;
+  logic [27:0]       dw_head;
 
-  always_comb begin
-    logic [7:0] slot;
-    logic [7:0] u;
-    logic [5:0] w;
-    next_op_a    = '0;
-    next_first_a = 1'b1;
-    next_sub_a   = 1'b0;
-    next_phi_a   = '0;
-    slot         = cycle + 8'd1;
-    u            = '0;
-    w            = '0;
-    if (row_active) begin
-      if (slot == 8'd1) begin
-        next_op_a.kind = K_LPROD;
-      end else if (slot >= 8'd2 && slot <= 8'd129) begin
-        u               = slot - 8'd2;
-        next_op_a.kind  = K_VDOT;
-        next_op_a.index = {3'd0, u[6:4]};
-        next_op_a.last  = (u[3:0] == 4'hF);
-        next_first_a    = (u[3:0] == 4'h0);
-        next_sub_a      = u[3];
-        next_phi_a      = u[3:0];
-      end else if (slot == 8'd130) begin
-        next_op_a.kind = K_SDOTL;
-      end else if (slot >= 8'd131 && slot <= 8'd138) begin
-        u               = slot - 8'd131;
-        next_op_a.kind  = K_SDOT;
-        next_op_a.index = {3'd0, u[2:0]};
-        next_op_a.last  = (slot == 8'd138);
-        next_first_a    = 1'b0;
-        next_phi_a      = {1'b0, u[2:0]};
-      end else if (slot == 8'd139) begin
-        next_op_a.kind = K_COMB;
-        next_op_a.last = 1'b1;
-        next_first_a   = 1'b0;
-      end else if (slot == 8'd146) begin
-        next_op_a.kind = K_R1;
-      end else if (slot == 8'd151) begin
-        next_op_a.kind = K_R2;
-      end else if (slot == 8'd152) begin
-        next_op_a.kind = K_R2S;
-      end else if (slot == 8'd157) begin
-        next_op_a.kind = K_R3;
-      end else if (slot >= 8'd163 && slot <= 8'd170) begin
-        u               = slot - 8'd163;
-        next_op_a.kind  = K_KPROD;
-        next_op_a.index = {3'd0, u[2:0]};
-      end else if (slot >= 8'd171 && slot <= 8'd246) begin
-        u = slot - 8'd171;
-        if (u < 8'd4) begin
-          next_op_a.kind  = K_Q11;
-          next_op_a.index = {u[2:0], u[2:0]};
-        end else if (u < 8'd60) begin
-          w = 6'(u - 8'd4);
-          if (!w[0]) begin
-            next_op_a.kind  = K_Q11;
-            next_op_a.index = upper_address(w[5:1]);
-          end else begin
-            next_op_a.kind  = K_Q12;
-            next_op_a.index = {1'b0, w[5:1]};
-          end
-        end else if (u < 8'd68) begin
-          w = 6'(u - 8'd60);
-          if (!w[0]) begin
-            next_op_a.kind  = K_Q11;
-            next_op_a.index = {1'b1, w[2:1], 1'b1, w[2:1]};
-          end else begin
-            next_op_a.kind  = K_Q12;
-            next_op_a.index = {4'b0111, w[2:1]};
-          end
-        end else if (!row_regularise) begin
-          w               = 6'(u - 8'd68);
-          next_op_a.kind  = K_DW;
-          next_op_a.index = {3'd0, w[2:0]};
-        end
-      end
-    end
-  end
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op_a <= '0;
-    end else begin
-      op_a <= next_op_a;
-    end
-    first_a     <= next_first_a;
-    sub_a       <= next_sub_a;
-    phi_index_a <= next_phi_a;
-  end
-
-
-  // --------------------------------------------------------------------------
-  // Row schedule, lane B
-  // --------------------------------------------------------------------------
-
-  op_t        op_b;
-  logic       first_b;
-  logic       sub_b;
-  logic [3:0] phi_index_b;
-  op_t        next_op_b;
-  logic       next_first_b;
-  logic       next_sub_b;
-  logic [3:0] next_phi_b;
-
-  always_comb begin
-    logic [7:0] slot;
-    logic [7:0] u;
-    logic [5:0] w;
-    next_op_b    = '0;
-    next_first_b = 1'b1;
-    next_sub_b   = 1'b0;
-    next_phi_b   = '0;
-    slot         = cycle + 8'd1;
-    u            = '0;
-    w            = '0;
-    if (row_active) begin
-      if (slot >= 8'd2 && slot <= 8'd129) begin
-        u               = slot - 8'd2;
-        next_op_b.kind  = K_VDOT;
-        next_op_b.index = {3'd1, u[6:4]};
-        next_op_b.last  = (u[3:0] == 4'hF);
-        next_first_b    = (u[3:0] == 4'h0);
-        next_sub_b      = u[3];
-        next_phi_b      = u[3:0];
-      end else if (slot >= 8'd130 && slot <= 8'd137) begin
-        u               = slot - 8'd130;
-        next_op_b.kind  = K_SDOT;
-        next_op_b.index = {3'd1, u[2:0]};
-        next_op_b.last  = (slot == 8'd137);
-        next_first_b    = (slot == 8'd130);
-        next_phi_b      = {1'b1, u[2:0]};
-      end else if (slot >= 8'd138 && slot <= 8'd153 && !row_regularise) begin
-        u               = slot - 8'd138;
-        next_op_b.kind  = K_EDOT;
-        next_op_b.index = {2'd0, u[3:0]};
-        next_op_b.last  = (slot == 8'd153);
-        next_first_b    = (slot == 8'd138);
-        next_phi_b      = u[3:0];
-      end else if (slot >= 8'd163 && slot <= 8'd170) begin
-        u               = slot - 8'd163;
-        next_op_b.kind  = K_KPROD;
-        next_op_b.index = {3'd1, u[2:0]};
-      end else if (slot >= 8'd171 && slot <= 8'd246) begin
-        u = slot - 8'd171;
-        if (u < 8'd4) begin
-          next_op_b.kind  = K_Q22;
-          next_op_b.index = {u[2:0], u[2:0]};
-        end else if (u < 8'd60) begin
-          w = 6'(u - 8'd4);
-          if (!w[0]) begin
-            next_op_b.kind  = K_Q12;
-            next_op_b.index = {1'b1, w[5:1]};
-          end else begin
-            next_op_b.kind  = K_Q22;
-            next_op_b.index = upper_address(w[5:1]);
-          end
-        end else if (u < 8'd68) begin
-          w = 6'(u - 8'd60);
-          if (!w[0]) begin
-            next_op_b.kind  = K_Q12;
-            next_op_b.index = {4'b1111, w[2:1]};
-          end else begin
-            next_op_b.kind  = K_Q22;
-            next_op_b.index = {1'b1, w[2:1], 1'b1, w[2:1]};
-          end
-        end else if (!row_regularise) begin
-          w               = 6'(u - 8'd68);
-          next_op_b.kind  = K_DW;
-          next_op_b.index = {3'd1, w[2:0]};
-        end
-      end
-    end
-  end
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      op_b <= '0;
-    end else begin
-      op_b <= next_op_b;
-    end
-    first_b     <= next_first_b;
-    sub_b       <= next_sub_b;
-    phi_index_b <= next_phi_b;
-  end
-
-
-  // --------------------------------------------------------------------------
-  // Operation pipeline
-  // --------------------------------------------------------------------------
-
-  op_t stage_a [1:8];
-  op_t stage_b [1:8];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int s = 1; s <= 8; s++) begin
-        stage_a[s] <= '0;
-        stage_b[s] <= '0;
-      end
-    end else begin
-      stage_a[1] <= op_a;
-      stage_b[1] <= op_b;
-      for (int s = 2; s <= 8; s++) begin
-        stage_a[s] <= stage_a[s-1];
-        stage_b[s] <= stage_b[s-1];
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Register file reads at issue
-  // --------------------------------------------------------------------------
-
-  logic [3:0]        v_index_a;
-  logic [3:0]        v_index_b;
-  logic [2:0]        k_index_a;
-  logic [2:0]        k_index_b;
-  logic [3:0]        dw_index_b;
-  logic [27:0]       v_mant_a;
-  logic signed [9:0] v_exp_a;
-  logic [27:0]       v_mant_b;
-  logic signed [9:0] v_exp_b;
-  logic [27:0]       k_mant_a;
-  logic signed [9:0] k_exp_a;
-  logic [27:0]       k_mant_b;
-  logic signed [9:0] k_exp_b;
-  logic [27:0]       phi_a;
-  logic [27:0]       phi_b;
-  logic [27:0]       dw_b;
-
-  always_comb begin
-    case (op_a.kind)
-      K_Q11   : v_index_a = {1'b0, op_a.index[2:0]};
-      K_Q12   : v_index_a = {1'b1, op_a.index[2:0]};
-      default : v_index_a = op_a.index[3:0];
-    endcase
-    case (op_b.kind)
-      K_Q22   : v_index_b = {1'b1, op_b.index[2:0]};
-      K_Q12   : v_index_b = {1'b0, op_b.index[5:3]};
-      default : v_index_b = op_b.index[3:0];
-    endcase
-    k_index_a  = (op_a.kind == K_DW) ? op_a.index[2:0] : op_a.index[5:3];
-    case (op_b.kind)
-      K_Q22   : k_index_b = op_b.index[5:3];
-      K_Q12   : k_index_b = op_b.index[2:0];
-      default : k_index_b = op_b.index[2:0];
-    endcase
-    dw_index_b = rebase ? rebase_index : op_b.index[3:0];
-  end
-
-  assign v_mant_a = v_mant[v_index_a];
-  assign v_exp_a  = v_exp[v_index_a];
-  assign v_mant_b = v_mant[v_index_b];
-  assign v_exp_b  = v_exp[v_index_b];
-  assign k_mant_a = k_mant[{1'b0, k_index_a}];
-  assign k_exp_a  = k_exp[{1'b0, k_index_a}];
-  assign k_mant_b = k_mant[{1'b1, k_index_b}];
-  assign k_exp_b  = k_exp[{1'b1, k_index_b}];
-  assign phi_a    = {phi[phi_index_a], 14'd0};
-  assign phi_b    = {phi[phi_index_b], 14'd0};
-  assign dw_b     = dw[dw_index_b];
-
-  // --------------------------------------------------------------------------
-  // Operands, lane A
-  // --------------------------------------------------------------------------
+  // Both lanes take the same phi entry in every cycle.
+  assign phi_head = {((op_b.kind == K_VDOT || op_b.kind == K_EDOT) && sub_b) ? pb_slots[PHI_W-1:0] : pa_slots[PHI_W-1:0], 14'd0};
+  assign dw_head  = sub_b ? db_slots[27:0] : da_slots[27:0];
 
   logic [27:0]        a_a;
   logic [27:0]        b_a;
@@ -688,28 +706,23 @@ module hdc_rls
   logic signed [9:0]  exp_a_a;
   logic signed [9:0]  exp_b_a;
   logic               negate_a;
-  logic [27:0]        y0;
-  logic [27:0]        recip_error;
-  logic [27:0]        recip_estimate;
-  logic [27:0]        r_mant_new;
-  logic signed [9:0]  r_exp_new;
 
   always_comb begin
-    a_a      = '0;
-    b_a      = '0;
-    shift_a  = '0;
-    exp_a_a  = '0;
-    exp_b_a  = '0;
-    negate_a = 1'b0;
+    a_a          = '0;
+    b_a          = '0;
+    shift_a      = '0;
+    exp_a_a      = '0;
+    exp_b_a      = '0;
+    negate_a     = 1'b0;
     case (op_a.kind)
       K_LPROD: begin
         a_a = l_mant;
         b_a = (row_regularise | hold_forgetting) ? UNITY : 28'(lambda);
       end
       K_VDOT: begin
-        a_a     = sub_a ? q_rd[1] : q_rd[0];
-        b_a     = phi_a;
-        shift_a = sub_a ? shift_a12 : shift_a11;
+        a_a          = sub_a ? q_rd[1] : q_rd[0];
+        b_a          = phi_head;
+        shift_a      = sub_a ? shift_a12 : shift_a11;
       end
       K_SDOTL: begin
         a_a     = l_next;
@@ -717,19 +730,21 @@ module hdc_rls
         shift_a = target_s + 12'sd53;
       end
       K_SDOT: begin
-        a_a     = v_mant_a;
-        b_a     = phi_a;
+        a_a     = va_mant;
+        b_a     = {pa_slots[PHI_W-1:0], 14'd0};
         shift_a = target_s + 12'sd14;
-        exp_b_a = v_exp_a;
+        exp_b_a = va_exp;
+      end
+      K_COMB: begin
       end
       K_R1: begin
-        a_a      = x_mant;
-        b_a      = y0;
+        a_a      = y0;
+        b_a      = x_mant;
         shift_a  = SHIFT_RECIP;
         negate_a = 1'b1;
       end
       K_R2: begin
-        a_a     = y0_q;
+        a_a     = y0;
         b_a     = recip_error;
         shift_a = SHIFT_RECIP;
       end
@@ -744,22 +759,30 @@ module hdc_rls
         shift_a = SHIFT_RECIP;
       end
       K_KPROD: begin
-        a_a = r_mant;
-        b_a = v_mant_a;
+        a_a          = r_mant;
+        b_a          = va_mant;
       end
       K_DW: begin
-        a_a     = k_mant_a;
+        a_a     = ka_mant;
         b_a     = e_mant;
         shift_a = SHIFT_DW;
-        exp_a_a = k_exp_a;
+        exp_a_a = ka_exp;
         exp_b_a = e_exp;
       end
-      K_Q11, K_Q12: begin
-        a_a      = k_mant_a;
-        b_a      = v_mant_a;
-        shift_a  = 12'((op_a.kind == K_Q11) ? exp_read[0] : exp_read[1]) + SHIFT_Q;
-        exp_a_a  = k_exp_a;
-        exp_b_a  = v_exp_a;
+      K_Q11: begin
+        a_a      = ka_mant;
+        b_a      = va_mant;
+        shift_a  = 12'(exp_read[0]) + SHIFT_Q;
+        exp_a_a  = ka_exp;
+        exp_b_a  = va_exp;
+        negate_a = 1'b1;
+      end
+      K_Q12: begin
+        a_a      = ka_mant;
+        b_a      = vb_mant;
+        shift_a  = 12'(exp_read[1]) + SHIFT_Q;
+        exp_a_a  = ka_exp;
+        exp_b_a  = vb_exp;
         negate_a = 1'b1;
       end
       default: begin
@@ -767,10 +790,6 @@ module hdc_rls
       end
     endcase
   end
-
-  // --------------------------------------------------------------------------
-  // Operands, lane B
-  // --------------------------------------------------------------------------
 
   logic [27:0]        a_b;
   logic [27:0]        b_b;
@@ -780,47 +799,55 @@ module hdc_rls
   logic               negate_b;
 
   always_comb begin
-    a_b      = '0;
-    b_b      = '0;
-    shift_b  = '0;
-    exp_a_b  = '0;
-    exp_b_b  = '0;
-    negate_b = 1'b0;
+    a_b          = '0;
+    b_b          = '0;
+    shift_b      = '0;
+    exp_a_b      = '0;
+    exp_b_b      = '0;
+    negate_b     = 1'b0;
     case (op_b.kind)
       K_VDOT: begin
-        a_b     = sub_b ? q_rd[2] : q_rd[1];
-        b_b     = phi_b;
-        shift_b = sub_b ? shift_b22 : shift_b12;
+        a_b          = sub_b ? q_rd[2] : q_rd[1];
+        b_b          = phi_head;
+        shift_b      = sub_b ? shift_b22 : shift_b12;
       end
       K_SDOT: begin
-        a_b     = v_mant_b;
-        b_b     = phi_b;
+        a_b     = vb_mant;
+        b_b     = {pb_slots[PHI_W-1:0], 14'd0};
         shift_b = target_s + 12'sd14;
-        exp_b_b = v_exp_b;
+        exp_b_b = vb_exp;
       end
       K_EDOT: begin
-        a_b      = dw_b;
-        b_b      = phi_b;
-        shift_b  = SHIFT_ERROR;
-        negate_b = 1'b1;
+        a_b          = dw_head;
+        b_b          = phi_head;
+        shift_b      = SHIFT_ERROR;
+        negate_b     = 1'b1;
       end
       K_KPROD: begin
-        a_b = r_mant;
-        b_b = v_mant_b;
+        a_b          = r_mant;
+        b_b          = vb_mant;
       end
       K_DW: begin
-        a_b     = k_mant_b;
+        a_b     = kb_mant;
         b_b     = e_mant;
         shift_b = SHIFT_DW;
-        exp_a_b = k_exp_b;
+        exp_a_b = kb_exp;
         exp_b_b = e_exp;
       end
-      K_Q12, K_Q22: begin
-        a_b      = k_mant_b;
-        b_b      = v_mant_b;
-        shift_b  = 12'((op_b.kind == K_Q22) ? exp_read[2] : exp_read[1]) + SHIFT_Q;
-        exp_a_b  = k_exp_b;
-        exp_b_b  = v_exp_b;
+      K_Q12: begin
+        a_b      = kb_mant;
+        b_b      = va_mant;
+        shift_b  = 12'(exp_read[1]) + SHIFT_Q;
+        exp_a_b  = kb_exp;
+        exp_b_b  = va_exp;
+        negate_b = 1'b1;
+      end
+      K_Q22: begin
+        a_b      = kb_mant;
+        b_b      = vb_mant;
+        shift_b  = 12'(exp_read[2]) + SHIFT_Q;
+        exp_a_b  = kb_exp;
+        exp_b_b  = vb_exp;
         negate_b = 1'b1;
       end
       default: begin
@@ -833,24 +860,25 @@ module hdc_rls
   // Preload at cycle t+3
   // --------------------------------------------------------------------------
 
+  // The dw entry of an update issued at t is at ring position 5 in t+3.
   logic [27:0] preload_a;
   logic [27:0] preload_b;
 
   always_comb begin
     case (stage_a[3].kind)
       K_R1    : preload_a = RECIP_ONE;
-      K_R2    : preload_a = y0_q;
+      K_R2    : preload_a = y0;
       K_R3    : preload_a = y1_q;
       K_Q11   : preload_a = q_rd[0];
       K_Q12   : preload_a = q_rd[1];
-      K_DW    : preload_a = dw[{1'b0, stage_a[3].index[2:0]}];
+      K_DW    : preload_a = da_slots[5*28 +: 28];
       default : preload_a = '0;
     endcase
     case (stage_b[3].kind)
       K_EDOT  : preload_b = 28'(signed'(d));
       K_Q12   : preload_b = q_rd[1];
       K_Q22   : preload_b = q_rd[2];
-      K_DW    : preload_b = dw[{1'b1, stage_b[3].index[2:0]}];
+      K_DW    : preload_b = db_slots[5*28 +: 28];
       default : preload_b = '0;
     endcase
   end
@@ -866,6 +894,8 @@ module hdc_rls
   logic [5:0]         fix_b;
   logic signed [11:0] base_b;
 
+  // A product k = r v leaves the lane while its v entry is at ring
+  // position 2.
   always_comb begin
     norm_a = 1'b0;
     fix_a  = '0;
@@ -882,7 +912,7 @@ module hdc_rls
       end
       K_KPROD : begin
         norm_a = 1'b1;
-        base_a = 12'(r_exp) + 12'(v_exp[{1'b0, stage_a[6].index[2:0]}]);
+        base_a = 12'(r_exp) + 12'(signed'(va_slots[2*VW+28 +: 10]));
       end
       K_DW    : fix_a = FIX_DW;
       K_Q11   : fix_a = fix_q[0];
@@ -906,7 +936,7 @@ module hdc_rls
       end
       K_KPROD : begin
         norm_b = 1'b1;
-        base_b = 12'(r_exp) + 12'(v_exp[{1'b1, stage_b[6].index[2:0]}]);
+        base_b = 12'(r_exp) + 12'(signed'(vb_slots[2*VW+28 +: 10]));
       end
       K_DW    : fix_b = FIX_DW;
       K_Q12   : fix_b = fix_q[1];
@@ -918,6 +948,13 @@ module hdc_rls
   // --------------------------------------------------------------------------
   // MAC lanes and reciprocal unit
   // --------------------------------------------------------------------------
+
+  // Right shift of each product into its accumulator
+  logic signed [11:0] align_a;
+  logic signed [11:0] align_b;
+
+  assign align_a = shift_a - 12'(exp_a_a) - 12'(exp_b_a);
+  assign align_b = shift_b - 12'(exp_a_b) - 12'(exp_b_b);
 
   logic [63:0]       acc_a;
   logic [63:0]       acc_b;
@@ -931,9 +968,7 @@ module hdc_rls
     .valid       (op_a.kind != K_NOP),
     .a           (a_a),
     .b           (b_a),
-    .shift_base  (shift_a),
-    .exp_a       (exp_a_a),
-    .exp_b       (exp_b_a),
+    .shift       (align_a),
     .negate      (negate_a),
     .first       (first_a),
     .use_other   (op_a.kind == K_COMB),
@@ -952,9 +987,7 @@ module hdc_rls
     .valid       (op_b.kind != K_NOP),
     .a           (a_b),
     .b           (b_b),
-    .shift_base  (shift_b),
-    .exp_a       (exp_a_b),
-    .exp_b       (exp_b_b),
+    .shift       (align_b),
     .negate      (negate_b),
     .first       (first_b),
     .use_other   (1'b0),
@@ -968,6 +1001,8 @@ module hdc_rls
     .result_exp  (result_exp_b)
   );
 
+  // The seed follows x, which holds from the combining step to the next row's,
+  // so it needs no register of its own.
   hdc_rls_recip u_recip (
     .x_mant   (x_mant),
     .x_exp    (x_exp),
@@ -980,51 +1015,12 @@ module hdc_rls
   );
 
   always_ff @(posedge clk) begin
-    if (op_a.kind == K_R1) begin
-      y0_q <= y0;
-    end
     if (stage_a[5].kind == K_R2) begin
       y1_q <= recip_estimate;
     end
     if (stage_a[5].kind == K_R3) begin
       r_mant <= r_mant_new;
       r_exp  <= r_exp_new;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Result write-back
-  // --------------------------------------------------------------------------
-
-  logic write_v_a;
-  logic write_v_b;
-  logic write_k_a;
-  logic write_k_b;
-
-  assign write_v_a = (stage_a[6].kind == K_VDOT) & stage_a[6].last;
-  assign write_v_b = (stage_b[6].kind == K_VDOT) & stage_b[6].last;
-  assign write_k_a = (stage_a[6].kind == K_KPROD);
-  assign write_k_b = (stage_b[6].kind == K_KPROD);
-
-  // Lane A owns entries 0 to 7 of v and k, lane B entries 8 to 15.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HALF; i++) begin
-      if (write_v_a && 3'(i) == stage_a[6].index[2:0]) begin
-        v_mant[i] <= result_a;
-        v_exp[i]  <= result_exp_a;
-      end
-      if (write_v_b && 3'(i) == stage_b[6].index[2:0]) begin
-        v_mant[HALF+i] <= result_b;
-        v_exp[HALF+i]  <= result_exp_b;
-      end
-      if (write_k_a && 3'(i) == stage_a[6].index[2:0]) begin
-        k_mant[i] <= result_a;
-        k_exp[i]  <= result_exp_a;
-      end
-      if (write_k_b && 3'(i) == stage_b[6].index[2:0]) begin
-        k_mant[HALF+i] <= result_b;
-        k_exp[HALF+i]  <= result_exp_b;
-      end
     end
   end
 
@@ -1043,43 +1039,295 @@ module hdc_rls
   end
 
   // --------------------------------------------------------------------------
+  // Vector rings written by the lanes
+  // --------------------------------------------------------------------------
+
+  // A v entry is written into the head position, so it is at the head again
+  // when phase equals its index. A k entry and an updated dw entry are
+  // written into position 1, because they leave the lane six cycles after
+  // their operands were at the head.
+  logic write_v_a;
+  logic write_v_b;
+  logic write_k_a;
+  logic write_k_b;
+  logic write_dw_a;
+  logic write_dw_b;
+  logic insert_a;
+  logic insert_b;
+
+  assign write_v_a  = (stage_a[6].kind == K_VDOT) & stage_a[6].last;
+  assign write_v_b  = (stage_b[6].kind == K_VDOT) & stage_b[6].last;
+  assign write_k_a  = (stage_a[6].kind == K_KPROD);
+  assign write_k_b  = (stage_b[6].kind == K_KPROD);
+  assign write_dw_a = (stage_a[6].kind == K_DW) & ~fa_slots[2];
+  assign write_dw_b = (stage_b[6].kind == K_DW) & ~fb_slots[2];
+  assign insert_a   = row_active & (cycle >= SLOT_FIRST);
+  assign insert_b   = row_active & (cycle >= SLOT_SECOND);
+
+  hdc_rls_ring #(.W(VW)) u_v_a (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (insert_a),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (write_v_a),
+    .head_data   ({result_exp_a, result_a}),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (va_slots)
+  );
+
+  hdc_rls_ring #(.W(VW)) u_v_b (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (insert_b),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (write_v_b),
+    .head_data   ({result_exp_b, result_b}),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (vb_slots)
+  );
+
+  hdc_rls_ring #(.W(VW)) u_k_a (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (write_k_a),
+    .second_data ({result_exp_a, result_a}),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (ka_slots)
+  );
+
+  hdc_rls_ring #(.W(VW)) u_k_b (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (write_k_b),
+    .second_data ({result_exp_b, result_b}),
+    .tail_we     (1'b0),
+    .tail_data   ('0),
+    .slots       (kb_slots)
+  );
+
+  // --------------------------------------------------------------------------
+  // Coefficient correction, shadow and COEF writes
+  // --------------------------------------------------------------------------
+
+  // w is held as shadow * 2^17 + dw. A send rounds w into the shadow, one
+  // entry per cycle as the dw rings pass their heads, and keeps the
+  // remainder in dw. The first eight cycles of a send take ring A. A COEF
+  // write is taken when its entry is at the head, also during a send, so a
+  // write is never held for more than eight cycles.
+  logic [COEF_W-1:0]  coef [NB];
+  logic [COEF_W-1:0]  coef_low;
+  logic [COEF_W-1:0]  coef_high;
+  logic [COEF_W-1:0]  rebase_coef;
+  logic [COEF_W-1:0]  pending_coef;
+  logic [3:0]         rebase_entry;
+  logic               rebase_override;
+  logic [27:0]        rebase_dw_in;
+  logic signed [28:0] rebase_sum;
+  logic signed [27:0] rebase_w;
+  logic signed [12:0] rebase_round;
+  logic [COEF_W-1:0]  rebase_new;
+  logic [27:0]        rebase_dw;
+  logic signed [10:0] coef_diff;
+  logic [27:0]        coef_dw;
+
+  assign coef_low        = coef[{1'b0, phase}];
+  assign coef_high       = coef[{1'b1, phase}];
+  assign rebase_entry    = {rebase_index[3], phase};
+  assign rebase_coef     = rebase_index[3] ? coef_high : coef_low;
+  assign pending_coef    = pending_index[3] ? coef_high : coef_low;
+  assign rebase_override = coef_apply & (pending_index == rebase_entry);
+  assign rebase_dw_in    = rebase_index[3] ? db_slots[27:0] : da_slots[27:0];
+  assign rebase_sum      = (29'(signed'(rebase_coef)) <<< FRAC_W) + 29'(signed'(rebase_dw_in));
+
+  always_comb begin
+    if (rebase_override) begin
+      rebase_w = 28'(signed'(pending_data)) <<< FRAC_W;
+    end else if (rebase_sum > 29'sh7FFFFFF) begin
+      rebase_w = 28'sh7FFFFFF;
+    end else if (rebase_sum < -29'sh8000000) begin
+      rebase_w = -28'sh8000000;
+    end else begin
+      rebase_w = rebase_sum[27:0];
+    end
+  end
+
+  assign rebase_round = (13'(rebase_w >>> (FRAC_W - 1)) + 13'sd1) >>> 1;
+
+  always_comb begin
+    if (rebase_round > 13'sd511) begin
+      rebase_new = 10'h1FF;
+    end else if (rebase_round < -13'sd512) begin
+      rebase_new = 10'h200;
+    end else begin
+      rebase_new = rebase_round[9:0];
+    end
+  end
+
+  assign rebase_dw = rebase_w - (28'(signed'(rebase_new)) <<< FRAC_W);
+  assign coef_diff = 11'(signed'(pending_data)) - 11'(signed'(pending_coef));
+  assign coef_dw   = 28'(coef_diff) <<< FRAC_W;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NB; i++) begin
+      if (rst) begin
+        coef[i] <= '0;
+      end else if (rebase && 4'(i) == rebase_entry) begin
+        coef[i] <= rebase_new;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < NB; i++) begin : g_shadow
+    assign shadow[i*COEF_W +: COEF_W] = coef[i];
+  end
+
+  // Writes at the tail of the dw rings: reset, send and COEF write. Reset
+  // clears one entry of each ring per cycle, and the synchronized reset is
+  // held for more than eight engine cycles.
+  logic        send_a;
+  logic        send_b;
+  logic        write_a;
+  logic        write_b;
+  logic        tail_we_a;
+  logic        tail_we_b;
+  logic [27:0] tail_data_a;
+  logic [27:0] tail_data_b;
+
+  assign send_a    = rebase & ~rebase_index[3];
+  assign send_b    = rebase & rebase_index[3];
+  assign write_a   = coef_apply & ~pending_index[3];
+  assign write_b   = coef_apply & pending_index[3];
+  assign tail_we_a = rst | send_a | write_a;
+  assign tail_we_b = rst | send_b | write_b;
+
+  always_comb begin
+    if (rst) begin
+      tail_data_a = '0;
+      tail_data_b = '0;
+    end else begin
+      tail_data_a = send_a ? rebase_dw : coef_dw;
+      tail_data_b = send_b ? rebase_dw : coef_dw;
+    end
+  end
+
+  hdc_rls_ring #(.W(28)) u_dw_a (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (write_dw_a),
+    .second_data (result_a),
+    .tail_we     (tail_we_a),
+    .tail_data   (tail_data_a),
+    .slots       (da_slots)
+  );
+
+  hdc_rls_ring #(.W(28)) u_dw_b (
+    .clk         (clk),
+    .clear       (1'b0),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (write_dw_b),
+    .second_data (result_b),
+    .tail_we     (tail_we_b),
+    .tail_data   (tail_data_b),
+    .slots       (db_slots)
+  );
+
+  // A COEF write freezes its dw entry until the next block starts.
+  hdc_rls_ring #(.W(1)) u_frozen_a (
+    .clk         (clk),
+    .clear       (rst | block_start),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (write_a),
+    .tail_data   (1'b1),
+    .slots       (fa_slots)
+  );
+
+  hdc_rls_ring #(.W(1)) u_frozen_b (
+    .clk         (clk),
+    .clear       (rst | block_start),
+    .insert      (1'b0),
+    .load        (1'b0),
+    .load_data   ('0),
+    .head_we     (1'b0),
+    .head_data   ('0),
+    .second_we   (1'b0),
+    .second_data ('0),
+    .tail_we     (write_b),
+    .tail_data   (1'b1),
+    .slots       (fb_slots)
+  );
+
+  // --------------------------------------------------------------------------
   // Covariance macros
   // --------------------------------------------------------------------------
 
+  // Q11 and Q22 hold only their upper triangles (row <= column). The reads
+  // of v = Q phi take entry (i, j) from (min, max).
   logic [27:0] result_q_a;
   logic [27:0] result_q_b;
-  logic [27:0] mirror_a;
-  logic [27:0] mirror_b;
 
   always_ff @(posedge clk) begin
     result_q_a <= result_a;
     result_q_b <= result_b;
-    mirror_a   <= result_q_a;
-    mirror_b   <= result_q_b;
   end
 
-  logic       read_en [3];
-  logic [5:0] read_addr [3];
-  logic       write_en [3];
-  logic [5:0] write_addr [3];
+  logic        read_en [3];
+  logic [5:0]  read_addr [3];
+  logic        write_en [3];
+  logic [5:0]  write_addr [3];
   logic [27:0] write_data [3];
 
   always_comb begin
-    logic [6:0] u;
-    u = cycle[6:0];
+    logic [2:0] column;
+    logic [5:0] upper;
+    column = cycle[2:0] + 3'd2;
+    upper  = (read_g <= column) ? {read_g, column} : {column, read_g};
     for (int p = 0; p < 3; p++) begin
       read_en[p]   = 1'b0;
       read_addr[p] = '0;
     end
 
-    // Step 2 reads two cycles ahead of issue
-    if (row_active && cycle <= 8'd127) begin
-      read_en[0]   = ~u[3];
-      read_addr[0] = {u[6:4], u[2:0]};
+    // v = Q phi, read two cycles ahead of issue
+    if (read_live && read_n != 5'd16) begin
+      read_en[0]   = ~read_n[3];
+      read_addr[0] = upper;
       read_en[1]   = 1'b1;
-      read_addr[1] = u[3] ? {u[6:4], u[2:0]} : {u[2:0], u[6:4]};
-      read_en[2]   = u[3];
-      read_addr[2] = {u[6:4], u[2:0]};
+      read_addr[1] = read_n[3] ? {read_g, column} : {column, read_g};
+      read_en[2]   = read_n[3];
+      read_addr[2] = upper;
     end
 
     // Update reads one cycle after issue, for the preload at t+3
@@ -1107,7 +1355,7 @@ module hdc_rls
     end
   end
 
-  // Writes: the result at t+7, its mirror image at t+8
+  // Writes of the updated entries at t+7
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       write_en[p]   = 1'b0;
@@ -1119,10 +1367,6 @@ module hdc_rls
       write_en[0]   = 1'b1;
       write_addr[0] = stage_a[7].index;
       write_data[0] = result_q_a;
-    end else if (stage_a[8].kind == K_Q11 && stage_a[8].index[5:3] != stage_a[8].index[2:0]) begin
-      write_en[0]   = 1'b1;
-      write_addr[0] = {stage_a[8].index[2:0], stage_a[8].index[5:3]};
-      write_data[0] = mirror_a;
     end
 
     if (stage_a[7].kind == K_Q12) begin
@@ -1139,30 +1383,16 @@ module hdc_rls
       write_en[2]   = 1'b1;
       write_addr[2] = stage_b[7].index;
       write_data[2] = result_q_b;
-    end else if (stage_b[8].kind == K_Q22 && stage_b[8].index[5:3] != stage_b[8].index[2:0]) begin
-      write_en[2]   = 1'b1;
-      write_addr[2] = {stage_b[8].index[2:0], stage_b[8].index[5:3]};
-      write_data[2] = mirror_b;
     end
   end
 
   // Magnitude of each partition, for its normalising shift
-  logic       direct [3];
-  logic [27:0] direct_data [3];
-
-  assign direct[0]      = (stage_a[7].kind == K_Q11);
-  assign direct[1]      = (stage_a[7].kind == K_Q12) | (stage_b[7].kind == K_Q12);
-  assign direct[2]      = (stage_b[7].kind == K_Q22);
-  assign direct_data[0] = result_q_a;
-  assign direct_data[1] = (stage_a[7].kind == K_Q12) ? result_q_a : result_q_b;
-  assign direct_data[2] = result_q_b;
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
       if (rst || init_apply || row_end) begin
         magnitude[p] <= '0;
-      end else if (direct[p]) begin
-        magnitude[p] <= magnitude[p] | (direct_data[p][26:0] ^ {27{direct_data[p][27]}});
+      end else if (write_en[p]) begin
+        magnitude[p] <= magnitude[p] | (write_data[p][26:0] ^ {27{write_data[p][27]}});
       end
     end
   end
@@ -1184,106 +1414,6 @@ module hdc_rls
         .shift_en (shift_en)
       );
     end
-  end
-
-  // --------------------------------------------------------------------------
-  // Coefficient correction, shadow and COEF writes
-  // --------------------------------------------------------------------------
-
-  // w is held as shadow * 2^17 + dw. A send rounds w into the shadow one
-  // entry per cycle and keeps the remainder in dw.
-  logic [COEF_W-1:0]  rebase_coef;
-  logic               rebase_override;
-  logic signed [28:0] rebase_sum;
-  logic signed [27:0] rebase_w;
-  logic signed [12:0] rebase_round;
-  logic [COEF_W-1:0]  rebase_new;
-  logic [27:0]        rebase_dw;
-  logic signed [10:0] coef_diff;
-  logic [27:0]        coef_dw;
-
-  assign rebase_coef     = coef[rebase_index];
-  assign rebase_override = coef_apply & (pending_index == rebase_index);
-  assign rebase_sum      = (29'(signed'(rebase_coef)) <<< FRAC_W) + 29'(signed'(dw_b));
-
-  always_comb begin
-    if (rebase_override) begin
-      rebase_w = 28'(signed'(pending_data)) <<< FRAC_W;
-    end else if (rebase_sum > 29'sh7FFFFFF) begin
-      rebase_w = 28'sh7FFFFFF;
-    end else if (rebase_sum < -29'sh8000000) begin
-      rebase_w = -28'sh8000000;
-    end else begin
-      rebase_w = rebase_sum[27:0];
-    end
-  end
-
-  assign rebase_round = (13'(rebase_w >>> (FRAC_W - 1)) + 13'sd1) >>> 1;
-
-  always_comb begin
-    if (rebase_round > 13'sd511) begin
-      rebase_new = 10'h1FF;
-    end else if (rebase_round < -13'sd512) begin
-      rebase_new = 10'h200;
-    end else begin
-      rebase_new = rebase_round[9:0];
-    end
-  end
-
-  assign rebase_dw = rebase_w - (28'(signed'(rebase_new)) <<< FRAC_W);
-  assign coef_diff = 11'(signed'(pending_data)) - 11'(signed'(coef[pending_index]));
-  assign coef_dw   = 28'(coef_diff) <<< FRAC_W;
-
-  logic dw_lane_a;
-  logic dw_lane_b;
-
-  assign dw_lane_a = (stage_a[6].kind == K_DW);
-  assign dw_lane_b = (stage_b[6].kind == K_DW);
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NB; i++) begin
-      logic lane_write;
-      if (i < HALF) begin
-        lane_write = dw_lane_a & (3'(i) == stage_a[6].index[2:0]);
-      end else begin
-        lane_write = dw_lane_b & (3'(i - HALF) == stage_b[6].index[2:0]);
-      end
-      if (rst) begin
-        dw[i] <= '0;
-      end else if (rebase && 4'(i) == rebase_index) begin
-        dw[i] <= rebase_dw;
-      end else if (coef_apply && 4'(i) == pending_index) begin
-        dw[i] <= coef_dw;
-      end else if (lane_write && !frozen[i]) begin
-        dw[i] <= (i < HALF) ? result_a : result_b;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NB; i++) begin
-      if (rst) begin
-        coef[i] <= '0;
-      end else if (rebase && 4'(i) == rebase_index) begin
-        coef[i] <= rebase_new;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < NB; i++) begin
-      if (rst) begin
-        frozen[i] <= 1'b0;
-      end else if (coef_apply && 4'(i) == pending_index) begin
-        frozen[i] <= 1'b1;
-      end else if (block_start) begin
-        frozen[i] <= 1'b0;
-      end
-    end
-  end
-
-  for (genvar i = 0; i < NB; i++) begin : g_shadow
-    assign shadow[i*COEF_W +: COEF_W] = coef[i];
   end
 
 endmodule

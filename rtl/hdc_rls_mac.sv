@@ -3,9 +3,9 @@
 // ============================================================================
 
 // An operation issued in cycle t has its operands registered at the end of
-// t. The product's right shift, shift_base - exp_a - exp_b, is formed in
-// t+1. Without an operation the accumulator holds, so the Newton steps can read
-// it in any cycle until the next operation reaches it. The product is ready in t+3, where it is shifted into the addend and
+// t. A cycle without an operation adds zero, so the accumulator holds and
+// the Newton steps can read it in any cycle until the next operation reaches
+// it. The product is ready in t+3, where it is shifted into the addend and
 // the preload value is taken. The accumulator changes at the end of t+4,
 // the leading sign bits are counted in t+5 and the result leaves in t+6.
 
@@ -16,9 +16,7 @@ module hdc_rls_mac (
   input  logic               valid,
   input  logic [27:0]        a,
   input  logic [27:0]        b,
-  input  logic signed [11:0] shift_base,
-  input  logic signed [9:0]  exp_a,
-  input  logic signed [9:0]  exp_b,
+  input  logic signed [11:0] shift,
   input  logic               negate,
   input  logic               first,
   input  logic               use_other,
@@ -43,12 +41,8 @@ module hdc_rls_mac (
   // Operand registers and multiplier
   // --------------------------------------------------------------------------
 
-  logic               valid_q;
   logic [27:0]        a_q;
   logic [27:0]        b_q;
-  logic signed [11:0] base_q;
-  logic signed [9:0]  exp_a_q;
-  logic signed [9:0]  exp_b_q;
   logic signed [11:0] shift_q;
   logic               negate_q;
   logic               first_q;
@@ -56,14 +50,11 @@ module hdc_rls_mac (
   logic [55:0]        product;
 
   always_ff @(posedge clk) begin
-    valid_q  <= valid;
     a_q      <= a;
     b_q      <= b;
-    base_q   <= shift_base;
-    exp_a_q  <= exp_a;
-    exp_b_q  <= exp_b;
+    shift_q  <= shift;
     negate_q <= negate;
-    first_q  <= first;
+    first_q  <= first & valid;
     other_q  <= use_other;
   end
 
@@ -74,13 +65,10 @@ module hdc_rls_mac (
     .product (product)
   );
 
-  assign shift_q = base_q - 12'(exp_a_q) - 12'(exp_b_q);
-
   // --------------------------------------------------------------------------
   // Control alongside the multiplier
   // --------------------------------------------------------------------------
 
-  logic       valid_1;
   logic       zero_1;
   logic       sign_1;
   logic       saturate_1;
@@ -89,7 +77,6 @@ module hdc_rls_mac (
   logic       first_1;
   logic       other_1;
 
-  logic       valid_2;
   logic       zero_2;
   logic       sign_2;
   logic       saturate_2;
@@ -99,7 +86,6 @@ module hdc_rls_mac (
   logic       other_2;
 
   always_ff @(posedge clk) begin
-    valid_1    <= valid_q;
     zero_1     <= (a_q == '0) | (b_q == '0);
     sign_1     <= a_q[27] ^ b_q[27];
     saturate_1 <= shift_q < 0;
@@ -110,7 +96,6 @@ module hdc_rls_mac (
   end
 
   always_ff @(posedge clk) begin
-    valid_2    <= valid_1;
     zero_2     <= zero_1;
     sign_2     <= sign_1;
     saturate_2 <= saturate_1;
@@ -148,14 +133,12 @@ module hdc_rls_mac (
   logic        carry_q;
   logic [27:0] preload_q;
   logic        first_3;
-  logic        valid_3;
 
   always_ff @(posedge clk) begin
     addend_q  <= other_2 ? other_acc : addend;
     carry_q   <= negate_2 & ~other_2;
     preload_q <= preload;
     first_3   <= first_2;
-    valid_3   <= valid_2;
   end
 
   // --------------------------------------------------------------------------
@@ -173,9 +156,7 @@ module hdc_rls_mac (
   assign total       = {base, 1'b1} + {addend_q, carry_q};
 
   always_ff @(posedge clk) begin
-    if (valid_3) begin
-      acc <= total[64:1];
-    end
+    acc <= total[64:1];
   end
 
   // --------------------------------------------------------------------------

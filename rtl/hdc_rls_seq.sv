@@ -16,6 +16,8 @@ module hdc_rls_seq
   input  logic                    init_pending,
   input  logic                    coef_pending,
   input  logic                    resync_pending,
+  input  logic                    fetch_slot,
+  input  logic                    coef_slot,
   output logic                    init_taken,
   output logic                    coef_taken,
   output logic                    resync_taken,
@@ -26,7 +28,7 @@ module hdc_rls_seq
 
   // Row schedule
   output logic                    row_active,
-  output logic [7:0]              cycle,
+  output logic [8:0]              cycle,
   output logic                    row_regularise,
   output logic                    row_end,
   output logic                    fetch,
@@ -47,8 +49,8 @@ module hdc_rls_seq
   output logic [31:0]             row_cycles
 );
 
-  localparam logic [7:0] ROW_LAST   = 8'd246;
-  localparam logic [7:0] NEXT_FETCH = 8'd154;
+  localparam logic [8:0] ROW_LAST   = 9'd279;
+  localparam logic [8:0] NEXT_FETCH = 9'd166;
   localparam int         ACK_HOLD   = 2;
 
   typedef enum logic [2:0] {
@@ -86,9 +88,10 @@ module hdc_rls_seq
   // The send and release that end a block also serve a resync request.
   assign take_resync_end = row_end & block_last & resync_pending & ~peer_rst & ~resync_taken;
 
-  // A COEF write is taken in any state, so a write during a block reaches w
-  // at once and the block's rows leave that coefficient alone.
-  assign coef_apply = coef_pending & ~coef_taken;
+  // A COEF write is taken in any state, as soon as its entry of the dw ring
+  // passes the write point, so a write during a block reaches w within eight
+  // cycles and the block's rows leave that coefficient alone.
+  assign coef_apply = coef_pending & ~coef_taken & coef_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,14 +130,16 @@ module hdc_rls_seq
     end
   end
 
-  assign fetch      = (state == S_FETCH & ~load_row) | (row_active & (cycle == NEXT_FETCH) & ~row_regularise & (row_count != 7'd127) & adapt_en);
+  // The first row of a block is fetched at phase 6 and loaded at phase 7, so
+  // every row starts at phase 0 of the vector rings.
+  assign fetch      = (state == S_FETCH & ~load_row & fetch_slot) | (row_active & (cycle == NEXT_FETCH) & ~row_regularise & (row_count != 7'd127) & adapt_en);
   assign fetch_addr = (state == S_FETCH) ? '0 : row_count + 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       load_row <= 1'b0;
     end else begin
-      load_row <= (state == S_FETCH & ~load_row) | (row_active & (cycle == NEXT_FETCH) & ~block_last);
+      load_row <= (state == S_FETCH & ~load_row & fetch_slot) | (row_active & (cycle == NEXT_FETCH) & ~block_last);
     end
   end
 
@@ -210,7 +215,7 @@ module hdc_rls_seq
 
         S_ROW: begin
           if (cycle != ROW_LAST) begin
-            cycle <= cycle + 8'd1;
+            cycle <= cycle + 9'd1;
           end else if (block_last) begin
             release_after <= 1'b1;
             block_end     <= 1'b1;
