@@ -1,0 +1,189 @@
+.. ============================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ============================================================================
+
+=====================================
+Maribor-HDC Design Review Findings
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, in three
+passes: ordinary operation, limits and errors, and the budgets. A second
+review of the plan and requirements added cases R13 to R18. Each finding was
+shown with a failing case, and each has a fix and a test or run that covers it.
+The table below lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Q and lambda^n shrink by lambda in every row, so the block exponents
+       underflow after a few seconds at lambda = 0.999 and the reciprocal
+       becomes garbage.
+     - serious
+     - lambda^n is shifted back into [0.5, 1) after each row and the same
+       shift is added to the three partition exponents. k and the update are
+       unchanged.
+     - Bench run ``converge`` at the smallest lambda over many
+       renormalizations, coefficients bit-exact against the model after each
+       block; model run with a phi = 0 row.
+   * - R2
+     - adc_valid drops, g_dp_pipe closes and the engine finishes a block. A
+       one-cycle replica load meets a closed gate while the acknowledge
+       returns, so the next block is captured on the old coefficients.
+     - serious
+     - Coefficient registers and replicas are clocked behind g_dp_base, the
+       replicas copy on every edge, and the acknowledge follows the load.
+     - Bench run ``gaps``: a coefficient update arrives during a gap in
+       adc_valid, and the first output after the gap is checked.
+   * - R3
+     - Code 0x7FF gives x^2 that rounds to 512 in Q1.9 and wraps to -1.0;
+       codes 0x800 and 0x801 wrap in Q1.9 and Q1.13.
+     - serious
+     - Rounding saturates at 511 and 8191.
+     - Bench run ``fullscale`` with 0x7FF, 0x800 and 0x801 on both lanes,
+       checked bit-exactly; test vectors from the model in tests/cases.
+   * - R4
+     - Spending a spare stage moves cor_* to edge 13 while the error window
+       still opens six cycles after the basis window, so every block moves w
+       away from the optimum.
+     - serious
+     - The latency and the basis edge are constants of one package, and the
+       error delay is derived from them.
+     - Rows are not visible at the ports. Bench run ``converge`` checks the
+       coefficients after each block bit-exactly against the model, and any
+       misaligned row changes them.
+   * - R5
+     - adc_valid is low for one cycle at the last pair of window W-1. W is
+       kept, but its first two pairs take taps from the invalid pair.
+     - serious
+     - A history bit per pair (AND of adc_valid over the pair and the two
+       before it); a window with any low history bit is discarded.
+     - Bench run ``gaps`` with one-cycle gaps at each position around a window
+       boundary, CAPSTAT discard count and coefficients against the model.
+   * - R6
+     - Two back-to-back writes to the forgetting factor change the held word
+       while adp_clk may be loading it, and a read of status in the next cycle
+       can overtake the write.
+     - serious
+     - One ordered channel per destination domain, and hreadyout held low on
+       an access behind a crossing until the previous acknowledge has returned.
+     - Bench run ``ahb`` with back-to-back writes and a write followed at once
+       by a read, at several clock phase offsets.
+   * - R7
+     - From a random start with the g_dp_pipe enable at 0, dp_rst_n resets
+       the leaf flops but the gate passes no edge, so stale valid bits survive.
+     - serious
+     - Every enable register resets to the open state, and each minimum reset
+       length covers the synchronizer, the enable registers and two gated
+       edges.
+     - Bench runs ``resets`` (random start, minimum length) and sign-off's
+       gate-level runs from random and all-ones starts.
+   * - R8
+     - hresetn falls just after an hclk edge, hreadyout stays low into reset,
+       and a write accepted meanwhile ends OKAY but is lost.
+     - serious
+     - hreadyout is high and hresp OKAY while hresetn is low. The
+       hresetn-to-hreadyout arc has one bounded exception.
+     - Bench run ``resets``: hresetn alone during a waited read and during a
+       write.
+   * - R9
+     - Four capture macros in a 2 x 2 group are 67.2 um tall against a
+       northern band of about 42 um.
+     - serious
+     - One upright row of two back-to-back pairs with an 8 um channel, 41.4 x
+       33.6 um, along the north edge.
+     - The floorplan script and the floorplan check in CI (macro placement
+       and orientation).
+   * - R10
+     - Enable registers clocked at the controller output are fed from leaf
+       flops, so each fast domain's registers spread over about 300 ps.
+     - serious
+     - Enable registers are ordinary leaves of the always-on branch beside
+       their root gates, and the controller's counter sits on a branch padded
+       to the leaf latency.
+     - The skew measurement per fast domain on the routed design (not run
+       yet: the design is routed in a later stage).
+   * - R11
+     - At the slow corner the controller takes 88 ps in RVT and the root gate
+       42 ps; with a 260 to 300 ps tree the insertion is 340 to 430 ps.
+     - serious
+     - SLVT for controllers, root gates and tree buffers, clock wires
+       estimated on M5, and a budget of 55 + 25 + 230 ps plus 40 ps margin.
+     - The trial clock tree on the first placement (runs/), and the
+       insertion-delay measurement on the routed design later.
+   * - R12
+     - 10,000 scan flops take 3,700 um^2, so the die estimate leaves 0.037
+       um^2 per logic cell, below an INVx1.
+     - serious
+     - The area is estimated by cell type, and the first synthesis fixes the
+       core.
+     - The first synthesis's area report (runs/) and the utilization check in
+       CI.
+   * - R13
+     - With lambda = 0.99 and a pilot that repeats every 64 samples, half of
+       the 16 basis directions get no excitation. Q grows there with every
+       renormalization until its useful part falls below the last bit, and a
+       constant input gives phi = 0 and overflowing exponents.
+     - serious
+     - After each block, one extra update per basis index with phi = epsilon
+       in that position only, without forgetting and with dw unchanged. This
+       bounds Q in every direction.
+     - Model runs over 2,000 rows with the 64-sample pilot and with a constant
+       input; bench run ``converge`` (the regularization updates are part of
+       every block).
+   * - R14
+     - The error is measured with the saturated 10-bit coefficients while dw
+       is added to the unsaturated w, so w winds up past the largest code and
+       follows a later change about 50 blocks late.
+     - serious
+     - Each block starts with dw = w - w_applied and ends with w = w_applied +
+       dw.
+     - Model run with a coefficient that needs 1.2 times the largest code.
+   * - R15
+     - After a reset of one domain the coefficient and control copies of the
+       domains disagree, and nothing resends them, so the filter can stay at
+       zero or adaptation never restarts.
+     - serious
+     - When its own or its peer's reset ends, each sender resends its held
+       state, and captures wait until the coefficient load is acknowledged.
+     - Bench run ``recover``: each reset alone after convergence, then
+       coefficients and adaptation checked.
+   * - R16
+     - An AHB transfer in the first hclk cycle after hresetn rises is
+       accepted by the fabric while the block's synchronized reset still holds
+       it, so a write is lost and a read returns garbage.
+     - serious
+     - The address phase is registered in flops outside the synchronized
+       reset, and hreadyout is held low in that transfer's data phase until
+       the internal reset ends; the transfer is then performed.
+     - Bench run ``resets``: a write and a read in the first cycle after
+       hresetn rises.
+   * - R17
+     - After a long gap in adc_valid the first pairs take tap history from the
+       frozen stages of g_dp_pipe, and after a short gap from the samples
+       present during the gap, so the two cases follow different rules.
+     - moderate
+     - Invalid pairs are zero samples from the input register on, and
+       g_dp_pipe stays open until the output register holds an invalid pair,
+       so the tap history after any gap is zeros.
+     - Bench run ``gaps`` with a long and a short gap, outputs bit-exact
+       against the in-bench reference.
+   * - R18
+     - No mode times the fall of scan_en to the scan flops before the
+       at-speed launch pulse, so a flop whose scan enable is still high
+       shifts instead of capturing.
+     - serious
+     - The controller starts its two pulses a fixed 16 fast cycles after the
+       synchronized fall of scan_en.
+     - A timing run with scan_en not held constant, checking its delay to
+       every sink against that wait (not run yet: needs the scan-stitched
+       layout).

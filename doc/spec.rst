@@ -1,0 +1,2002 @@
+.. ============================================================================
+.. spec.rst : Maribor-HDC block specification
+.. ============================================================================
+
+==================================
+Maribor-HDC Block Specification
+==================================
+
+1 Design
+========
+
+Maribor-HDC cancels the harmonic distortion of one RF-sampling receiver
+channel. It is a hard macro placed once per ADC channel. Two 12-bit samples
+enter in every dp_clk cycle (2.125 GS/s at 1.0625 GHz). The block forms a
+memory-polynomial basis of orders 2 to 5 with four memory taps each, filters
+it with 16 coefficients, and subtracts the result from the delayed input. Two
+corrected 13-bit samples leave in every cycle, at a fixed latency and without
+stalls.
+
+In the background the block observes the residual in the pilot-tone band,
+captures blocks of 128 observation rows and adapts the coefficients with a
+block recursive least-squares (RLS) engine on adp_clk. An AHB-Lite responder
+on hclk sets the forgetting factor and the enables, loads and reads back the
+coefficients, and reports status.
+
+The block is one flat level, ``maribor_hdc``, in the ASAP7 kit, with ten SRAM
+macros and about 53,000 standard cells. Its ports, port timing, registers and
+AHB-Lite behaviour are specified in the Maribor-HDC Interface Description and
+are not repeated here.
+
+2 Units
+=======
+
+The units, their clock domains and their planned sizes are listed below.
+TAPS, the number of memory taps per order, sets the size. It is 4, and 3 is
+accepted. The basis count is NB = 4 x TAPS. Cells are counted at the first
+synthesis, and TAPS is then set to the value whose count lies nearest 53,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 38 10
+
+   * - Unit
+     - Module
+     - Domain
+     - Content
+     - Cells
+   * - Basis generator
+     - hdc_basis
+     - dp_clk
+     - Input register, x^2 to x^5 per lane, tap delay line, rounding to 14
+       and 10 bits
+     - 9,000
+   * - Reconstruction filter
+     - hdc_filter
+     - dp_clk
+     - Coefficient registers and replicas, 2 x NB products, two adder trees,
+       input delay line, subtraction and saturation, coefficient receive side
+     - 24,000
+   * - Observation unit
+     - hdc_observe
+     - dp_clk
+     - fs/4 mixer, integrators over 64 samples, row assembly
+     - 3,000
+   * - Capture buffer
+     - hdc_capture
+     - dp_clk, adp_clk
+     - Four cap_ram, window counter, capture start rule, block handshake
+     - 1,000
+   * - RLS engine
+     - hdc_rls
+     - adp_clk
+     - Two MAC lanes, reciprocal unit, sequencer, vector registers, six
+       cov_ram, shadow register
+     - 14,000
+   * - Control port
+     - hdc_ahb, hdc_regs, hdc_link_adp, hdc_link_dp
+     - hclk, adp_clk, dp_clk
+     - AHB-Lite responder, registers, one ordered link to each fast domain
+     - 1,500
+   * - Clocking and reset
+     - hdc_clock_ctrl, hdc_hclk_mux, hdc_icg, hdc_reset_sync, hdc_sync
+     - all
+     - Two at-speed clock controllers, hclk test multiplexer, root clock
+       gates, reset synchronizers, synchronizers
+     - 500
+
+3 Number Formats
+================
+
+All values are two's-complement integers. The Q notation gives only the
+meaning of a value. Rounding and saturation are defined as follows. The
+reference model in model/ uses exactly these operations, and the RTL matches
+it bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operation
+     - Definition
+   * - rnd(v, s)
+     - (v + 2^(s-1)) >> s, with an arithmetic shift (round half up).
+       rnd(v, 0) = v.
+   * - sat(v, w)
+     - v clamped to [-2^(w-1), 2^(w-1) - 1]
+
+4 Data Path
+===========
+
+The data path takes a pair of 12-bit ADC samples in every dp_clk cycle and
+returns a pair of corrected 13-bit samples. The basis generator (hdc_basis)
+forms the powers 2 to 5 of each sample and their memory taps. The
+reconstruction filter (hdc_filter) multiplies the basis values by the
+coefficients, sums them and subtracts the sum from the delayed sample. Lane 0
+carries the earlier sample of a pair (sample 2t at cycle t) and lane 1 the
+later one (sample 2t+1). The pipeline advances in every cycle and never
+stalls.
+
+4.1 Formats
+-----------
+
+The formats of the data path are listed below with the weight of the least
+significant bit.
+
+==================  =====  =======  =========================================
+Quantity            Bits   Format   Value of code v
+==================  =====  =======  =========================================
+Sample x            12     Q1.11    v / 2^11
+Power p2 to p5      16     Q1.15    v / 2^15
+Basis value b14     14     Q1.13    v / 2^13 (observation unit)
+Basis value b10     10     Q1.9     v / 2^9 (filter)
+Coefficient c       10     Q-1.11   v / 2^11, from -0.25 to 0.2495
+Corrected sample    13     Q2.11    v / 2^11
+==================  =====  =======  =========================================
+
+4.2 Basis Generator
+-------------------
+
+The powers of a sample x are formed as follows.
+
+::
+
+    p2 = sat(rnd(x * x,   7), 16)
+    p3 = sat(rnd(p2 * x,  11), 16)
+    p4 = sat(rnd(p2 * p2, 15), 16)
+    p5 = sat(rnd(p4 * x,  11), 16)
+
+Only p2 can leave its range, for x = -2048, whose square rounds to 32768 and
+saturates to 32767. p2 and p4 are never negative. Each power pk is then
+rounded to the two basis formats with saturation.
+
+::
+
+    b14 = sat(rnd(pk, 2), 14)
+    b10 = sat(rnd(pk, 6), 10)
+
+A 16-bit power can reach the positive limit but never the negative one, so
+full-scale samples give 8191 and 511 instead of wrapping to the most negative
+code. The full-scale codes give the values below, which verification checks
+on both lanes.
+
+==========  ==============================  ============================  ========================
+Code        p2, p3, p4, p5                  b14 (orders 2 to 5)           b10 (orders 2 to 5)
+==========  ==============================  ============================  ========================
+0x7FF       32736, 32720, 32704, 32688      8184, 8180, 8176, 8172        511, 511, 511, 511
+0x800       32767, -32767, 32766, -32766    8191, -8192, 8191, -8191      511, -512, 511, -512
+0x801       32736, -32720, 32704, -32688    8184, -8180, 8176, -8172      511, -511, 511, -511
+==========  ==============================  ============================  ========================
+
+Basis index i = (k - 2) x TAPS + m holds x(n - m)^k for order k = 2 to 5 and
+tap m = 0 to TAPS - 1, where n is the lane's own sample. The taps of a pair
+at cycle t reach back into the previous two pairs, as listed below for
+TAPS = 4. With TAPS = 3 the last column is dropped.
+
+=======  =========================  ==========  ==========  ==========
+Lane     m = 0                      m = 1       m = 2       m = 3
+=======  =========================  ==========  ==========  ==========
+0        x(2t), lane 0 of t         lane 1 of   lane 0 of   lane 1 of
+                                    t-1         t-1         t-2
+1        x(2t+1), lane 1 of t       lane 0 of   lane 1 of   lane 0 of
+                                    t           t-1         t-1
+=======  =========================  ==========  ==========  ==========
+
+The basis buses hold NB values per lane, lane 0 first. Value i of lane l
+occupies bits (l x NB + i) x W to (l x NB + i) x W + W - 1, with W = 14 on
+basis14 and W = 10 on basis10.
+
+Each pair carries a history bit, the AND of its valid bit and the valid bits
+of the pairs its taps reach. That is valid(t) & valid(t-1) & valid(t-2) with
+four taps, and valid(t) & valid(t-1) with three. Before the first pair after
+a reset every earlier pair counts as invalid. basis10, basis14, basis_valid
+and basis_hist of one pair leave the generator together at edge 6
+(BASIS_EDGE).
+
+4.3 Reconstruction Filter
+-------------------------
+
+For each lane the filter forms the exact sum s of c_i x b10_i over the NB
+basis values of that lane, which needs 24 bits. The corrected sample is then
+given by the rule below.
+
+::
+
+    cor = sat(x - rnd(s, 9), 13)    when CORR_EN = 1
+    cor = x                         when CORR_EN = 0 (sign-extended)
+    cor = 0                         for an invalid pair
+
+cor_valid is high for exactly the valid pairs. The same coefficient set and
+the same CORR_EN value apply to both lanes of a pair.
+
+4.4 Pipeline
+------------
+
+The pipeline is counted in dp_clk edges from the edge that captures a pair
+at the west ports. A pair captured at edge e leaves the output register at
+edge e + 12, so the latency is 12 cycles (LATENCY) against the limit of 14,
+and cor_valid is adc_valid delayed by exactly 12 cycles. The stages and
+their clock branches are listed below.
+
+=====  ==========================================================  =========
+Edge   Stage                                                       Clock
+=====  ==========================================================  =========
+0      Input register. x = adc_valid ? adc_sample : 0              g_dp_base
+1      x^2, partial products in carry-save form                    g_dp_base
+2      p2 (carry-propagate add, rounding, saturation)              g_dp_pipe
+3      p2 x and p2^2, partial products in carry-save form          g_dp_pipe
+4      p3 and p4                                                   g_dp_pipe
+5      p4 x, partial products in carry-save form                   g_dp_pipe
+6      p5, rounding of p2 to p5 to b14 and b10, taps               g_dp_pipe
+7      c_i x b10_i, partial products in carry-save form            g_dp_pipe
+8      c_i x b10_i (20 bits)                                       g_dp_pipe
+9      Sums of four products (22 bits), rounding half added        g_dp_pipe
+10     Sum of the groups (bits 23 to 9 kept)                       g_dp_pipe
+11     Subtraction from x, saturation, CORR_EN, zero if invalid    g_dp_pipe
+12     Output register, which drives cor_* directly                g_dp_pipe
+=====  ==========================================================  =========
+
+Every multiplier has two stages. The first forms the partial products and
+reduces them to carry-save form, and the second adds the two rows. The squares
+x^2 and p2^2 use a squarer, which forms each symmetric pair of partial
+products once. The sample is delayed alongside to edge 10 for the
+subtraction. The two spare cycles allowed by the latency limit are held for
+the west-to-east distance and the adder trees, and are spent only when a
+placed path shows the need. LATENCY and BASIS_EDGE are constants of one
+package, and every alignment that depends on them is derived from them.
+
+Control inputs are sampled at fixed edges of a pair's passage. A pair
+captured at edge e uses the coefficients held by the replica registers before
+edge e + 7 and the CORR_EN value present before edge e + 11.
+
+4.5 Coefficient Load
+--------------------
+
+The 160-bit coefficient word crosses from adp_clk as held data with a toggle
+handshake. Coefficient i occupies bits 10i + 9 to 10i. The coefficient
+registers and the two replica registers, one per lane beside that lane's
+multipliers, are clocked on g_dp_base, so a load is never lost while
+g_dp_pipe is shut. The replicas copy the coefficient registers on every edge.
+A load proceeds as follows.
+
+==========  ===================================================================
+Edge        Event
+==========  ===================================================================
+R           coef_req toggles on an adp_clk edge, after coef_data has been set
+A           The coefficient registers take coef_data. A is the third or
+            fourth dp_clk edge after R, behind the two-flop synchronizer.
+A + 1       The replicas hold the new set, coef_ack toggles and coef_changed
+            rises.
+A + 2       coef_changed falls.
+==========  ===================================================================
+
+coef_data must stay unchanged from the request toggle until the acknowledge
+toggle has been seen on adp_clk. Every load pulses coef_changed for one cycle,
+also when the new set equals the old. The first pair to meet the new set is
+the one captured at edge A - 5. The broadcast from the replicas to the
+multipliers is an ordinary single-cycle path with no exception.
+
+While dp sees adp_clk in reset, the request input is held low before the
+synchronizer, the acknowledge toggle and the record of the last request are
+cleared and no load is made. Both sides then start again from zero, and the
+first request after the reset is a toggle to one.
+
+4.6 Clock Gating
+----------------
+
+The data path from edge 2 on runs on g_dp_pipe, except the coefficient
+registers and the replicas. Its enable request is a register on g_dp_base
+that takes the OR of adc_valid at the port and the valid bit of every stage
+from edge 0 to edge 12. It drives the enable register of g_dp_pipe, so for a
+pair captured at edge e the gate passes edge e + 2, and after the last valid
+pair e it stays open up to edge e + 15. The output register takes the first
+invalid pair at edge e + 13, so by then every gated register holds the state
+of invalid pairs, which are zero samples, and the gate shuts. The taps of the
+first pairs after any gap therefore see zeros, exactly as if the pipeline had
+been clocked throughout with zero samples, and the corrected output does not
+depend on the length of the gap.
+
+4.7 Reset
+---------
+
+The data registers of the data path have no reset. While the dp_clk reset is
+asserted they are flushed with zero samples, which takes 13 edges, well
+within the minimum reset length. Because the root gates pass edges during
+reset, cor_valid is low from the second edge of the synchronized reset. A
+dp_clk reset clears the coefficient registers to zero, so the filter passes x
+unchanged until the sender's next load. After the reset the first pair sees
+zeros in its taps and a history bit of zero.
+
+5 Observation and Capture
+=========================
+
+The observation unit (hdc_observe) mixes the basis and error streams down
+from the pilot-tone band at a quarter of the sample rate and integrates them
+over windows of 64 samples. Each window yields two real rows, I and Q, which
+the capture buffer (hdc_capture) writes into its four two-clock macros. A
+block of 128 rows is then passed to the RLS engine on adp_clk, and the engine
+releases the buffer when it has read the block.
+
+The observation unit and the write port of the macros run on g_dp_obs, which
+is open only around a capture. The window counter, the start rule, the status
+counters and the dp half of the block handshake run on g_dp_base. The read
+port and the adp half of the handshake run on g_adp_base.
+
+5.1 Windows
+-----------
+
+A window is 32 consecutive pairs (64 samples) at the basis output, and a
+block is 64 windows (2,048 cycles). The index of a pair within its window is
+t = 0 to 31. A counter in hdc_capture gives every dp_clk cycle its place in
+the block. The counter is zero in the first cycle after the synchronized
+dp_clk reset ends and then counts every cycle without stopping, so the
+boundaries are fixed from the end of the dp_clk reset.
+
+At the ports the boundaries are as follows. Let R be the first dp_clk edge at
+which dp_rst_n is sampled high. The pair captured at the west ports on edge
+R - 5 + 32k is then the first pair of a window for every integer k, and the
+first pair of a block when k is a multiple of 64. Its corrected samples leave
+the east ports after edge R + 7 + 32k.
+
+5.2 Mixer and Integration
+-------------------------
+
+The mixer multiplies sample n by exp(-j pi n / 2). Lane 0 carries the even
+samples and feeds the I row, and lane 1 carries the odd samples and feeds the
+Q row. The signs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Row
+     - Lane
+     - Sign of pair t
+     - Entries
+   * - I
+     - 0
+     - (-1)^t
+     - NB basis sums of b14 of lane 0, one error sum of cor_sample0
+   * - Q
+     - 1
+     - -(-1)^t
+     - NB basis sums of b14 of lane 1, one error sum of cor_sample1
+
+For basis index i, the sums over a window are
+
+.. math::
+
+   B_I(i) = \sum_{t=0}^{31} (-1)^t\, b_{0,i}(t), \qquad
+   B_Q(i) = -\sum_{t=0}^{31} (-1)^t\, b_{1,i}(t)
+
+   E_I = \sum_{t=0}^{31} (-1)^t\, e_0(t), \qquad
+   E_Q = -\sum_{t=0}^{31} (-1)^t\, e_1(t)
+
+where b is the 14-bit basis value (Q1.13) and e the 13-bit corrected sample
+(Q2.11) of the same pair. A row holds the basis entries sat(rnd(B, 5), 14)
+and the error entry sat(rnd(E, 2), 16).
+
+The error of a pair leaves the filter ERROR_DELAY = LATENCY - BASIS_EDGE
+cycles after its basis values, six cycles with the present pipeline. The
+error integration of a window therefore opens six cycles after its basis
+integration, and both cover the same 32 pairs. Because ERROR_DELAY is derived
+from the two package constants, a change of the pipeline moves the error
+window with it.
+
+No entry can saturate. The basis values of orders 2 and 4 lie in 0 to 8,191,
+those of order 3 in -8,192 to 8,180 and those of order 5 in -8,191 to 8,172.
+Because 16 pairs of a window have each sign, every basis sum lies within
++/-261,952 and rounds to at most +/-8,186. Every error sum lies within
++/-131,056 and rounds to at most +/-32,764. The RTL therefore has no
+saturation logic.
+
+5.3 Discarded Windows
+---------------------
+
+A window is discarded when the history bit of any of its 32 pairs is low.
+The history bit covers the pair and the pairs that its taps reach back to, so
+a window can be discarded although all of its own pairs are valid. A single
+invalid pair at index p clears the history bits of pairs p, p + 1 and p + 2.
+The table gives the windows lost to one invalid pair near the boundary
+between windows W - 1 and W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Invalid pair
+     - Window W - 1
+     - Window W
+   * - t = 29 of W - 1
+     - discarded
+     - kept
+   * - t = 30 or 31 of W - 1
+     - discarded
+     - discarded
+   * - t = 0, 1 or 2 of W
+     - kept
+     - discarded
+
+A discarded window writes no row. The block goes on with the next window
+until 128 rows have been written, so a block with discarded windows spans
+more than 2,048 cycles. Every window discarded during a capture is counted
+in CAPSTAT.DISCARDED, including those of a capture that is abandoned, and
+every block written in full is counted in CAPSTAT.CAPTURED.
+
+5.4 Row Format
+--------------
+
+For each kept window the I row and then the Q row are written, at
+consecutive addresses from 0 to 127. A row occupies the same address in all
+four macros, and macro j holds basis entries 4j to 4j + 3 and four bits of
+the error entry, as listed below. Basis entries and the error entry are
+two's-complement codes. The write mask is all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits of word j
+     - Content
+   * - 13:0
+     - basis entry 4j
+   * - 27:14
+     - basis entry 4j + 1
+   * - 41:28
+     - basis entry 4j + 2
+   * - 55:42
+     - basis entry 4j + 3
+   * - 59:56
+     - error entry bits 4j + 3 to 4j
+   * - 63:60
+     - zero
+
+On the read port, rd_data[64j + 63 : 64j] is word j of the row at rd_addr.
+rd_data is registered in the macros and is valid in the adp_clk cycle after
+the cycle in which rd_en is high.
+
+5.5 Capture Start
+-----------------
+
+A capture starts only at a block boundary, that is, in the cycle in which the
+first pair of a block is at the basis output. All of the following must hold:
+
+- capture_en, the dp copy of CTRL.ADAPT_EN, is 1.
+- The RLS engine has released the buffer.
+- coef_changed was low in each of the 14 cycles before the boundary cycle
+  (COEF_QUIET_CYCLES). A dp_clk reset counts as a change.
+
+The decision is taken three cycles before the boundary, so that g_dp_obs
+passes the edge before the first window, on which the observation unit sees
+capturing low and clears its control state. A decided start or a capture in
+progress is abandoned when capture_en is low or coef_changed is high in any
+cycle after the decision and before the cycle of its last row, and whenever
+dp sees adp_clk in reset. Every row of a block therefore rests on one
+coefficient set. An abandoned capture passes no block, the buffer stays
+released unless adp_clk was reset, and the next capture starts again at
+address 0.
+
+The cycles of a capture are listed below, counted from the boundary cycle
+n0, for a block in which window w is the last of the 64 kept windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cycle
+     - Event
+   * - n0 - 3
+     - start decided, from the conditions above
+   * - n0 - 2
+     - obs_req high
+   * - n0 - 1
+     - g_dp_obs enable register high
+   * - n0
+     - first gated edge, capturing high, pair t = 0 of window 0 at the
+       basis output
+   * - n0 + 32k + 38
+     - I row of window k written, if kept
+   * - n0 + 32k + 39
+     - Q row of window k written, if kept
+   * - n0 + 32w + 40
+     - capturing and obs_req low, block-full toggle sent
+   * - n0 + 32w + 41
+     - last edge passed by g_dp_obs
+
+With no discarded window, w = 63 and the block ends in cycle n0 + 2,056. The
+window that is open when the block fills is dropped.
+
+With a stimulus that repeats every 2,048 cycles, gaps in adc_valid included,
+every block starts with the same pair of the period and holds the same rows
+and the same number of discarded windows, whatever the latency of the
+handshake.
+
+5.6 Block Handshake
+-------------------
+
+The dp side toggles a block-full flag when the last row is written. On the
+adp side the toggle passes a two-flop synchronizer and one more register,
+and then sets block_ready, which stays high until the engine pulses
+release_block for one adp_clk cycle. The pulse flips a release toggle, which
+passes the same three stages into dp and marks the buffer released three to
+five dp_clk cycles after the pulse. The third stage on each side makes a
+toggle that the peer reset has cleared arrive no earlier than the peer reset
+flag, so the clear is never taken for an event.
+
+The engine reads rows only while block_ready is high. No row is written
+between the block-full toggle and the next release, so the read port never
+meets a write to the block it reads. The signals of the handshake are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Signal
+     - Domain
+     - Meaning
+   * - block_ready
+     - adp
+     - A full block waits in the buffer. Set three to five adp_clk cycles
+       after the last row is written, cleared in the cycle after
+       release_block.
+   * - release_block
+     - adp
+     - One-cycle pulse from the engine. The buffer may be overwritten.
+   * - rd_en, rd_addr
+     - adp
+     - Read of one row of all four macros.
+   * - rd_data
+     - adp
+     - The row, one cycle after rd_en.
+
+5.7 Handshake Resets
+--------------------
+
+A reset of either domain drops the handshake, as the table below shows.
+After any reset the buffer counts as held by the engine, so the engine must
+pulse release_block once before the first capture. A pulse that arrives
+while adp sees dp in reset is ignored and must be repeated after that flag
+falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - dp side
+     - adp side
+   * - dp_rst_n
+     - Window counter, start rule, capture, toggles and CAPSTAT cleared.
+       Buffer not released.
+     - While adp sees dp in reset, block_ready is low and the release
+       toggle is cleared.
+   * - adp_rst_n
+     - While dp sees adp in reset, the capture is abandoned, the buffer is
+       not released and the block-full toggle is cleared.
+     - block_ready low, release toggle cleared.
+
+When dp_rst_n falls within a few cycles after a block has been written, the
+block-full toggle can reach adp before the reset flag. block_ready is then
+high for one or two adp_clk cycles and falls without a release. The engine
+drops any block while it sees dp in reset.
+
+5.8 Implementation
+------------------
+
+Each integrator runs r(t) = v(t) - r(t - 1), which is the mixed sum times
+(-1)^t, so its 14-bit input needs no sign. Its start value holds the half LSB
+of the final rounding, so an entry is a bit slice of the integrator. Basis
+integrators have 19 bits and error integrators 18 bits, which is exact for
+the entries because the sums are taken modulo the integrator width.
+
+Tap m of lane 1 is tap m - 1 of lane 0 in the same cycle, so the Q sum of
+tap m is minus the I sum of tap m - 1. Only tap 0 has its own Q integrator,
+and the other Q entries are formed as -I, plus one when the I sum lay
+exactly on a rounding tie. The unit thus has 20 basis and 2 error
+integrators. The I and Q basis results are held from the end of the window
+until the error sums are final six cycles later.
+
+6 RLS Engine
+============
+
+The RLS engine (hdc_rls) adapts the 16 filter coefficients from the blocks of
+128 observation rows that the capture buffer holds. It runs an exponentially
+weighted recursive least-squares update per row on adp_clk, with two MAC lanes,
+a reciprocal unit and a sequencer. The engine keeps Q = lambda^n P, the inverse
+covariance scaled by the running product of the forgetting factor, so no row
+needs a division by lambda. With v = Q phi, one row computes
+
+::
+
+   x = lambda^n + phi^T v      r = 1 / x      k = r v
+   e = d - phi^T dw            dw <- dw + k e
+   Q <- Q - k v^T
+
+where lambda^n already includes the current row's factor. Q is held as three
+8 x 8 partitions (Q11, Q12, Q22) of 28-bit mantissas with one exponent each.
+Bank A and bank B each hold the three partitions in three cov_ram macros.
+Every row reads one bank, writes the updated partitions into the other, and
+the banks swap after the row. After the rows of a block the engine runs 16
+regularization updates, rounds w into the 160-bit shadow register and sends
+it to dp_clk.
+
+The arithmetic below is bit-exact. The reference model in model/ implements
+exactly these rules, and the RTL matches it bit for bit.
+
+6.1 Notation
+------------
+
+The operations rnd(v, s) and sat(v, w) are those of section 3. The engine
+also uses the operations below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Operation
+     - Meaning
+   * - v >> s
+     - arithmetic right shift, rounding towards minus infinity
+   * - A[h:l]
+     - bits h to l of A, read as a signed number of h - l + 1 bits
+   * - clampE(v)
+     - v limited to [-512, 511], the range of a 10-bit exponent
+   * - rsb(v, n)
+     - redundant sign bits of an n-bit word, the bits after the sign bit that
+       equal it before the first one that differs (n - 1 for 0 and for -1)
+   * - term(a, b, s)
+     - the product a b as it enters an accumulator, defined in section 6.3
+   * - norm(A, T)
+     - the float result of an accumulator A of weight 2^T, defined in
+       section 6.3
+
+6.2 Formats
+-----------
+
+Each quantity of the engine has the format given below. A float is a 28-bit mantissa m and
+a 10-bit exponent E with the value m 2^E. Units are codes of the row entries,
+so phi is in 14-bit basis codes and d in 16-bit error codes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Quantity
+     - Format
+     - Meaning
+   * - phi_i
+     - 14 bits
+     - row basis value, from the capture row
+   * - d
+     - 16 bits
+     - row error value, from the capture row
+   * - lambda
+     - 16 bits unsigned
+     - LAMBDA register, value lambda / 2^16, at least 0x8000
+   * - L
+     - 28 bits, [2^26, 2^27)
+     - lambda^n, value L / 2^27, renormalized after every row
+   * - L'
+     - 28 bits, [2^25, 2^27)
+     - lambda^n of the current row, before renormalization
+   * - Q partition
+     - 64 x 28 bits, E 10 bits
+     - entry (i, j) at macro address 8i + j, value m 2^E. Q11 and Q22
+       keep only the entries with i <= j
+   * - v_i, k_i, e, x, r
+     - float
+     - per-entry mantissa and exponent
+   * - w_i, dw_i
+     - 28 bits
+     - LSB 2^-17 coefficient code, range -1024 to just under +1024 codes
+   * - c_i (shadow)
+     - 10 bits
+     - coefficient code sent to the filter
+
+A row relates the coefficient codes to the error by d = phi^T c / 2^10 in the
+units above, because the filter weights c_i / 2^11 and b10_i / 2^9, the rows
+average over 32 samples and d has four times the resolution of a corrected
+sample. The engine therefore forms phi^T dw with a weight of 2^-27 against d.
+
+6.3 Lane Operation
+------------------
+
+Every step of a row is a sequence of lane operations. An operation multiplies
+two 28-bit operands a and b, aligns the product with a right shift s and adds
+it to the 64-bit accumulator, or to a preload c 2^24 for the first term of a
+sum. The aligned product is
+
+::
+
+   term(a, b, s) = 0                     if a = 0 or b = 0
+                 = +2^62 or -2^62        if s < 0 (sign of a b)
+                 = (a b) >> min(s, 63)   otherwise
+
+A negated term is -term(a, b, s). A negative shift means the product is too
+large for the sum's scale, and the saturated term then saturates the result.
+
+A result is taken from the accumulator A in one of two ways. A fixed-point
+result at point p is sat(rnd(A, p), 28). A float result of an accumulator of
+weight 2^T is
+
+::
+
+   norm(A, T):  n = rsb(A, 64)
+                m = sat(rnd(A 2^n, 36), 28)
+                E = clampE(T + 36 - n)
+
+A non-zero mantissa then has a magnitude from 2^26 to 2^27, and one that
+rounding carries beyond 2^27 - 1 saturates there.
+
+6.4 Row Update
+--------------
+
+The steps of one row use the exponents E11, E12 and E22 that the partitions
+have at the start of the row. The operand phi_i always enters a multiplier as
+phi_i 2^14.
+
+1. Forgetting. L' = sat(rnd(L lambda_r, 16), 28). The factor lambda_r is the
+   LAMBDA value, or 2^16 in a regularization update and in a row that starts
+   with any partition exponent at -24 or above (forgetting hold). A LAMBDA
+   write applies to every row whose forgetting step, in cycle 1 of the row,
+   comes after the write has reached adp.
+
+2. v = Q phi. With MA = max(E11, E12) and MB = max(E12, E22), v is formed as
+   follows.
+
+   ::
+
+     v_i     = norm( sum_j term(Q11[i][j], phi_j 2^14,     MA - E11)
+                   + sum_j term(Q12[i][j], phi_(8+j) 2^14, MA - E12), MA - 14 )
+     v_(8+j) = norm( sum_i term(Q12[i][j], phi_i 2^14,     MB - E12)
+                   + sum_l term(Q22[j][l], phi_(8+l) 2^14, MB - E22), MB - 14 )
+
+3. Denominator. With TS = max(max(E11, E12, E22) + 3, -53), x is formed as
+   follows.
+
+   ::
+
+     x = norm( term(L', 2^26, TS + 53)
+             + sum_i term(v_m,i, phi_i 2^14, TS + 14 - v_E,i), TS )
+
+   The first term is lambda^n of the row. TS keeps every term's shift at zero
+   or above.
+
+4. Reciprocal, r = 1/x, in the reciprocal unit (section 6.5).
+
+5. Gain, prior error and coefficient correction, as follows.
+
+   ::
+
+     k_i  = norm( term(r_m, v_m,i, 0), r_E + v_E,i )
+     e    = norm( d 2^24 - sum_i term(dw_i, phi_i 2^14, 17), -24 )
+     dw_i = sat(rnd( dw_i 2^24 + term(k_m,i, e_m, -51 - k_E,i - e_E), 24 ), 28)
+
+   e uses dw from before this row. The dw update is left out in regularization
+   updates and for a coefficient that a COEF write has set during the block.
+
+6. Covariance update, Q <- Q - k v^T, into the other bank. Each partition p is
+   written at its write exponent W_p (section 6.6), and each of its 136
+   distinct entries is formed as follows.
+
+   ::
+
+     A      = m_old 2^24 - term(k_m,a, v_m,b, E_p - 24 - k_E,a - v_E,b)
+     m_new  = sat(rnd(A, 36 - f_p), 28)      f_p = min(max(12 - (W_p - E_p), 0), 63)
+
+   The pair (a, b) of each entry follows from the order in which the lanes
+   meet the entries (section 6.11) and is given below. An entry of Q11 or
+   Q22 is computed once, at (i, j) with i <= j, so both partitions stay
+   exactly symmetric.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 34 22 22 22
+
+      * - Entries
+        - a
+        - b
+        - Lane
+      * - Q11 (i, j), i <= j, j - i <= 4
+        - j
+        - i
+        - A
+      * - Q11 (i, j), j - i >= 5
+        - i
+        - j
+        - A
+      * - Q12 (i, j), (i - j) mod 8 from 1 to 4
+        - i
+        - 8 + j
+        - A
+      * - Q12 (i, j), other
+        - 8 + j
+        - i
+        - B
+      * - Q22 (i, j), i <= j, j - i <= 4
+        - 8 + j
+        - 8 + i
+        - B
+      * - Q22 (i, j), j - i >= 5
+        - 8 + i
+        - 8 + j
+        - B
+
+7. Renormalization of lambda^n. If L' < 2^26 then L = 2 L' and every partition
+   exponent becomes clampE(W_p + 1). Otherwise L = L' and the exponents become
+   W_p. Scaling Q and lambda^n together leaves k and the update unchanged.
+
+6.5 Reciprocal Unit
+-------------------
+
+The denominator arrives normalized from step 3, so for x > 0 its mantissa
+x_m lies in [2^26, 2^27) and f = x_m / 2^26 lies in [1, 2). The six bits after
+the leading one, x_m[25:20], index a 64-entry seed table with 10-bit entries,
+given by the rule below.
+
+::
+
+   seed(i) = round(2^17 / (129 + 2i))        (1016 for i = 0, 514 for i = 63)
+
+This is 2^10 over the midpoint of the interval of f, so the seed's relative
+error is below 2^-6.9. Two Newton iterations follow on lane A. The second uses
+1 - f y1 = eps^2, so its operand is eps squared.
+
+::
+
+   Y0 = seed(x_m[25:20]) 2^16                          y0 2^26
+   E  = (2^44 - term(x_m, Y0, 8))[39:12]               eps = 1 - f y0, as eps 2^32
+   Y1 = (Y0 2^24 + term(Y0, E, 8))[51:24]              y1 = y0 (1 + eps)
+   E2 = (term(E, E, 8))[51:24]                         eps^2 2^32
+   Y2 = (Y1 2^24 + term(Y1, E2, 8))[51:24]             y2 = y1 (1 + eps^2)
+
+   r_m = Y2 if x_m > 0, else 0       r_E = clampE(-x_E - 52)
+
+The relative error of r is below 2^-24 over every x_m.
+
+6.6 Block-Floating-Point Renormalization
+----------------------------------------
+
+Each partition keeps a normalizing shift n_p. While a partition is written,
+the OR of its mantissas' magnitude bits (m[26:0] XOR the sign) is collected,
+and after the row n_p = rsb of that OR minus 1, the smallest redundant sign
+count of any written mantissa less one. n_p lies in [-1, 26] and is 26 for a
+partition of zeros. The next row writes the partitions at the exponents
+below.
+
+::
+
+   W11 = clampE(E11 - n11)
+   W22 = clampE(E22 - n22)
+   W12 = max( clampE(E12 - n12), floor((W11 + W22 + 1) / 2) )
+
+The largest mantissa of each partition thus lands in [2^25, 2^26). The
+normalization takes effect at the partition's next write, as the macros are
+never rewritten for it. The second term of W12 keeps room for Q12 to grow,
+because in a positive semidefinite Q the magnitude of Q12(i, j) is at most
+sqrt(Q11(i, i) Q22(j, j)). With it, W_p - E_p never exceeds 1, so the 28-bit
+mantissa keeps one guard bit.
+
+6.7 Regularization and Forgetting Hold
+--------------------------------------
+
+After the rows of a block the engine runs 16 regularization updates. Update i
+is a row with phi = epsilon e_i, lambda_r = 2^16 and no dw update, so it adds
+epsilon^2 to the information in direction i without data and without
+forgetting. epsilon is 128. This bounds P in a direction that the rows do not
+excite at about (lambda^-128 - 1) / epsilon^2, which is 1.6e-4 at lambda = 0.99.
+With rows of about 2^10 codes, P in an excited direction is near 2^-31, so the
+spread inside a partition stays near 2^19 and well inside the 28-bit mantissa.
+Because dw is left alone, the updates only slow the adaptation in weakly
+excited directions and move no coefficient. For rows of 64 codes the slowing
+is about 3%.
+
+Below lambda of about 0.93 the growth of lambda^-128 per block is too large
+for 16 updates to pull back with 28-bit mantissas. A row therefore runs
+without forgetting whenever it starts with a partition exponent at -24 or
+above. In normal operation (lambda from 0.95 up) the exponents stay at -30 or
+below and the hold never acts. At lambda = 0.5 with a constant input it keeps
+the exponents within [-46, -24].
+
+6.8 Coefficient Correction
+--------------------------
+
+The engine holds w as the shadow plus dw, w_i = c_i 2^17 + dw_i. Between blocks
+dw therefore equals w - w_applied, the start value of the next block's
+correction, and the block's last row leaves w = w_applied + dw. A send rounds w
+into the shadow, one entry per cycle, as follows.
+
+::
+
+   w_i  = sat(c_i 2^17 + dw_i, 28)
+   c_i  = sat(rnd(w_i, 17), 10)
+   dw_i = w_i - c_i 2^17
+
+A saturated coefficient keeps its excess in dw, so the rows see the applied
+value and w settles at the least-squares optimum instead of winding up. A COEF
+write sets w_i to the written code with a zero fraction, dw_i = (code - c_i)
+2^17, and asks for a send. The write reaches dw when the entry passes the
+head of its ring, within eight cycles. A write during a block freezes dw_i
+until the next block starts, so the rows still in progress leave that
+coefficient alone.
+The written code reaches the shadow, and so the COEF reads, in the next send.
+That send starts as soon as the engine is idle and no load is outstanding, or
+at the end of the block in progress.
+
+6.9 Start Values, INIT and Reset
+--------------------------------
+
+The start values are given below. They make P0 = Q0 / lambda^n = 2^-14 I,
+which is 1 / epsilon^2, the same prior as the regularization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Start value
+   * - Q11, Q22
+     - diagonal 2^25, zero elsewhere
+   * - Q12
+     - zero
+   * - E11, E12, E22
+     - -40
+   * - n11, n12, n22
+     - 0
+   * - L
+     - 2^26 (lambda^n = 0.5)
+
+The start matrix is never written to the macros. Until the first row after
+INIT or reset has been written, reads of the covariance return it instead of
+the macro data. INIT restores the start values, clears ROWCYC[31:16] and
+leaves w as it is. It is taken between blocks, after any block in
+progress and any pending send. Reset does the same, and also sets the shadow
+and dw to zero and selects bank A. The dw rings are cleared one entry per
+cycle while the reset is held, which the minimum reset length covers.
+
+6.10 Special Rows
+-----------------
+
+A row with phi = 0 gives v = 0, x = lambda^n and k = 0, so Q and dw stay as
+they are and only the forgetting acts. A constant input repeats the same rows,
+so P grows in the directions they do not excite until the regularization or
+the forgetting hold bounds it. A denominator that is not positive, which only
+a Q that has lost positive definiteness can give, sets r = 0 and the row then
+changes nothing but lambda^n.
+
+6.11 Row Schedule
+-----------------
+
+A row takes 280 adp_clk cycles, against the limit of 300, and the row time
+scales with NB^2.
+Both lanes issue one operation per cycle, and a lane's result can be used 7
+cycles after its issue. Each lane's accumulate loop must close in one adp_clk
+cycle, so it holds one 64-bit adder and its register with at most a 2:1
+multiplexer inside. The vectors phi, v, k and dw are held in rings of
+eight entries (indices 0 to 7 and 8 to 15) that turn on every cycle. Entry i
+or 8 + i is at the head of its ring whenever the ring phase, a count of
+engine cycles modulo 8, equals i, and every row starts at phase 0. The
+schedule takes each entry as it passes the head, so the vector registers
+need no read multiplexers. The row's cycles are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 12 10 10
+
+   * - Cycles
+     - Operation
+     - Lanes
+     - Products
+     - Count
+   * - 0 to 1
+     - first covariance reads, L' on lane A
+     - A
+     - 1
+     - 2
+   * - 2 to 137
+     - v = Q phi in eight groups of 17 cycles. Lane A takes row i of Q11
+       then of Q12, lane B column i of Q12 then row i of Q22, both with the
+       phi entry at the head
+     - A, B
+     - 256
+     - 136
+   * - 137 to 146
+     - x, nine terms on lane A, eight on lane B, then lane B's sum added
+       into lane A
+     - A, B
+     - 17
+     - 10
+   * - 145 to 160
+     - e = d - phi^T dw on lane B
+     - B
+     - 16
+     - 16, overlapped
+   * - 147 to 169
+     - normalization of x, seed, two Newton iterations on lane A
+     - A
+     - 4
+     - 23
+   * - 170 to 177
+     - k = r v
+     - A, B
+     - 16
+     - 8
+   * - 178 to 183
+     - the k rings fill
+     -
+     - 0
+     - 6
+   * - 184 to 223
+     - Q11 on lane A, half of Q12 and dw 8 to 15 on lane B
+     - A, B
+     - 76
+     - 40
+   * - 224 to 267
+     - dw 0 to 7 and the other half of Q12 on lane A, Q22 on lane B
+     - A, B
+     - 76
+     - 44
+   * - 268 to 279
+     - last covariance writes
+     -
+     - 0
+     - 12
+   * - Total
+     -
+     -
+     - 462
+     - 280
+
+A group of v = Q phi takes 17 cycles, so each v entry is written one ring
+position after the previous one and the ring stays in index order. The next
+row's phi and d are read from the capture buffer in cycle 166 and loaded in
+cycle 167, after e has used the current row's values. The first row of a
+block is fetched at phase 6, so that it starts at phase 0.
+
+In the covariance update the k rings stay in index order, while the v ring
+in use (indices 0 to 7 in cycles 184 to 223, 8 to 15 in cycles 224 to 267)
+loops through one extra stage and falls back by one entry every nine
+cycles. In window w (w = 0 to 4) of either half, a lane therefore meets
+k_a and v_(a - w) at phase a, eight pairs a window, with one cycle skipped
+between windows. The windows sweep the wrapped diagonals of each 8 x 8
+block, so every distinct entry is met exactly once, and lane A and lane B
+never use the same macro in one cycle. The pairs (a, b) of step 6 follow
+from this order. Lane B updates dw 8 to 15 in the cycles that its Q12 sweep
+leaves free, and lane A updates dw 0 to 7 in window 0 of the second half.
+
+6.12 Block Sequence
+-------------------
+
+A block starts when the capture buffer signals a full block while ADAPT_EN is
+1. The engine reads row 0 (2 cycles), runs up to 128 rows and the 16
+regularization updates, waits until no coefficient load is outstanding, sends
+the shadow (16 cycles), waits for the acknowledge and only then releases the
+buffer. A block takes about 40,400 cycles, or 48 us. If ADAPT_EN falls during
+a block, the block stops at the next row boundary and goes on with its
+regularization, send and release. A full block found while ADAPT_EN is 0 is
+released unprocessed.
+
+6.13 Clocking and Handshakes
+----------------------------
+
+The engine, its macros and its registers run behind g_adp_rls. Its enable
+request rls_req is a register on g_adp_base that opens the gate while the
+engine is busy or has work waiting (a full block, INIT, a COEF write, a
+resend) and while adp is in reset. The logic that must run while the gate is
+closed is on g_adp_base. It holds the coefficient request toggle coef_req,
+the synchronizer of coef_ack, and the registers that hold INIT and COEF writes
+until the engine takes them. The shadow register only changes in a send,
+which waits until no request is outstanding, so the filter never loads a
+changing shadow. While dp is in reset coef_req is held at zero, as
+dp clears its acknowledge. After adp's own reset and after dp's reset ends,
+the engine sends the shadow again and then releases the capture buffer, so
+dp's first capture uses a known coefficient set.
+
+The engine supplies the STATUS and ROWCYC fields of the register map. BUSY
+is also high while a send is requested, and LOAD_PENDING covers a COEF write
+or send not yet done as well as a request not yet acknowledged. ROWCYC counts
+only the rows of captured data, so with the present schedule both of its
+fields read 280 once a block has run.
+
+7 Memories
+==========
+
+Every macro sits behind a wrapper, and the kit ships no usable model for
+either macro, so behavioural models with the LEF's exact ports serve the
+testbench. The two macro groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 20 8 18 28
+
+   * - Group
+     - Wrapper
+     - Macro, size
+     - Count
+     - Clocks
+     - Content
+   * - Capture buffer
+     - cap_ram
+     - fakeregfile_128x64, 8.36 x 33.6 um
+     - 4
+     - write g_dp_obs, read g_adp_base
+     - 128 rows of 256 bits, one 64-bit word of each row per macro
+   * - Inverse covariance
+     - cov_ram
+     - fakeram7_64x28, 14.63 x 6.0 um
+     - 6
+     - g_adp_rls
+     - three 8 x 8 partitions of 28-bit mantissas in each of two banks
+
+Both macros have a typical view only. Sign-off derates their timing by 10%,
+and every figure that rests on their timing or power is an estimate. That
+covers the timing of the paths to and from the macros, the macro power and
+the static IR drop that it causes. The pins of both macros lie on their left
+edge on M4, and their inputs need about 50 ps of hold at every corner, which
+hold buffers on the macro inputs provide. Each read port is registered in the
+macro, and its output is registered again before use.
+
+The wrappers hold the macro enables low while shift_en (test_mode AND
+scan_en) is high, so the macros stay idle while the chains shift. cap_ram
+gates both its write and read enables, and cov_ram gates its chip enable.
+
+8 Clocks, Modes and Test
+========================
+
+8.1 Clocks
+----------
+
+The block runs on four clocks. dp_clk, adp_clk and hclk are asynchronous to
+each other, and scan_clk comes from the test pins. The table below lists them
+with their setup uncertainty, 3% of the period, and the cells through which
+each one reaches its flops. The hold uncertainty of every clock is 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 9 10 39 20
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Path to the flops
+     - Modes
+   * - dp_clk
+     - 1.0625 GHz
+     - 0.941 ns
+     - 28.3 ps
+     - controller u_dp_ctrl, then one of g_dp_base, g_dp_pipe, g_dp_obs
+     - func, capture
+   * - adp_clk
+     - 850 MHz
+     - 1.176 ns
+     - 35.3 ps
+     - controller u_adp_ctrl, then one of g_adp_base, g_adp_rls
+     - func, capture
+   * - hclk
+     - 400 MHz
+     - 2.5 ns
+     - 75 ps
+     - test multiplexer u_hclk_mux
+     - func
+   * - scan_clk
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+     - both controllers and u_hclk_mux
+     - shift, capture
+
+Three modes are signed off. In func, test_mode is 0 and the three functional
+clocks run the logic. In shift, test_mode and scan_en are 1 and every flop
+shifts on scan_clk. In capture, test_mode is 1 and scan_en is 0. The domain
+selected by its test_occ pin then gets two pulses of its own clock, and the
+other flops capture on scan_clk. A pattern pulses only one domain, so
+dp_clk-to-adp_clk paths get no at-speed check in capture mode and keep the
+bound they have in func.
+
+8.2 Clock Controllers
+---------------------
+
+Each fast domain has its own controller (hdc_clock_ctrl). It holds two
+integrated clock gates (ICGx4_ASAP7_75t_SL), an OR2x2_ASAP7_75t_SL that joins
+their outputs, a two-flop synchronizer for scan_en, a five-bit pulse counter
+and a pulse register. The fast gate passes the fast clock and the scan gate
+passes scan_clk. The synchronizer, the counter and the pulse register run on
+the ungated fast clock, have no reset and are not scanned. They sit on a
+branch that is padded to the leaf latency of the domain, so that they do not
+widen its skew. The gate pins are driven as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Gate
+     - Enable pin (ENA)
+     - Test enable pin (SE)
+   * - Fast gate
+     - pulse register
+     - NOT test_mode
+   * - Scan gate
+     - test_mode AND (scan_en OR NOT test_occ)
+     - tied low
+
+The test pins then select one live gate in each mode, as listed below.
+test_occ stands for test_occ_dp in u_dp_ctrl and for test_occ_adp in
+u_adp_ctrl.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 11 10 10 21 22
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - test_occ
+     - Fast gate passes
+     - Scan gate passes
+   * - func
+     - 0
+     - any
+     - any
+     - every edge
+     - nothing
+   * - shift
+     - 1
+     - 1
+     - any
+     - nothing
+     - every edge
+   * - capture, pulsing domain
+     - 1
+     - 0
+     - 1
+     - two edges
+     - nothing
+   * - capture, other domain
+     - 1
+     - 0
+     - 0
+     - nothing
+     - every edge
+
+A pattern sets at most one of test_occ_dp and test_occ_adp, so only one
+domain pulses. The other fast domain captures on scan_clk, as the hclk flops
+do.
+
+8.3 Capture Pulses
+------------------
+
+Let S be the fast-clock edge at which the synchronized scan_en is first seen
+low. The counter is held at zero while the synchronized scan_en is high,
+counts one per fast edge from S on, and stops at 16. The pulse register is
+loaded on every fast edge with test_mode AND test_occ AND NOT scan_en_sync AND
+(count = 14 or 15), so it is high after the edges S+15 and S+16. The gate
+samples its enable while the clock is low, so it passes exactly the edges S+16
+(launch) and S+17 (capture), one fast period apart. No edge of the fast clock
+reaches the domain in shift mode, because the counter is cleared and the
+pulse register is low while scan_en is high.
+
+S is the second fast edge after scan_en falls at the pin, or the third when
+the first synchronizer flop resolves late. The launch edge therefore comes 17
+to 18 fast periods after the fall at the pin, which gives the times below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - dp_clk
+     - adp_clk
+   * - Launch edge after scan_en falls at the pin
+     - 16.0 to 16.9 ns
+     - 20.0 to 21.2 ns
+   * - Capture edge after scan_en falls at the pin
+     - 16.9 to 17.9 ns
+     - 21.2 to 22.3 ns
+   * - Settling time for scan_en at every scan flop (before the launch edge)
+     - 16.0 ns
+     - 20.0 ns
+   * - Shortest time scan_en must stay low (20 fast periods)
+     - 18.8 ns
+     - 23.5 ns
+
+A capture window of three scan_clk periods (30 ns) with scan_clk stopped
+covers either domain.
+
+8.4 hclk Test Multiplexer
+-------------------------
+
+hdc_hclk_mux is an AO22x2_ASAP7_75t_SL with an INVx1_ASAP7_75t_SL on its
+select. It passes hclk while test_mode is 0 and scan_clk while test_mode is 1.
+test_mode is static in every mode, so the multiplexer needs no glitch
+protection, and case analysis leaves one of its two arcs live.
+
+8.5 Root Gates
+--------------
+
+Behind its controller every sink of a fast domain sits behind exactly one root
+gate (hdc_icg, an ICGx4_ASAP7_75t_SL), so all branches have the same cell
+structure and balance alike. The root gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - Gate
+     - Domain
+     - Sinks
+     - Enable
+   * - g_dp_base
+     - dp_clk
+     - input stages, coefficient registers and replicas, handshakes,
+       enable registers
+     - always
+   * - g_dp_pipe
+     - dp_clk
+     - basis and filter stages from edge 2 on
+     - a pair in flight, one cycle ahead
+   * - g_dp_obs
+     - dp_clk
+     - observation unit, capture write port
+     - a capture in progress
+   * - g_adp_base
+     - adp_clk
+     - capture read port, handshakes, registers, enable registers
+     - always
+   * - g_adp_rls
+     - adp_clk
+     - RLS engine and cov_ram
+     - adaptation running
+
+Each enable is driven by one register on the always-on branch of its domain,
+placed beside its gate, with no logic between them. Its path arrives near the
+port's clock edge from a flop at full insertion delay, and its fan-in is one
+register. Every enable register resets to the open state, so the synchronous
+reset reaches every gated flop. The test enable pin of every root gate is
+shift_en, so all root gates pass scan_clk in shift mode. In idle, with the
+clocks running, adc_valid low and adaptation stopped, g_dp_pipe, g_dp_obs and
+g_adp_rls are shut, which sets the idle power given in section 12.
+
+8.6 Scan
+--------
+
+Scan uses the kit's SDFH flops, which have QN only and no reset, so every
+functional flop has a synchronous reset or none. Flops are swapped and
+stitched by the project's own script, since scan_replace fails on this kit.
+The flops of the two controllers (scan_en synchronizer, pulse counter and
+pulse register) stay functional flops.
+
+Each chain holds at most 350 flops of one clock domain. The block has 36
+chains (SCAN_CHAINS), each with its own scan_in and scan_out pin. Because
+each of the three domains leaves less than one chain partly filled, 36 chains
+hold every split of up to 33 x 350 = 11,550 scan flops. The first synthesis
+gave the counts below, which need 28 chains.
+
+======== ======= =======================
+Domain   Flops   Chains of at most 350
+======== ======= =======================
+dp_clk   4,574   14
+adp_clk  4,253   13
+hclk     106     1
+Total    8,933   28
+======== ======= =======================
+
+scan_out is gated by test_mode, so it is quiet in func mode.
+
+9 Resets
+========
+
+Each clock domain has an asynchronous active-low reset pin: dp_rst_n,
+adp_rst_n and hresetn. Each pin passes a reset synchronizer (hdc_reset_sync)
+of two plain flops on its own clock, whose second flop is the domain's
+active-high reset. The synchronized reset rises at the second edge after the
+pin falls and falls at the second edge after the pin rises, or one edge later
+when the first flop resolves late. The domain is then reset synchronously.
+Valid bits, state machines, handshake toggles and enable registers are reset,
+and data registers are not. No flop has an asynchronous reset. The clocks must
+run while a reset is asserted.
+
+Each synchronized reset also passes a two-flop synchronizer into each of the
+other two domains, where it is that domain's peer flag. While a peer flag is
+high, the domain drops every handshake with that peer (its own toggle and the
+state that depends on the peer's toggle are cleared) and returns to idle. When
+a peer flag falls, or when the domain's own reset ends, every sender resends
+its held state. hclk resends CTRL and LAMBDA to adp and CTRL to dp, and adp
+resends its coefficient shadow to dp.
+
+9.1 What Each Reset Does
+------------------------
+
+The effect of each reset asserted alone is listed below. Resets asserted
+together act as each one alone. After all three, every register and copy
+holds its reset value and the resends carry those values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - Its own domain
+     - The other domains
+     - Seen at the AHB port
+   * - hresetn
+     - hreadyout is high and hresp OKAY at once. The responder, the request
+       sequencer and the registers return to their reset values (CTRL =
+       0x2, LAMBDA = 0xFF7C).
+     - adp and dp drop the register handshake while they see the hclk
+       flag. A request already in flight may still be executed before that.
+       When the hclk reset ends, CTRL and LAMBDA are resent, so adaptation
+       stops, correction is enabled and the forgetting factor is 0xFF7C.
+       The engine state, the coefficients and the data path are untouched.
+     - Registers read their reset values. A transfer accepted while the
+       synchronized reset is still high waits until it ends and is then
+       performed.
+   * - adp_rst_n
+     - The engine, its sequencer and the capture read side are reset. Q and
+       lambda^n return to their start values, w and dw to zero, STATUS and
+       ROWCYC to zero, and the domain's control copies to ADAPT_EN = 0 and
+       lambda = 0xFF7C.
+     - dp drops the capture and coefficient handshakes with adp. hclk
+       refuses accesses to adp and ends an access in flight to adp with
+       ERROR. When the reset ends, hclk resends CTRL and LAMBDA, and the
+       engine resends its shadow, which is then zero. Captures resume once
+       dp has acknowledged that load.
+     - STATUS, ROWCYC and COEF reads and CTRL, LAMBDA, CMD and COEF writes
+       give ERROR while hclk sees the flag.
+   * - dp_rst_n
+     - The data path, observation and capture write side are reset. adc_* is
+       ignored, cor_valid is low, the coefficient registers are zero, the
+       CAPSTAT counters are zero and the domain's control copies are
+       CORR_EN = 1 and capture disabled.
+     - adp drops the capture and coefficient handshakes with dp. hclk refuses
+       accesses to dp. When the reset ends, hclk resends CTRL to dp and the
+       engine resends its shadow, so the filter resumes with the applied
+       coefficients. A capture starts only after that load is acknowledged.
+     - CAPSTAT reads and CTRL writes give ERROR while hclk sees the flag.
+
+9.2 Minimum Reset Length
+------------------------
+
+Every reset pin must stay low for at least 20 ns, alone or together with the
+others. That is 22 cycles of dp_clk, 17 of adp_clk and 8 of hclk. The bound
+comes from the longest of the chains below, each counted from the rise of the
+synchronized reset of domain X. Crossing paths are taken at their constrained
+limit of one destination period, and a two-flop synchronizer passes a change
+at the second destination edge after it arrives. The synchronized reset stays
+high for at least the pin's low time less one period of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Chain that must finish inside the reset
+     - Time needed
+     - Shortest reset pin
+   * - Own domain: enable registers open and two gated edges reset every
+       gated flop, within 16 cycles of the own clock (hclk needs 4)
+     - dp 15.1 ns, adp 18.8 ns, hclk 10.0 ns
+     - 16.0 ns (dp), 20.0 ns (adp), 12.5 ns (hclk)
+   * - X = adp or dp: hclk sees the flag (3 hclk cycles), clears its request
+       toggle (1 cycle), and X sees the cleared toggle (3 cycles of X) before
+       its reset ends
+     - adp 13.5 ns, dp 12.8 ns
+     - 14.7 ns (adp), 13.8 ns (dp)
+   * - X = adp or dp: the acknowledge toggle, cleared at the 8th adp or 10th
+       dp edge of the reset (9.4 ns), reaches hclk (3 hclk cycles) before
+       hclk's flag falls
+     - 16.9 ns
+     - 18.1 ns (adp), 17.8 ns (dp)
+   * - X = hclk: the request toggles, cleared at the third hclk edge of the
+       reset (7.5 ns), reach adp and dp (3 of their cycles) before their
+       flags fall
+     - 11.0 ns
+     - 13.5 ns
+   * - X = hclk: adp and dp see the flag and clear their acknowledge
+       (4 of their cycles), and hclk sees the cleared toggle (3 hclk cycles)
+     - 12.2 ns
+     - 14.7 ns
+   * - X = adp or dp, peer dp or adp: the peer sees the flag, clears its
+       capture or coefficient toggle, and X sees it
+     - 7.5 ns
+     - 8.5 ns
+
+Two of these chains also fix an order. The receivers of the register channels
+must see hclk's flag before hclk clears its request toggle, or they would take
+the clear for a new request. hclk clears its toggles only at the third edge of
+its reset (7.5 ns), while the flag reaches adp and dp within 3.5 ns. In the
+same way hclk must see the flag of adp or dp before their acknowledge moves,
+or it would take the clear for an acknowledge. adp and dp hold their
+acknowledge for the first 9.4 ns of their reset, while the flag reaches hclk
+within 7.5 ns and the cleared acknowledge cannot be seen before 11.9 ns. A
+request in flight when its domain is reset therefore ends with ERROR, unless
+its acknowledge had already returned.
+
+10 Clock-Domain Crossings
+=========================
+
+Every signal that crosses between clock domains, or enters from a pin without
+a clock, is listed below. Every crossing is bounded by set_max_delay
+-ignore_clock_latency at the destination clock's period, with set_false_path
+-hold. Held data is stable from before its toggle until the acknowledge
+returns, and the receiver reads it only after the synchronized toggle has
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 16 30
+
+   * - Signal
+     - Bits
+     - From
+     - To
+     - Scheme
+   * - dp_rst, adp_rst, h_rst (peer flags)
+     - 1
+     - own domain
+     - the two others
+     - two-flop synchronizer (hdc_sync), level held for the reset
+   * - adp_link_req, dp_link_req
+     - 1
+     - hclk
+     - adp_clk, dp_clk
+     - toggle through hdc_sync in the link receiver
+   * - adp_link_cmd, dp_link_cmd
+     - 40
+     - hclk
+     - adp_clk, dp_clk
+     - held data, read when the synchronized request differs from the
+       acknowledge
+   * - adp_link_ack, dp_link_ack
+     - 1
+     - adp_clk, dp_clk
+     - hclk
+     - toggle through hdc_sync in hdc_regs
+   * - adp_link_rsp, dp_link_rsp
+     - 32
+     - adp_clk, dp_clk
+     - hclk
+     - held data, sampled when the synchronized acknowledge matches the
+       request
+   * - rls_coef_req
+     - 1
+     - adp_clk
+     - dp_clk
+     - toggle through hdc_sync in hdc_filter
+   * - rls_shadow
+     - 160
+     - adp_clk
+     - dp_clk
+     - held data while the coefficient request is outstanding
+   * - dp_coef_ack
+     - 1
+     - dp_clk
+     - adp_clk
+     - toggle through hdc_sync in hdc_rls
+   * - Block full
+     - 1
+     - dp_clk
+     - adp_clk
+     - toggle through hdc_sync in hdc_capture
+   * - Buffer released
+     - 1
+     - adp_clk
+     - dp_clk
+     - toggle through hdc_sync in hdc_capture
+   * - Capture rows
+     - 256
+     - dp_clk
+     - adp_clk
+     - cap_ram, read only after the block-full toggle
+   * - scan_en
+     - 1
+     - pin
+     - dp_clk, adp_clk
+     - hdc_sync in each controller
+   * - test_mode, test_occ_dp, test_occ_adp
+     - 1
+     - pins
+     - controllers
+     - static in every mode
+   * - dp_rst_n, adp_rst_n, hresetn
+     - 1
+     - pins
+     - own domain
+     - reset synchronizer (hdc_reset_sync)
+   * - hresetn to hreadyout and hresp
+     - 1
+     - pin
+     - pins
+     - combinational, bounded by set_max_delay
+
+Requests from hclk to one domain pass through one ordered channel, so a later
+read never overtakes a write and held data never changes while it is being
+loaded. The wait states that follow are given in the Interface Description,
+section 5.2.
+
+11 Floorplan and Budgets
+========================
+
+The block is a rectangle 1.5 times as wide as it is tall. The data path fills
+a band along the south edge, from the ADC pins on the west edge to the output
+pins on the east edge. The observation unit, the capture row, the RLS engine
+and the control port share the northern band, west to east. Signals route on
+M1 to M7, and M8 and M9 carry the supply only.
+
+11.1 Die and Core
+-----------------
+
+The core is sized from the first synthesis at 53% utilization, counting
+cells, tap cells and macros over the core. Every flop outside the two clock
+controllers is counted at the area of its SDFH scan twin, since the scan
+flops replace the functional ones after the floorplan is made. The figures
+below come from that synthesis, which preceded the present RLS engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Value
+     - Basis
+   * - Standard cells after scan
+     - 10,179 um\ :sup:`2`
+     - 75,015 cells, 8,933 of them scan flops
+   * - Macros
+     - 1,650 um\ :sup:`2`
+     - 4 fakeregfile_128x64, 6 fakeram7_64x28
+   * - Tap cells
+     - 132 um\ :sup:`2`
+     - 4,530 cells of 0.029 um\ :sup:`2`
+   * - Objects in the core
+     - 11,962 um\ :sup:`2`
+     -
+   * - Core
+     - 184.518 x 122.310 um
+     - 22,568 um\ :sup:`2`, 53.0% utilization
+   * - Die
+     - 186.678 x 124.470 um
+     - core plus 1.08 um on each side, 1.500 to 1
+
+The core height is a whole number of 0.27 um rows and its width a whole
+number of 0.054 um sites. After placement and design repair the utilization
+is 52.5%. The floorplan check allows 53 +- 3%.
+
+11.2 Bands
+----------
+
+The southern band holds the data path (hdc_basis and hdc_filter). Its height
+is the data path's share of the placed area, 4,534 of 11,830 um\ :sup:`2`,
+which gives 46.9 um of the 122.3 um core. The northern band is 75.4 um tall
+and holds the regions listed below, west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Cell area
+     - Contents
+   * - Observation
+     - 729 um\ :sup:`2`
+     - hdc_observe and the write side of hdc_capture, fed by the 448-bit
+       basis bus from the south
+   * - Capture row
+     - 1,124 um\ :sup:`2` of macros
+     - four cap_ram
+   * - RLS engine
+     - 4,699 um\ :sup:`2`
+     - MAC lanes, reciprocal unit, sequencer and the six cov_ram
+   * - Control port
+     - 165 um\ :sup:`2`
+     - hdc_ahb, hdc_regs and both links, under the AHB pins in the
+       north-east corner
+
+The RLS engine was larger than the data path after that synthesis, so the
+northern band is the taller one.
+
+11.3 Macros
+-----------
+
+Every macro is placed by the floorplan script, which finds it by its master
+and index. Each macro lies flush with a core edge or with a channel of at
+least 8 um, where hold buffers for its pins can be placed. Macros that abut
+form one group.
+
+The four fakeregfile_128x64 stand upright in one row against the north edge.
+They form two back-to-back pairs with an 8 um channel between the pairs, so
+the row is 4 x 8.36 + 8 = 41.44 um wide and 33.6 um tall. The outer macros
+face the observation unit (west) and the RLS engine (east), and the two inner
+macros share the middle channel. The orientations are listed below, west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Instance
+     - Orientation
+     - Pins face
+   * - u_capture g_ram[0]
+     - R0
+     - west, observation unit
+   * - u_capture g_ram[1]
+     - MY
+     - middle channel
+   * - u_capture g_ram[2]
+     - R0
+     - middle channel
+   * - u_capture g_ram[3]
+     - MY
+     - east, RLS engine
+
+The row starts 8 um east of the core's west edge plus the observation unit's
+share of the remaining width, at x = 22.45 um. Its top lies on the 48 nm M4
+track grid, within 36 nm of the north core edge, so every macro pin is on a
+track.
+
+The six fakeram7_64x28 stand in one column of 36 um against the east edge,
+bank A over bank B, all in R0 so that the pins face west to the MAC lanes.
+The column sits on the band boundary (y = 48.0 um) and leaves 38.4 um above
+it for the control port.
+
+11.4 Pins
+---------
+
+Pins sit on the die edge of their interface. West and east pins are on M4 and
+north and south pins on M5, at a pitch of 0.192 um (four tracks) within a
+group. The groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Ports
+     - Position
+   * - West
+     - adc_sample1, adc_valid, dp_clk, dp_rst_n, adc_sample0
+     - 27 pins centred on the data path band
+   * - East
+     - cor_sample1, cor_valid, cor_sample0
+     - 27 pins centred on the data path band
+   * - North
+     - adp_clk, adp_rst_n
+     - midway between the capture row and the covariance column
+   * - North
+     - hclk, hresetn and the AHB-Lite signals
+     - 83 pins ending 8 um from the north-east core corner
+   * - South
+     - scan_in, scan_out, scan_clk, scan_en, test_mode, test_occ_dp,
+       test_occ_adp
+     - one scan_in and scan_out pair for every chain, spread evenly, test
+       pins in the middle
+
+With 36 chains the south edge holds 77 pins. Spread over the core width less
+an 8 um channel at each end, 168.5 um, they lie 2.2 um apart.
+
+11.5 Power Grid and IR Drop
+---------------------------
+
+The grid is built in the floorplan and fed from the SoC through the block's
+M9 straps, which are its supply pins. The layers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 15 15 43
+
+   * - Layer
+     - Width
+     - Pitch
+     - Direction
+     - Use
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - horizontal
+     - rails on every row boundary
+   * - M5
+     - 0.120 um
+     - 5.40 um
+     - vertical
+     - straps, joined to the rails and to the macros' M4 supply bars
+   * - M6
+     - 0.288 um
+     - 5.40 um
+     - horizontal
+     - straps
+   * - M7
+     - 0.544 um
+     - 10.80 um
+     - vertical
+     - straps
+   * - M8
+     - 1.600 um
+     - 21.60 um
+     - horizontal
+     - straps
+   * - M9
+     - 1.600 um
+     - 21.60 um
+     - vertical
+     - straps and supply pins
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 a cut pitch of 0.114 um, because the generator's default arrays break
+the kit's V6 and V8 spacing rules.
+
+The static drop is at most 2% of the supply on each rail, 14 mV at the
+typical corner (0.70 V). The macros draw 2 mW for each fakeram7_64x28 and
+4 mW for each fakeregfile_128x64, 28 mW in all. The feed points are the M9
+straps, 1.6 um wide and 21.6 um apart, which the SoC grid contacts along
+their length. No cell then lies more than 10.8 um from an M9 strap or 2.7 um
+from an M5 strap. Note that the limit is the block's own share, because the
+drops of the SoC grid and the block add.
+
+11.6 Clock Insertion Delay and Skew
+-----------------------------------
+
+Each fast clock enters at its port, passes its controller (an ICG and an
+OR2), one root gate and the tree to every flop and macro clock pin. Insertion
+delay is measured at the slow corner from the port and must be at most
+350 ps. Skew within each fast domain, over every flop and macro clock pin, is
+at most 80 ps. The budget is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Stage
+     - Budget
+     - Cells
+   * - Controller
+     - 55 ps
+     - ICGx4 and OR2x2, SLVT
+   * - Root gate
+     - 25 ps
+     - ICGx4, SLVT
+   * - Tree
+     - 230 ps
+     - SLVT buffers, wires on M5
+   * - Margin
+     - 40 ps
+     -
+   * - Insertion
+     - 350 ps
+     -
+
+A trial tree was built on the first placement with SLVT buffers (BUFx4 to
+BUFx12) and clock wires estimated on M5. Its figures are estimates from
+placement parasitics at the slow corner, and the macro clock pins rest on
+typical-only views. The arrivals below include the 55 ps of the port's
+driving cell (BUFx4_ASAP7_75t_R).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arrival (late, rising)
+     - dp_clk
+     - adp_clk
+     - Budget
+   * - Controller output
+     - 190 ps
+     - 192 ps
+     - 55 ps
+   * - Latest root gate output
+     - 277 ps
+     - 354 ps
+     - 80 ps
+   * - Earliest sink
+     - 394 ps
+     - 450 ps
+     -
+   * - Latest sink (insertion)
+     - 436 ps
+     - 478 ps
+     - 350 ps
+   * - Skew
+     - 42 ps
+     - 28 ps
+     - 80 ps
+
+Skew meets its limit, and insertion misses it by 86 ps (dp_clk) and 128 ps
+(adp_clk). The tree below the root gates takes 152 ps on the longest dp_clk
+branch, within its 230 ps. The excess lies ahead of the root gates. Each
+controller is pulled by its scan_clk and test pin nets to the middle of the
+south edge, about 110 um from its clock port (dp_clk on the west edge,
+adp_clk on the north edge), so the tree builder drives that wire with two
+root buffers and the trunk on to the root gates with two more. For adp_clk
+it also delays the g_adp_base branch by about 90 ps to balance it with the
+larger g_adp_rls branch. The limit therefore needs each controller and its
+root gates placed as one fixed cluster on the trunk from the port to the
+domain's centre, with the trunk driven once.
+
+12 Derived Sizes and Margins
+============================
+
+The main sizes and margins are collected below. Figures that rest on the
+typical-only SRAM views or on placement parasitics are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 20 24
+
+   * - Quantity
+     - Derived or measured
+     - Limit
+     - Margin
+   * - Die
+     - 186.678 x 124.470 um
+     - 1.5:1
+     -
+   * - Core utilization at the floorplan
+     - 53.0%
+     - 53% +- 3%
+     -
+   * - Bands, south and north
+     - 46.9 um and 75.4 um
+     -
+     - capture row 33.6 um in the northern band
+   * - Pin pitch
+     - 0.192 um on the west, east and north edges, 2.2 um on the south edge
+     -
+     -
+   * - Latency
+     - 12 dp_clk cycles
+     - 14 cycles
+     - 2 cycles
+   * - Row time
+     - 280 adp_clk cycles
+     - 300 cycles
+     - 20 cycles (7%)
+   * - Insertion delay (budget)
+     - 310 ps plus 40 ps margin
+     - 350 ps
+     - 40 ps
+   * - Insertion delay (trial tree, estimate)
+     - 436 ps dp_clk, 478 ps adp_clk
+     - 350 ps
+     - missed by 86 ps and 128 ps
+   * - Skew (trial tree, estimate)
+     - 42 ps dp_clk, 28 ps adp_clk
+     - 80 ps
+     - 38 ps and 52 ps
+   * - Idle standard-cell power (plan)
+     - 10% of full load
+     - 15%
+     - 5 points
+   * - Static IR drop (estimate)
+     - not yet analysed
+     - 2% per rail, 14 mV
+     -
+
+13 Testbench Figures
+====================
+
+The testbench prints the figures below, one ``FIGURE name value`` line each.
+The sign-off limits hold the first three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - samples_per_cycle
+     - Corrected samples per dp_clk cycle in the sustained workload, from
+       the first output to the last with adc_valid held high
+     - at least 2
+   * - latency_cycles
+     - dp_clk cycles from the capturing edge at the west ports to the
+       launching edge at the east ports, the same in every run
+     - at most 14
+   * - row_cycles
+     - The most adp_clk cycles of any row in the run, read from
+       ROWCYC[31:16] over AHB
+     - at most 300
+   * - idle_start_ns, idle_end_ns
+     - Start and end of the idle window of the idle run, in which the
+       clocks run, adc_valid is low and adaptation is stopped
+     -
