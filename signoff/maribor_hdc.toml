@@ -32,7 +32,7 @@ sdc  = ["constraints/maribor_hdc_capture.sdc"]
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
-name    = ["adc_*", "cor_*", "h*", "scan_*", "test_*", "dp_rst_n", "adp_rst_n"]
+name    = ["adc_*", "cor_*", "h*", "scan_*", "test_*", "dp_rst_n", "adp_rst_n", "dp_clk", "adp_clk"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -1,0 +1,145 @@
+# ============================================================================
+# Makefile : maribor_hdc flow from RTL through placement
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN    := maribor_hdc
+BUILD     := build/$(DESIGN)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+RTL   := rtl/hdc_pkg.sv $(filter-out rtl/hdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES := func shift capture
+SDC   := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc) constraints/$(DESIGN)_environment.sdc
+
+# ---- ORFS synthesis ----
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, and the SDFH flops come in by odb later.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+ORFS_WORK    := $(abspath $(BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
+                WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+# ---- Own stages ----
+export FLOW_HOME NUM_CORES
+export FLOW_VARS := $(ORFS_WORK)/objects/asap7/$(DESIGN)/base/vars.tcl
+export BUILD_DIR := $(BUILD)
+export SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+
+OPENROAD    := openroad -no_init -exit
+FINGERPRINT := flow/fingerprint.sh
+STAGE_TCL   := flow/common.tcl
+
+.PHONY: synth floorplan scan place cts-trial check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: ci-bench ci-mutants ci-early ci-floorplan ci-selftest
+
+synth:      $(BUILD)/1_synth.v
+floorplan:  $(BUILD)/2_floorplan.odb
+scan:       $(BUILD)/3_scan.odb
+place:      $(BUILD)/4_place.odb
+cts-trial:  $(BUILD)/5_cts_trial.odb
+
+# ---- Content stamps ----
+# Each stamp holds the hashes of a stage's inputs and the stamp of the stage
+# before it. It changes date only when a hash changes, so a fresh checkout
+# rebuilds nothing that it already built.
+$(BUILD)/stamps/synth: FORCE
+	@STAMP_SETTINGS='$(DONT_USE)' $(FINGERPRINT) $@ flow/config.mk $(RTL)
+
+$(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/floorplan.tcl
+
+$(BUILD)/stamps/scan: $(BUILD)/stamps/floorplan FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/scan.tcl
+
+$(BUILD)/stamps/place: $(BUILD)/stamps/scan FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/place.tcl $(SDC) scripts/check_unconstrained.tcl
+
+$(BUILD)/stamps/cts-trial: $(BUILD)/stamps/place FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/cts_trial.tcl
+
+# ---- Stages ----
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS) vars
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	cp $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/1_2_yosys.log $(BUILD)/logs/1_synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan $(BUILD)/1_synth.v
+	NETLIST=$(BUILD)/1_synth.v $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
+
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan $(BUILD)/2_floorplan.odb
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
+
+# The flow through placement fails on an unconstrained endpoint, a query that
+# matches nothing, an illegal macro or an open supply, in every mode.
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+	for mode in $(MODES); do \
+	  CHECK_ODB=$@ CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    $(OPENROAD) scripts/check_unconstrained.tcl 2>&1 | tee $(BUILD)/logs/4_check_$$mode.log; \
+	done
+
+$(BUILD)/5_cts_trial.odb: $(BUILD)/stamps/cts-trial $(BUILD)/4_place.odb
+	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/logs/5_cts_trial.log
+
+# ---- Checks ----
+check-floorplan: $(BUILD)/4_place.odb
+	python3 scripts/check_floorplan.py $(BUILD)/4_place.odb
+
+# Each check is shown to fail once on a broken input: a placement with
+# overlapping macros, a cell off its supply, a misplaced macro and pin, and
+# constraints with an unconstrained output and a query that matches nothing.
+FAULTS := $(BUILD)/faults
+PLACED := $(BUILD)/4_place.odb
+
+check-faults: $(PLACED)
+	mkdir -p $(FAULTS)
+	python3 scripts/check_floorplan.py --selftest $(PLACED)
+	cp constraints/$(DESIGN)_environment.sdc $(FAULTS)/
+	sed '/set_output_delay.*cor_outputs/d' $(SDC_FUNC) > $(FAULTS)/unconstrained.sdc
+	sed 's/ adc_valid}/ adc_valld}/' $(SDC_FUNC) > $(FAULTS)/unmatched.sdc
+	for fault in overlap supply; do \
+	  FAULT=$$fault FAULT_ODB=$(FAULTS)/$$fault.odb PLACED_ODB=$(PLACED) \
+	    $(OPENROAD) scripts/break_placement.tcl > $(FAULTS)/break_$$fault.log 2>&1; \
+	done
+	@for case in "$(FAULTS)/unconstrained.sdc $(PLACED) unconstrained endpoints" \
+	             "$(FAULTS)/unmatched.sdc $(PLACED) STA-366" \
+	             "$(SDC_FUNC) $(FAULTS)/overlap.odb overlaps" \
+	             "$(SDC_FUNC) $(FAULTS)/supply.odb supply pins"; do \
+	  set -- $$case; sdc=$$1; odb=$$2; shift 2; \
+	  if CHECK_ODB=$$odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_unconstrained.tcl > $(FAULTS)/check.log 2>&1; then \
+	    echo "check_unconstrained passed $$sdc on $$odb, which it must reject"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL.*$$*" $(FAULTS)/check.log || { echo "check_unconstrained failed without '$$*'"; cat $(FAULTS)/check.log; exit 1; }; \
+	  echo "check_unconstrained rejects $$(basename $$odb) with $$(basename $$sdc): $$(grep -m1 "^FAIL.*$$*" $(FAULTS)/check.log)"; \
+	done
+
+ci-flow: place check-floorplan check-faults
+
+# ---- Continuous integration ----
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+
+ci-early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j 8 --out build/signoff/early
+
+ci-floorplan: check-floorplan
+
+ci-selftest: check-faults
+
+clean-flow:
+	rm -rf $(BUILD)

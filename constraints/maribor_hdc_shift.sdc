@@ -1,0 +1,42 @@
+# ============================================================================
+# maribor_hdc_shift.sdc : scan shift mode constraints
+# ============================================================================
+
+# Times in ps and loads in fF, the units of the kit's Liberty.
+
+# ---- Clocks ----
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---- Test pins ----
+# test_mode and scan_en high pass scan_clk through both controllers and the
+# hclk test mux to every scanned flop, and select the scan input of each.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+# No capture window is requested while shifting.
+set_case_analysis 0 [get_ports {test_occ_dp test_occ_adp}]
+
+# The tester holds the functional clocks low while shifting. This stops the
+# controllers' pulse counters and scan_en synchronizers, which are not scanned
+# and are timed in the other modes.
+set_case_analysis 0 [get_ports {dp_clk adp_clk hclk}]
+
+source [file join [file dirname [info script]] maribor_hdc_environment.sdc]
+
+# ---- Every other port on scan_clk ----
+source /opt/signoff/sdc.tcl
+
+set scan_inputs [get_ports {adc_sample0[*] adc_sample1[*] adc_valid dp_rst_n
+                            adp_rst_n hresetn hsel haddr[*] htrans[*] hwrite
+                            hsize[*] hwdata[*] hready scan_in[*]}]
+set scan_port_clock [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_port_clock -max 4000 $scan_inputs
+set_input_delay  {*}$scan_port_clock -min 0    $scan_inputs
+set_output_delay {*}$scan_port_clock -max 4000 [all_outputs]
+set_output_delay {*}$scan_port_clock -min 0    [all_outputs]

@@ -1,0 +1,46 @@
+# ============================================================================
+# config.mk : ORFS synthesis settings for maribor_hdc
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# ---- Design ----
+export DESIGN_NAME     = maribor_hdc
+export PLATFORM        = asap7
+export VERILOG_FILES  ?= $(PROJECT_ROOT)/rtl/hdc_pkg.sv \
+                         $(filter-out %/hdc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/maribor_hdc_func.sdc
+
+# ---- Libraries and corner ----
+# The platform defaults to the fast corner. Synthesis maps at the slow one.
+# The first Vt named gives the flops and tie cells, and ABC picks among all
+# three for speed.
+export CORNER          = WC
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# The macros have a typical view only. Neither has a layout in the kit.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---- Synthesis ----
+export SYNTH_HDL_FRONTEND = slang
+
+# The stock full and half adder map gives slow multiplier arrays in ASAP7,
+# so carry chains are left to ABC. The coarse pass runs without ABC, which
+# maps once, at the end, for speed.
+export ADDER_MAP_FILE  =
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+
+# ABC aims at 850 ps, not 941: the 5% late derate and 28 ps of setup
+# uncertainty take that much from every dp_clk path.
+export ABC_CLOCK_PERIOD_IN_PS = 850
+
+# ---- Routing ----
+# Signals stay on M1 to M7. M8 and M9 carry the supply straps only.
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

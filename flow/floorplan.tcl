@@ -1,0 +1,334 @@
+# ============================================================================
+# floorplan.tcl : die, macros, pins, taps and power grid
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_timing_views
+read_physical_views
+read_verilog $::env(NETLIST)
+link_design maribor_hdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc area_um2 {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+# ---- Area by unit ----
+# Flops outside the clock controllers become SDFH scan flops in the next
+# stage, so the core is sized with their scan twins.
+proc scanned {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  expr {[string match DFFHQN* [[$inst getMaster] getName]]
+        && ![string match u_dp_ctrl.* $name] && ![string match u_adp_ctrl.* $name]}
+}
+
+proc sized_area {inst} {
+  set master [$inst getMaster]
+  if {[scanned $inst]} {
+    regsub {^DFFHQN(x[0-9])} [$master getName] {SDFH\1} twin
+    set master [[ord::get_db] findMaster $twin]
+  }
+  area_um2 $master
+}
+
+# Combinational cells carry no unit name after flat synthesis. Each is given
+# to the unit of the first register that it feeds, found backwards from the
+# register inputs.
+set unit [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    dict set unit [$inst getName] [unit_of [$inst getName]]
+    lappend queue $inst
+  }
+}
+for {set next 0} {$next < [llength $queue]} {incr next} {
+  set inst  [lindex $queue $next]
+  set owner [dict get $unit [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} {
+        continue
+      }
+      set driver [$source getInst]
+      if {![dict exists $unit [$driver getName]]} {
+        dict set unit [$driver getName] $owner
+        lappend queue $driver
+      }
+    }
+  }
+}
+
+set unit_area [dict create]
+set cell_area  0.0
+set macro_area 0.0
+
+proc add_area {key area} {
+  if {![dict exists $::unit_area $key]} {
+    dict set ::unit_area $key 0.0
+  }
+  dict set ::unit_area $key [expr {[dict get $::unit_area $key] + $area}]
+}
+
+foreach inst [$block getInsts] {
+  set owner [expr {[dict exists $unit [$inst getName]] ? [dict get $unit [$inst getName]] : "top"}]
+  if {[[$inst getMaster] isBlock]} {
+    set area [area_um2 [$inst getMaster]]
+    set macro_area [expr {$macro_area + $area}]
+    add_area macros.$owner $area
+    continue
+  }
+  set area [sized_area $inst]
+  set cell_area [expr {$cell_area + $area}]
+  add_area $owner $area
+}
+
+proc units_area {names} {
+  set total 0.0
+  foreach name $names {
+    if {[dict exists $::unit_area $name]} {
+      set total [expr {$total + [dict get $::unit_area $name]}]
+    }
+  }
+  return $total
+}
+
+# ---- Die and core ----
+# 53% of the core holds cells, taps and macros, and the die is 1.5 times as
+# wide as it is tall. Each row holds a tap cell every 25 um and two end
+# caps.
+set utilization 0.53
+set aspect      1.5
+set site_width  0.054
+set row_height  0.270
+set margin_x    [expr {20 * $site_width}]
+set margin_y    [expr {4 * $row_height}]
+set tap_master  [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_area    [area_um2 $tap_master]
+
+set objects [expr {$cell_area + $macro_area}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set core_target [expr {$objects / $utilization}]
+  # (a H - 2 mx)(H - 2 my) = core area, with the die width a H
+  set b [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
+  set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+  set core_rows  [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
+  set core_h     [expr {$core_rows * $row_height}]
+  set die_h      [expr {$core_h + 2 * $margin_y}]
+  set die_w      [expr {round($aspect * $die_h / $site_width) * $site_width}]
+  set core_w     [expr {$die_w - 2 * $margin_x}]
+  set taps       [expr {$core_rows * (int($core_w / 25.0) + 3)}]
+  set objects    [expr {$cell_area + $macro_area + $taps * $tap_area}]
+}
+
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$margin_x + $core_w}]
+set core_ury [expr {$margin_y + $core_h}]
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $::env(MAKE_TRACKS)
+
+# ---- Bands ----
+# The data path takes the southern band in proportion to its share of the
+# placed area. The northern band holds the observation unit, the capture row,
+# the RLS engine and the control port, west to east.
+set datapath_area [units_area {u_basis u_filter}]
+set observe_area  [units_area {u_observe u_capture}]
+set engine_area   [expr {[units_area {u_rls u_ahb u_regs u_link_adp u_link_dp}]
+                         + [units_area {macros.u_rls}]}]
+set south_h [expr {$core_h * $datapath_area / ($cell_area + $macro_area)}]
+set band_y  [expr {$core_lly + $south_h}]
+
+# ---- Capture row ----
+# Four fakeregfile_128x64 stand upright against the north edge as two
+# back-to-back pairs (R0, MY) with an 8 um channel between the pairs. The
+# outer pins face the observation unit and the RLS engine, and the inner pins
+# share the channel.
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [string map {\\ {}} [$inst getName]] $inst]
+    }
+  }
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
+}
+
+set channel      8.0
+set capture_rams [macros_of fakeregfile_128x64]
+set cov_rams     [macros_of fakeram7_64x28]
+if {[llength $capture_rams] != 4 || [llength $cov_rams] != 6} {
+  error "expected 4 fakeregfile_128x64 and 6 fakeram7_64x28, found [llength $capture_rams] and [llength $cov_rams]"
+}
+set capture_w    [um [[[lindex $capture_rams 0] getMaster] getWidth]]
+set capture_h    [um [[[lindex $capture_rams 0] getMaster] getHeight]]
+set row_w        [expr {4 * $capture_w + $channel}]
+
+set cov_w    [um [[[lindex $cov_rams 0] getMaster] getWidth]]
+set cov_h    [um [[[lindex $cov_rams 0] getMaster] getHeight]]
+
+set free_w [expr {$core_w - $row_w - $cov_w - 2 * $channel}]
+set row_x  [expr {$core_llx + $channel + $free_w * $observe_area / ($observe_area + $engine_area)}]
+
+# Macro origins sit on the 48 nm M4 track pitch, which puts every M4 pin on
+# a track. The row is rounded down to it from the north edge.
+proc on_track {y} {
+  expr {floor($y / 0.048 + 1e-9) * 0.048}
+}
+set row_y [on_track [expr {$core_ury - $capture_h}]]
+
+set offsets [list 0 $capture_w [expr {2 * $capture_w + $channel}] [expr {3 * $capture_w + $channel}]]
+foreach inst $capture_rams offset $offsets orient {R0 MY R0 MY} {
+  place_macro -macro_name [$inst getName] -orientation $orient \
+    -location [list [expr {$row_x + $offset}] $row_y]
+}
+
+# ---- Covariance stacks ----
+# Six fakeram7_64x28 stand in one column against the east edge, bank A over
+# bank B, pins facing west to the MAC lanes. The column sits on the band
+# boundary and leaves at least one channel above it for the control port,
+# which lies under its pins in the north-east corner.
+set stack_h [expr {[llength $cov_rams] * $cov_h}]
+set cov_x   [expr {$core_urx - $cov_w}]
+set cov_y   [expr {min($band_y, $core_ury - $channel - $stack_h)}]
+set level   [llength $cov_rams]
+foreach inst $cov_rams {
+  incr level -1
+  place_macro -macro_name [$inst getName] -orientation R0 \
+    -location [list $cov_x [on_track [expr {$cov_y + $level * $cov_h}]]]
+}
+
+foreach inst [macro_instances] {
+  $inst setPlacementStatus LOCKED
+}
+
+# ---- Pins ----
+# Pins sit on every fourth track of M4 (west, east) or M5 (north, south).
+proc place_edge_pins {names edge first pitch} {
+  foreach name $names {
+    if {$edge in {west east}} {
+      set x [expr {$edge eq "west" ? 0.0 : $::die_w}]
+      set y [expr {0.012 + round(($first - 0.012) / 0.048) * 0.048}]
+      place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.240 0.024} -force_to_die_boundary
+    } else {
+      set x [expr {round($first / 0.048) * 0.048}]
+      set y [expr {$edge eq "south" ? 0.0 : $::die_h}]
+      place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.240} -force_to_die_boundary
+    }
+    set first [expr {$first + $pitch}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+set pin_pitch 0.192
+
+# West: ADC samples and dp_clk, centred on the data path band
+set west [concat [bus adc_sample1 12] adc_valid dp_clk dp_rst_n [bus adc_sample0 12]]
+set west_y [expr {$core_lly + $south_h / 2 - ([llength $west] - 1) * $pin_pitch / 2}]
+place_edge_pins $west west $west_y $pin_pitch
+
+# East: corrected samples, centred on the data path band
+set east [concat [bus cor_sample1 13] cor_valid [bus cor_sample0 13]]
+set east_y [expr {$core_lly + $south_h / 2 - ([llength $east] - 1) * $pin_pitch / 2}]
+place_edge_pins $east east $east_y $pin_pitch
+
+# North: adp_clk over the RLS engine, AHB-Lite over the north-east corner
+set north_adp [list adp_clk adp_rst_n]
+set engine_x  [expr {($row_x + $row_w + $cov_x) / 2}]
+place_edge_pins $north_adp north $engine_x $pin_pitch
+
+set north_ahb [concat hclk hresetn hsel [bus haddr 8] [bus htrans 2] hwrite [bus hsize 3] hready \
+                 hreadyout hresp [bus hwdata 32] [bus hrdata 32]]
+set ahb_x [expr {$core_urx - $channel - [llength $north_ahb] * $pin_pitch}]
+place_edge_pins $north_ahb north $ahb_x $pin_pitch
+
+# South: one scan_in and scan_out pair for every chain, spread evenly, with
+# scan_clk and the test pins in the middle
+set chains [llength [get_ports {scan_in[*]}]]
+set south {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain == $chains / 2} {
+    lappend south scan_clk scan_en test_mode test_occ_dp test_occ_adp
+  }
+  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set south_pitch [expr {($core_w - 2 * $channel) / ([llength $south] - 1)}]
+place_edge_pins $south south [expr {$core_llx + $channel}] $south_pitch
+
+# ---- Taps ----
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master  $::env(TAP_CELL_NAME) \
+  -halo_width_x 2 -halo_width_y 2
+
+# ---- Power grid ----
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 under every row, straps on M5 to M9. The M9 straps are
+# the block's supply pins, through which the SoC feeds it.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays break the V6 and V8 spacing rules of the kit's
+# deck, so these two connections get wider cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The macros' supply pins are M4 bars, reached from the M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram7_64x28 fakeregfile_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# ---- Record ----
+set report [open [file join $::env(BUILD_DIR) reports floorplan.txt] w]
+puts $report [format "%-22s %10.3f x %.3f um" die $die_w $die_h]
+puts $report [format "%-22s %10.3f x %.3f um" core $core_w $core_h]
+puts $report [format "%-22s %10.1f um2" cell_area_scanned $cell_area]
+puts $report [format "%-22s %10.1f um2" macro_area $macro_area]
+puts $report [format "%-22s %10d" taps_estimated $taps]
+puts $report [format "%-22s %10.1f %%" utilization [expr {100.0 * $objects / ($core_w * $core_h)}]]
+puts $report [format "%-22s %10.3f um" south_band_height $south_h]
+puts $report [format "%-22s %10.3f um" capture_row_x $row_x]
+puts $report [format "%-22s %10.3f um" cov_column_y $cov_y]
+foreach name [lsort [dict keys $unit_area]] {
+  puts $report [format "%-22s %10.1f um2" area.$name [dict get $unit_area $name]]
+}
+close $report
+
+save_stage [file join $::env(BUILD_DIR) 2_floorplan.odb]
