@@ -16,27 +16,24 @@ module hdc_basis_lane
 
   // ---- Rounding with saturation at the top of the range ----
   // A 16-bit power never rounds below the most negative code, so only the
-  // positive end is clamped.
+  // positive end is clamped. It is reached only by the powers whose rounding
+  // carries into the sign, which is decoded from the power itself.
   function automatic logic [BASIS_W-1:0] round14(input logic signed [POWER_W-1:0] power);
-    logic signed [POWER_W:0]   sum;
-    logic signed [POWER_W-2:0] rounded;
-    sum     = {power[POWER_W-1], power} + (POWER_W+1)'(2);
-    rounded = sum[POWER_W:2];
-    if (rounded > (POWER_W-1)'((1 << (BASIS_W - 1)) - 1)) begin
-      rounded = (POWER_W-1)'((1 << (BASIS_W - 1)) - 1);
+    logic overflow;
+    overflow = ~power[POWER_W-1] & (&power[POWER_W-2:1]);
+    if (overflow) begin
+      return BASIS_W'((1 << (BASIS_W - 1)) - 1);
     end
-    return rounded[BASIS_W-1:0];
+    return power[POWER_W-1:2] + BASIS_W'(power[1]);
   endfunction
 
   function automatic logic [BASIS_F_W-1:0] round10(input logic signed [POWER_W-1:0] power);
-    logic signed [POWER_W:0]   sum;
-    logic signed [POWER_W-6:0] rounded;
-    sum     = {power[POWER_W-1], power} + (POWER_W+1)'(32);
-    rounded = sum[POWER_W:6];
-    if (rounded > (POWER_W-5)'((1 << (BASIS_F_W - 1)) - 1)) begin
-      rounded = (POWER_W-5)'((1 << (BASIS_F_W - 1)) - 1);
+    logic overflow;
+    overflow = ~power[POWER_W-1] & (&power[POWER_W-2:5]);
+    if (overflow) begin
+      return BASIS_F_W'((1 << (BASIS_F_W - 1)) - 1);
     end
-    return rounded[BASIS_F_W-1:0];
+    return power[POWER_W-1:6] + BASIS_F_W'(power[5]);
   endfunction
 
   // ---- Sample delay for the later products ----

@@ -53,7 +53,15 @@ module hdc_observe
     end
   end
 
-  assign err_first = (cycle == CYCLE_W'(ERROR_DELAY));
+  // err_first is decoded from the count one cycle ahead, so the wide select
+  // of the error integrators starts at a register.
+  always_ff @(posedge clk) begin
+    if (win_first) begin
+      err_first <= (ERROR_DELAY == 1);
+    end else begin
+      err_first <= (cycle == CYCLE_W'(ERROR_DELAY - 1));
+    end
+  end
 
   // last marks pair 31. The basis integrators restart after it and on every
   // edge without capturing, with the select behind the adder, so the wide
@@ -72,74 +80,94 @@ module hdc_observe
   // Basis integrators
   // --------------------------------------------------------------------------
 
+  // The carry chain of every integrator is split at bit SPLIT. The borrow out
+  // of the lower part is registered and enters the upper part one cycle
+  // later, so an integrator holds r = (high - borrow) 2^SPLIT + low. The upper
+  // part takes v_high - high + borrow, formed as (v_high + 1) + ~high with the
+  // borrow as carry-in. The window result is captured in this form and
+  // resolved in the cycles after the window ends.
+  localparam int BASIS_SPLIT  = 10;
+  localparam int BASIS_HIGH_W = BASIS_ACC_W - BASIS_SPLIT;
+
   // Tap m of lane 1 is tap m-1 of lane 0 in the same cycle, so the Q sum of
-  // tap m is minus the I sum of tap m-1. Only tap 0 has its own Q integrator.
-  // The others take -I from the I result: the complement plus one, plus one
-  // more when the I sum sat exactly on a rounding tie.
+  // tap m is minus the I sum of tap m-1. Only tap 0 has its own Q integrator,
+  // which is channel NB + order. The others take -I from the I result one
+  // cycle after the window ends: the complement plus one, plus one more when
+  // the I sum sat exactly on a rounding tie.
+  localparam int CHANNELS = NB + ORDERS;
+
+  logic [BASIS_W-1:0] window  [CHANNELS];
   logic [BASIS_W-1:0] hold_i  [NB];
   logic [BASIS_W-1:0] value_q [NB];
 
-  for (genvar i = 0; i < NB; i++) begin : g_basis
-    localparam int TAP = i % TAPS;
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_basis
+    localparam int                     INDEX = (c < NB) ? c : NB + (c - NB) * TAPS;
+    localparam logic [BASIS_ACC_W-1:0] START = (c < NB) ? ~BASIS_HALF : BASIS_HALF;
 
-    logic signed [BASIS_W-1:0] input_i;
-    logic [BASIS_ACC_W-1:0]    acc_i;
-    logic [BASIS_ACC_W-1:0]    sum_i;
+    logic [BASIS_ACC_W-1:0]             value;
+    logic [BASIS_HIGH_W-1:0]            value_high;
+    logic [BASIS_SPLIT:0]               low_next;
+    logic [BASIS_HIGH_W:0]              high_next;
+    logic [BASIS_SPLIT-1:0]             low;
+    logic [BASIS_HIGH_W-1:0]            high;
+    logic                               borrow;
+    logic [BASIS_HIGH_W-1:0]            end_high;
+    logic                               end_borrow;
+    logic [BASIS_SPLIT-BASIS_SHIFT-1:0] end_low;
 
-    assign input_i = basis14[i*BASIS_W +: BASIS_W];
-    assign sum_i   = BASIS_ACC_W'(input_i) + ~acc_i + BASIS_ACC_W'(1);
+    assign value      = BASIS_ACC_W'($signed(basis14[INDEX*BASIS_W +: BASIS_W]));
+    assign value_high = value[BASIS_ACC_W-1:BASIS_SPLIT] + BASIS_HIGH_W'(1);
+    assign low_next   = {1'b0, value[BASIS_SPLIT-1:0]} - {1'b0, low};
+    assign high_next  = {value_high, 1'b1} + {~high, borrow};
 
     always_ff @(posedge clk) begin
       if (restart) begin
-        acc_i <= ~BASIS_HALF;
+        low    <= START[BASIS_SPLIT-1:0];
+        high   <= START[BASIS_ACC_W-1:BASIS_SPLIT];
+        borrow <= 1'b0;
       end else begin
-        acc_i <= sum_i;
+        low    <= low_next[BASIS_SPLIT-1:0];
+        high   <= high_next[BASIS_HIGH_W:1];
+        borrow <= low_next[BASIS_SPLIT];
       end
     end
 
     // Window result, held until the error sums are final
     always_ff @(posedge clk) begin
       if (last) begin
-        hold_i[i] <= ~sum_i[BASIS_ACC_W-1:BASIS_SHIFT];
+        end_high   <= high_next[BASIS_HIGH_W:1];
+        end_borrow <= low_next[BASIS_SPLIT];
+        end_low    <= low_next[BASIS_SPLIT-1:BASIS_SHIFT];
       end
     end
 
-    if (TAP == 0) begin : g_own_q
-      logic signed [BASIS_W-1:0] input_q;
-      logic [BASIS_ACC_W-1:0]    acc_q;
-      logic [BASIS_ACC_W-1:0]    sum_q;
-      logic [BASIS_W-1:0]        hold_q;
+    assign window[c] = {end_high - BASIS_HIGH_W'(end_borrow), end_low};
 
-      assign input_q = basis14[(NB+i)*BASIS_W +: BASIS_W];
-      assign sum_q   = BASIS_ACC_W'(input_q) + ~acc_q + BASIS_ACC_W'(1);
-
-      always_ff @(posedge clk) begin
-        if (restart) begin
-          acc_q <= BASIS_HALF;
-        end else begin
-          acc_q <= sum_q;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (last) begin
-          hold_q <= sum_q[BASIS_ACC_W-1:BASIS_SHIFT];
-        end
-      end
-
-      assign value_q[i] = hold_q;
-    end else begin : g_mirror_q
-      assign value_q[i] = ~hold_i[i-1] + (g_basis[i-1].g_tie.tie ? BASIS_W'(2) : BASIS_W'(1));
-    end
-
-    if (TAP < TAPS - 1) begin : g_tie
+    if (c < NB && c % TAPS < TAPS - 1) begin : g_tie
       logic tie;
 
       always_ff @(posedge clk) begin
         if (last) begin
-          tie <= &sum_i[BASIS_SHIFT-1:0];
+          tie <= &low_next[BASIS_SHIFT-1:0];
         end
       end
+    end
+  end
+
+  // I results are inverted, because r ends at -(sum + half) - 1
+  for (genvar i = 0; i < NB; i++) begin : g_value
+    assign hold_i[i] = ~window[i];
+
+    if (i % TAPS == 0) begin : g_own_q
+      assign value_q[i] = window[NB + i / TAPS];
+    end else begin : g_mirror_q
+      logic [BASIS_W-1:0] mirror_q;
+
+      always_ff @(posedge clk) begin
+        mirror_q <= window[i-1] + (g_basis[i-1].g_tie.tie ? BASIS_W'(2) : BASIS_W'(1));
+      end
+
+      assign value_q[i] = mirror_q;
     end
   end
 
@@ -147,24 +175,59 @@ module hdc_observe
   // Error integrators
   // --------------------------------------------------------------------------
 
-  logic [ERROR_ACC_W-1:0] err_acc_i;
-  logic [ERROR_ACC_W-1:0] err_acc_q;
-  logic [ERROR_ACC_W-1:0] err_back_i;
-  logic [ERROR_ACC_W-1:0] err_back_q;
-  logic [ERROR_W-1:0]     err_hold_q;
+  // Split as the basis integrators. The start value is the first error plus
+  // the offset of the rounding half. The carry out of its lower part is not
+  // added. Instead the upper part starts one higher and the borrow is the
+  // inverted carry, so the start needs no full-width add.
+  localparam int ERROR_SPLIT  = 9;
+  localparam int ERROR_HIGH_W = ERROR_ACC_W - ERROR_SPLIT;
 
-  assign err_back_i = err_first ? ERROR_HALF : ~err_acc_i;
-  assign err_back_q = err_first ? ~ERROR_HALF : ~err_acc_q;
+  logic [COR_W-1:0]   error      [2];
+  logic [ERROR_W-1:0] err_window [2];
+  logic [ERROR_W-1:0] err_hold_q;
 
-  always_ff @(posedge clk) begin
-    err_acc_i <= ERROR_ACC_W'(signed'(err0)) + err_back_i + ERROR_ACC_W'(1);
-    err_acc_q <= ERROR_ACC_W'(signed'(err1)) + err_back_q + ERROR_ACC_W'(1);
+  assign error[0] = err0;
+  assign error[1] = err1;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_error
+    localparam logic [ERROR_ACC_W-1:0] START = (lane == 0) ? ERROR_HALF + ERROR_ACC_W'(1) : -ERROR_HALF;
+
+    logic [ERROR_ACC_W-1:0]  value;
+    logic [ERROR_HIGH_W-1:0] value_high;
+    logic [ERROR_SPLIT:0]    low_next;
+    logic [ERROR_HIGH_W:0]   high_next;
+    logic [ERROR_SPLIT:0]    start_low;
+    logic [ERROR_HIGH_W-1:0] start_high;
+    logic [ERROR_SPLIT-1:0]  low;
+    logic [ERROR_HIGH_W-1:0] high;
+    logic                    borrow;
+
+    assign value      = ERROR_ACC_W'($signed(error[lane]));
+    assign value_high = value[ERROR_ACC_W-1:ERROR_SPLIT] + ERROR_HIGH_W'(1);
+    assign low_next   = {1'b0, value[ERROR_SPLIT-1:0]} - {1'b0, low};
+    assign high_next  = {value_high, 1'b1} + {~high, borrow};
+    assign start_low  = {1'b0, value[ERROR_SPLIT-1:0]} + {1'b0, START[ERROR_SPLIT-1:0]};
+    assign start_high = value_high + START[ERROR_ACC_W-1:ERROR_SPLIT];
+
+    always_ff @(posedge clk) begin
+      if (err_first) begin
+        low    <= start_low[ERROR_SPLIT-1:0];
+        high   <= start_high;
+        borrow <= ~start_low[ERROR_SPLIT];
+      end else begin
+        low    <= low_next[ERROR_SPLIT-1:0];
+        high   <= high_next[ERROR_HIGH_W:1];
+        borrow <= low_next[ERROR_SPLIT];
+      end
+    end
+
+    assign err_window[lane] = {high - ERROR_HIGH_W'(borrow), low[ERROR_SPLIT-1:ERROR_SHIFT]};
   end
 
   // Q error, kept for the second row after the integrator restarts
   always_ff @(posedge clk) begin
     if (err_first) begin
-      err_hold_q <= err_acc_q[ERROR_ACC_W-1:ERROR_SHIFT];
+      err_hold_q <= err_window[1];
     end
   end
 
@@ -212,7 +275,7 @@ module hdc_observe
 
   logic [ERROR_W-1:0] row_error;
 
-  assign row_error = write_q ? err_hold_q : ~err_acc_i[ERROR_ACC_W-1:ERROR_SHIFT];
+  assign row_error = write_q ? err_hold_q : ~err_window[0];
 
   for (genvar j = 0; j < CAP_RAMS; j++) begin : g_word
     for (genvar k = 0; k < 4; k++) begin : g_field

@@ -85,6 +85,11 @@ module hdc_square #(
   end
 
   // ---- Stage 2: carry-propagate add ----
-  assign product = sum_q + carry_q + OUT_W'(low_carry_q);
+  // The low carry enters below bit 0 beside a constant one, so the stage
+  // stays a two-input adder.
+  logic [OUT_W:0] total;
+
+  assign total   = {sum_q, 1'b1} + {carry_q, low_carry_q};
+  assign product = total[OUT_W:1];
 
 endmodule
