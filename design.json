@@ -82,7 +82,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=converge",
+      "+test=lambda_min",
+      "+test=gaps",
+      "+test=fullscale",
+      "+test=ahb +phase=0",
+      "+test=ahb +phase=2",
+      "+test=reset_dp +phase=1",
+      "+test=reset_adp +phase=3",
+      "+test=reset_h +phase=2",
+      "+test=reset_all +phase=1 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/spec.rst",
