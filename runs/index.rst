@@ -1,0 +1,65 @@
+.. ============================================================================
+.. index.rst : table of the implementation runs
+.. ============================================================================
+
+===============================
+Maribor-HDC Implementation Runs
+===============================
+
+1 Runs
+======
+
+Each run below went through the flow from synthesis to the stage named. The
+timing figures are at the slow corner (SS, 0.63 V, 100 C) with placement
+parasitics, 5% OCV derates and the specification's uncertainty, before any
+clock tree unless the stage says otherwise. Area is the standard-cell area
+without the 1,650 um^2 of macros. Routing has not been reached, so overflow
+and DRC counts are not available yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - Area (um^2)
+     - dp_clk WNS / TNS (ps)
+     - adp_clk WNS / TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Record
+   * - R01
+     - 5e9f59c
+     - placement
+     - 75,084
+     - 9,435
+     - -91 / -2,748
+     - -2,550 / -25,913
+     - not run
+     - not run
+     - not run
+     - r01_first_synthesis.rst, r02_first_placements.rst
+   * - R02
+     - 5e9f59c
+     - trial clock tree
+     - 75,015
+     - 9,430
+     - -147 / -11,163
+     - -14 / -99
+     - not run
+     - not run
+     - not run
+     - r02_first_placements.rst
+   * - R03
+     - eac3e8b
+     - trial clock tree
+     - 63,746
+     - 8,379
+     - -58.5 / -812
+     - 0 / 0
+     - not run
+     - not run
+     - not run
+     - r02_first_placements.rst
