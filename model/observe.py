@@ -27,7 +27,7 @@ from .datapath import BASIS_EDGE, rnd, sat, signed
 
 # ---- Sizes and formats ------------------------------------------------------
 
-NB = 16
+NB = len(datapath.ORDERS) * datapath.TAPS
 BASIS_W = 14
 ERROR_W = 16
 WINDOW_PAIRS = 32

@@ -4,15 +4,18 @@
 """Bit-exact model of the Maribor-HDC block RLS engine.
 
 All values are plain signed Python ints with the formats of the engine's
-specification. The engine keeps Q = lambda^n P as three 8 x 8 partitions
+specification. The engine keeps Q = lambda^n P as three NB/2 x NB/2 partitions
 (Q11, Q12, Q22) of 28-bit mantissas with one exponent each, the product
 lambda^n as a 28-bit mantissa, the block coefficient correction dw and the
 10-bit shadow coefficients.
 
 Use:
     state = init_state()
-    rows = [(phi, d), ...]            # 128 rows, phi 16 x 14-bit, d 16-bit
+    rows = [(phi, d), ...]            # 128 rows, phi NB x 14-bit, d 16-bit
     shadow = process_block(state, rows, lam)
+
+NB follows the data path's taps (4 x TAPS). init_state(nb) builds the state
+for another basis count, and every other function takes NB from the state.
 
 process_row(), regularise(), end_block(), coef_write() and init_command()
 give the single steps. Every function updates `state` in place.
@@ -20,10 +23,12 @@ reset_state(), write_coefs() and applied_coefs() serve the testbench's
 vector generator.
 """
 
+from .datapath import ORDERS, TAPS
+
 # ---- Sizes and formats ------------------------------------------------------
 
-NB = 16
-HALF = 8
+NB = len(ORDERS) * TAPS
+ROW_STRIDE = 8          # entry (i, j) of a partition is at macro address 8 i + j
 MANT_W = 28
 ACC_W = 64
 EXP_W = 10
@@ -168,31 +173,36 @@ def new_q():
     return {p: [0] * 64 for p in PARTITIONS}
 
 
+def half(state):
+    """Size of one partition, NB / 2."""
+    return len(state["dw"]) // 2
+
+
 def start_q(state):
     """Q to its start value: Q_START on the diagonals of Q11 and Q22."""
     q = new_q()
-    for i in range(HALF):
-        q["11"][9 * i] = Q_START
-        q["22"][9 * i] = Q_START
+    for i in range(half(state)):
+        q["11"][(ROW_STRIDE + 1) * i] = Q_START
+        q["22"][(ROW_STRIDE + 1) * i] = Q_START
     state["q"] = q
     state["exp"] = {p: E_START for p in PARTITIONS}
     state["norm"] = {p: 0 for p in PARTITIONS}
     state["l"] = L_START
 
 
-def init_state():
+def init_state(nb=NB):
     """State after reset: Q and lambda^n at their start, w = 0."""
     state = {
-        "dw": [0] * NB,
-        "shadow": [0] * NB,
+        "dw": [0] * nb,
+        "shadow": [0] * nb,
     }
     start_q(state)
     return state
 
 
-def reset_state():
+def reset_state(nb=NB):
     """Alias of init_state(), the state after reset."""
-    return init_state()
+    return init_state(nb)
 
 
 def init_command(state):
@@ -201,7 +211,12 @@ def init_command(state):
 
 
 def coef_write(state, index, code_value):
-    """COEF[index] write: w_index becomes the code with zero fraction."""
+    """COEF[index] write: w_index becomes the code with zero fraction.
+
+    A write to an index at or above NB names no coefficient and is dropped.
+    """
+    if index >= len(state["dw"]):
+        return
     value = wrap(code_value, COEF_W)
     state["dw"][index] = (value - state["shadow"][index]) << COEF_FRAC
     send_shadow(state)
@@ -226,7 +241,7 @@ def weights(state):
 
 def send_shadow(state):
     """Round and saturate w into the shadow; dw keeps the remainder."""
-    for i in range(NB):
+    for i in range(len(state["dw"])):
         w = sat((state["shadow"][i] << COEF_FRAC) + state["dw"][i], MANT_W)
         c = sat(rnd(w, COEF_FRAC), COEF_W)
         state["shadow"][i] = c
@@ -247,39 +262,40 @@ def write_exponents(state):
 
 
 def entry(q, part, i, j):
-    return q[part][8 * i + j]
+    return q[part][ROW_STRIDE * i + j]
 
 
 def matrix_vector(state, phi):
     """v = Q phi, each entry normalised; returns (mantissas, exponents)."""
     q = state["q"]
     exp = state["exp"]
+    size = half(state)
     target_a = max(exp["11"], exp["12"]) - PHI_SHIFT
     target_b = max(exp["12"], exp["22"]) - PHI_SHIFT
-    v_mant = [0] * NB
-    v_exp = [0] * NB
+    v_mant = [0] * (2 * size)
+    v_exp = [0] * (2 * size)
 
-    for i in range(HALF):
+    for i in range(size):
         acc = 0
-        for j in range(HALF):
+        for j in range(size):
             shift = target_a - (exp["11"] - PHI_SHIFT)
             acc += shift_term(entry(q, "11", i, j), phi[j] << PHI_SHIFT, shift)
-        for j in range(HALF):
+        for j in range(size):
             shift = target_a - (exp["12"] - PHI_SHIFT)
-            acc += shift_term(entry(q, "12", i, j), phi[HALF + j] << PHI_SHIFT,
+            acc += shift_term(entry(q, "12", i, j), phi[size + j] << PHI_SHIFT,
                               shift)
         v_mant[i], v_exp[i] = normalise(acc, target_a)
 
-    for j in range(HALF):
+    for j in range(size):
         acc = 0
-        for i in range(HALF):
+        for i in range(size):
             shift = target_b - (exp["12"] - PHI_SHIFT)
             acc += shift_term(entry(q, "12", i, j), phi[i] << PHI_SHIFT, shift)
-        for jj in range(HALF):
+        for jj in range(size):
             shift = target_b - (exp["22"] - PHI_SHIFT)
-            acc += shift_term(entry(q, "22", j, jj), phi[HALF + jj] << PHI_SHIFT,
+            acc += shift_term(entry(q, "22", j, jj), phi[size + jj] << PHI_SHIFT,
                               shift)
-        v_mant[HALF + j], v_exp[HALF + j] = normalise(acc, target_b)
+        v_mant[size + j], v_exp[size + j] = normalise(acc, target_b)
 
     return v_mant, v_exp
 
@@ -289,7 +305,7 @@ def denominator(state, phi, v_mant, v_exp, l_next):
     exp = state["exp"]
     target = max(max(exp.values()) + 3, L_TERM_EXP)
     acc = shift_term(l_next, L_TERM_OPERAND, target - L_TERM_EXP)
-    for i in range(NB):
+    for i in range(len(phi)):
         shift = target - (v_exp[i] - PHI_SHIFT)
         acc += shift_term(v_mant[i], phi[i] << PHI_SHIFT, shift)
     return normalise(acc, target)
@@ -298,37 +314,34 @@ def denominator(state, phi, v_mant, v_exp, l_next):
 def prior_error(state, phi, d):
     """e = d - phi^T dw, normalised, in units of d codes."""
     acc = preload(d)
-    for i in range(NB):
+    for i in range(len(phi)):
         acc += shift_term(state["dw"][i], phi[i] << PHI_SHIFT,
                           ERROR_TERM_SHIFT, negate=True)
     return normalise(acc, -X_SHIFT)
 
 
-def upper_triangle():
-    """Distinct entries (i, j), i <= j, of a symmetric 8 x 8, row by row."""
-    return [(i, j) for i in range(HALF) for j in range(i, HALF)]
+def upper_triangle(size):
+    """Distinct entries (i, j), i <= j, of a symmetric partition, row by row."""
+    return [(i, j) for i in range(size) for j in range(i, size)]
 
 
-UPPER_TRIANGLE = upper_triangle()
-
-
-def symmetric_pair(i, j):
+def symmetric_pair(i, j, size):
     """(a, b) of the product k_a v_b for entry (i, j), i <= j, of Q11 or Q22.
 
     The MAC lanes sweep wrapped diagonals, so an entry whose indices are at
-    most four apart takes k of the larger index and the others k of the
+    most size / 2 apart takes k of the larger index and the others k of the
     smaller one.
     """
-    if j - i <= 4:
+    if j - i <= size // 2:
         return j, i
     return i, j
 
 
-def cross_pair(i, j):
+def cross_pair(i, j, size):
     """(a, b) of the product k_a v_b for entry (i, j) of Q12."""
-    if (i - j) % HALF in (1, 2, 3, 4):
-        return i, HALF + j
-    return HALF + j, i
+    if 1 <= (i - j) % size <= size // 2:
+        return i, size + j
+    return size + j, i
 
 
 def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
@@ -340,6 +353,7 @@ def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
     """
     q = state["q"]
     exp = state["exp"]
+    size = half(state)
     write_exp = write_exponents(state)
     fresh = new_q()
     smallest = {p: MANT_W - 1 for p in PARTITIONS}
@@ -355,17 +369,17 @@ def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
                              redundant_sign_bits(value, MANT_W))
         return value
 
-    for part, base in (("11", 0), ("22", HALF)):
-        for i, j in UPPER_TRIANGLE:
-            a, b = symmetric_pair(i, j)
+    for part, base in (("11", 0), ("22", size)):
+        for i, j in upper_triangle(size):
+            a, b = symmetric_pair(i, j, size)
             value = one(part, i, j, base + a, base + b)
-            fresh[part][8 * i + j] = value
-            fresh[part][8 * j + i] = value
+            fresh[part][ROW_STRIDE * i + j] = value
+            fresh[part][ROW_STRIDE * j + i] = value
 
-    for i in range(HALF):
-        for j in range(HALF):
-            a, b = cross_pair(i, j)
-            fresh["12"][8 * i + j] = one("12", i, j, a, b)
+    for i in range(size):
+        for j in range(size):
+            a, b = cross_pair(i, j, size)
+            fresh["12"][ROW_STRIDE * i + j] = one("12", i, j, a, b)
 
     state["q"] = fresh
     state["exp"] = write_exp
@@ -382,15 +396,16 @@ def update_row(state, phi, d, lam, regularising=False):
     x_mant, x_exp = denominator(state, phi, v_mant, v_exp, l_next)
     r_mant, r_exp = reciprocal(x_mant, x_exp)
 
-    k_mant = [0] * NB
-    k_exp = [0] * NB
-    for i in range(NB):
+    nb = len(phi)
+    k_mant = [0] * nb
+    k_exp = [0] * nb
+    for i in range(nb):
         k_mant[i], k_exp[i] = normalise(shift_term(r_mant, v_mant[i], 0),
                                         r_exp + v_exp[i])
 
     if not regularising:
         e_mant, e_exp = prior_error(state, phi, d)
-        for i in range(NB):
+        for i in range(nb):
             shift = -(THETA_SHIFT + X_SHIFT) - k_exp[i] - e_exp
             acc = preload(state["dw"][i]) + shift_term(k_mant[i], e_mant, shift)
             state["dw"][i] = extract(acc, X_SHIFT)
@@ -410,14 +425,15 @@ def update_row(state, phi, d, lam, regularising=False):
 
 
 def process_row(state, phi, d, lam):
-    """One capture row: phi (16 signed 14-bit), d (signed 16-bit), lam Q0.16."""
+    """One capture row: phi (NB signed 14-bit), d (signed 16-bit), lam Q0.16."""
     return update_row(state, phi, d, lam)
 
 
 def regularise(state):
-    """The 16 updates with phi = EPSILON * e_i, without forgetting or dw."""
-    for i in range(NB):
-        phi = [0] * NB
+    """The NB updates with phi = EPSILON * e_i, without forgetting or dw."""
+    nb = len(state["dw"])
+    for i in range(nb):
+        phi = [0] * nb
         phi[i] = EPSILON
         update_row(state, phi, 0, UNITY_LAMBDA, regularising=True)
 
@@ -448,36 +464,38 @@ def q_value(state, part, i, j):
 
 
 def p_matrix(state):
-    """P = Q / lambda^n as a 16 x 16 list of floats."""
+    """P = Q / lambda^n as an NB x NB list of floats."""
     scale = state["l"] * 2.0 ** -27
-    p = [[0.0] * NB for _ in range(NB)]
-    for i in range(HALF):
-        for j in range(HALF):
+    size = half(state)
+    p = [[0.0] * (2 * size) for _ in range(2 * size)]
+    for i in range(size):
+        for j in range(size):
             p[i][j] = q_value(state, "11", i, j) / scale
-            p[HALF + i][HALF + j] = q_value(state, "22", i, j) / scale
-            p[i][HALF + j] = q_value(state, "12", i, j) / scale
-            p[HALF + j][i] = p[i][HALF + j]
+            p[size + i][size + j] = q_value(state, "22", i, j) / scale
+            p[i][size + j] = q_value(state, "12", i, j) / scale
+            p[size + j][i] = p[i][size + j]
     return p
 
 
-def unpack_row(words):
-    """Four 64-bit capture words to (phi, d)."""
+def unpack_row(words, nb=NB):
+    """Four 64-bit capture words to (phi, d); basis fields past NB are unused."""
     phi = []
     d = 0
     for j, word in enumerate(words):
         for n in range(4):
             phi.append(wrap(word >> (14 * n), PHI_W))
         d |= ((word >> 56) & 0xF) << (4 * j)
-    return phi, wrap(d, ERROR_W)
+    return phi[:nb], wrap(d, ERROR_W)
 
 
 def pack_row(phi, d):
-    """(phi, d) to four 64-bit capture words."""
+    """(phi, d) to four 64-bit capture words; basis fields past NB are zero."""
     words = []
     for j in range(4):
         word = 0
         for n in range(4):
-            word |= (phi[4 * j + n] & 0x3FFF) << (14 * n)
+            if 4 * j + n < len(phi):
+                word |= (phi[4 * j + n] & 0x3FFF) << (14 * n)
         word |= ((d >> (4 * j)) & 0xF) << 56
         words.append(word)
     return words

@@ -2,7 +2,9 @@
 // hdc_regs.sv : Control registers and request channels to adp and dp
 // ============================================================================
 
-module hdc_regs (
+module hdc_regs
+  import hdc_pkg::*;
+(
   input  logic        hclk,
   input  logic        rst,
   input  logic        dp_in_rst,
@@ -60,7 +62,7 @@ module hdc_regs (
   assign is_status  = (reg_addr == ADDR_STATUS);
   assign is_rowcyc  = (reg_addr == ADDR_ROWCYC);
   assign is_capstat = (reg_addr == ADDR_CAPSTAT);
-  assign is_coef    = (reg_addr[5:4] == 2'b01);
+  assign is_coef    = (reg_addr[5:4] == 2'b01) & (32'(reg_addr[3:0]) < NB);
   assign mapped     = ((reg_addr[5:3] == 3'b000) & ~(&reg_addr[2:0])) | is_coef;
 
   // --------------------------------------------------------------------------

@@ -44,6 +44,7 @@ module hdc_rls
   localparam int                 PHI_W       = BASIS_W;
   localparam int                 FRAC_W      = 17;
   localparam int                 HALF        = NB / 2;
+  localparam int                 PHASE_W     = $clog2(HALF);
   localparam logic [27:0]        Q_START     = 28'h2000000;
   localparam logic signed [9:0]  E_START     = -10'sd40;
   localparam logic [27:0]        L_START     = 28'h4000000;
@@ -96,6 +97,45 @@ module hdc_rls
   function automatic logic signed [11:0] max12(input logic signed [11:0] x, input logic signed [11:0] y);
     return (x > y) ? x : y;
   endfunction
+
+  function automatic int round_up(input int value, input int step);
+    return ((value + step - 1) / step) * step;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Row schedule, derived from the partition size
+  // --------------------------------------------------------------------------
+
+  // A lane's result can be used LANE_LATENCY cycles after its issue. Ring
+  // positions are counted from the head, where the entry whose index equals
+  // the phase sits.
+  localparam int LANE_LATENCY = 7;
+  localparam int GROUP        = 2 * HALF + 1;
+  localparam int RESULT_POS   = round_up(LANE_LATENCY, HALF) - LANE_LATENCY;
+  localparam int V_AT_RESULT  = round_up(LANE_LATENCY - 1, HALF) - (LANE_LATENCY - 1);
+  localparam int DW_AT_ADD    = HALF - 3;
+  localparam int ROW_FIRST    = (LANE_LATENCY + 1) % HALF;
+
+  // Issue slots (slot = cycle + 1). The v entry of the last group reaches
+  // the ring head LANE_LATENCY slots after the groups end, and both lanes'
+  // x windows must see it.
+  localparam int SDOT_B = GROUP * HALF + ((LANE_LATENCY + 1 - HALF > 1) ? LANE_LATENCY + 1 - HALF : 1);
+  localparam int SDOT_A = SDOT_B + 1;
+  localparam int COMB   = SDOT_B + HALF + 1;
+  localparam int EDOT   = SDOT_B + HALF;
+  localparam int R1     = COMB + LANE_LATENCY;
+  localparam int R2     = R1 + 5;
+  localparam int R3     = R2 + 6;
+  localparam int KPROD  = R3 + 6;
+  localparam int FIRST  = round_up(KPROD, HALF) + round_up(LANE_LATENCY, HALF);
+  localparam int SECOND = FIRST + (HALF / 2) * (HALF + 2);
+  localparam int FINISH = SECOND + (HALF / 2) * (HALF + 1) + HALF;
+
+  // The row ends once the last covariance write has reached the partition
+  // magnitudes, on a ring turn. The next row is loaded in the last cycle of
+  // a turn, after e has used the current row.
+  localparam int ROW_CYCLES  = round_up(FINISH + 8, HALF);
+  localparam int FETCH_CYCLE = round_up(EDOT + 2 * HALF + 1, HALF) - 2;
 
   // --------------------------------------------------------------------------
   // Handshakes on the always-on clock
@@ -156,11 +196,14 @@ module hdc_rls
   logic                  rebase;
   logic [3:0]            rebase_index;
   logic [15:0]           blocks_done;
-  logic [2:0]            phase;
+  logic [PHASE_W-1:0]    phase;
   logic                  fetch_slot;
   logic                  coef_slot;
 
-  hdc_rls_seq u_seq (
+  hdc_rls_seq #(
+    .ROW_CYCLES  (ROW_CYCLES),
+    .FETCH_CYCLE (FETCH_CYCLE)
+  ) u_seq (
     .clk             (clk),
     .rst             (rst),
     .peer_rst        (peer_rst),
@@ -200,37 +243,45 @@ module hdc_rls
   assign status = {blocks_done, 13'd0, outstanding | coef_pending | load_busy, block_ready, busy};
 
   // Ring phase. The vector rings turn on every edge, and the entry with index
-  // i (or 8 + i) is at the head whenever phase equals i. Rows are 280 cycles
-  // long and start at phase 0.
+  // i (or HALF + i) is at the head whenever phase equals i. A row lasts a
+  // whole number of ring turns and starts at phase 0.
+  localparam logic [PHASE_W-1:0] PHASE_LAST = PHASE_W'(HALF - 1);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || phase == PHASE_LAST) begin
       phase <= '0;
     end else begin
-      phase <= phase + 3'd1;
+      phase <= phase + PHASE_W'(1);
     end
   end
 
-  assign fetch_slot = (phase == 3'd6);
-  assign coef_slot  = (phase == pending_index[2:0]);
+  // COEF write target: ring and position
+  logic               pending_high;
+  logic [PHASE_W-1:0] pending_slot;
+
+  assign pending_high = (pending_index >= 4'(HALF));
+  assign pending_slot = pending_high ? PHASE_W'(pending_index - 4'(HALF)) : PHASE_W'(pending_index);
+  assign fetch_slot   = (phase == PHASE_W'(HALF - 2));
+  assign coef_slot    = (phase == pending_slot);
 
   // --------------------------------------------------------------------------
   // Vector rings
   // --------------------------------------------------------------------------
 
-  // Entries of v and k hold {exponent, mantissa}. Lane A owns indices 0 to 7
-  // of v and k (rings A), lane B indices 8 to 15 (rings B).
+  // Entries of v and k hold {exponent, mantissa}. Lane A owns indices 0 to
+  // HALF - 1 of v and k (rings A), lane B the upper half (rings B).
   localparam int VW = 38;
 
-  logic [8*VW-1:0]    va_slots;
-  logic [8*VW-1:0]    vb_slots;
-  logic [8*VW-1:0]    ka_slots;
-  logic [8*VW-1:0]    kb_slots;
-  logic [8*PHI_W-1:0] pa_slots;
-  logic [8*PHI_W-1:0] pb_slots;
-  logic [8*28-1:0]    da_slots;
-  logic [8*28-1:0]    db_slots;
-  logic [7:0]         fa_slots;
-  logic [7:0]         fb_slots;
+  logic [HALF*VW-1:0]    va_slots;
+  logic [HALF*VW-1:0]    vb_slots;
+  logic [HALF*VW-1:0]    ka_slots;
+  logic [HALF*VW-1:0]    kb_slots;
+  logic [HALF*PHI_W-1:0] pa_slots;
+  logic [HALF*PHI_W-1:0] pb_slots;
+  logic [HALF*28-1:0]    da_slots;
+  logic [HALF*28-1:0]    db_slots;
+  logic [HALF-1:0]       fa_slots;
+  logic [HALF-1:0]       fb_slots;
 
   logic [27:0]        va_mant;
   logic signed [9:0]  va_exp;
@@ -250,8 +301,8 @@ module hdc_rls
   assign kb_mant = kb_slots[27:0];
   assign kb_exp  = kb_slots[37:28];
 
-  // Row data: phi in two rings, loaded in parallel at phase 7
-  logic [8*PHI_W-1:0] phi_load [2];
+  // Row data: phi in two rings, loaded in parallel in the last cycle of a turn
+  logic [HALF*PHI_W-1:0] phi_load [2];
   logic [ERROR_W-1:0] d;
 
   always_comb begin
@@ -272,7 +323,7 @@ module hdc_rls
     end
   end
 
-  hdc_rls_ring #(.W(PHI_W)) u_phi_a (
+  hdc_rls_ring #(.N(HALF), .W(PHI_W)) u_phi_a (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -280,14 +331,14 @@ module hdc_rls
     .load_data   (phi_load[0]),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (pa_slots)
   );
 
-  hdc_rls_ring #(.W(PHI_W)) u_phi_b (
+  hdc_rls_ring #(.N(HALF), .W(PHI_W)) u_phi_b (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -295,8 +346,8 @@ module hdc_rls
     .load_data   (phi_load[1]),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (pb_slots)
@@ -355,7 +406,7 @@ module hdc_rls
   assign shift_b22       = max_b - 12'(exp_read[2]);
 
   // The constants used at t+6 are registered, one cycle behind the
-  // exponents. They are first used in cycle 23 of a row.
+  // exponents. They are first used in cycle 2 HALF + 7 of a row.
   always_ff @(posedge clk) begin
     target_a <= max_a - 12'sd14;
     target_b <= max_b - 12'sd14;
@@ -418,57 +469,78 @@ module hdc_rls
   // --------------------------------------------------------------------------
 
   // Issue slots of one row (lane A / lane B):
-  //   1           L' = L lambda                  / -
-  //   2-137       v = Q phi, eight groups of 17   / the same
-  //   137-146     x: L' term, 8 terms, combine   / 8 terms
-  //   145-160     -                              / e = d - phi^T dw
-  //   153-164     reciprocal                     / -
-  //   170-177     k = r v                        / the same
-  //   184-223     Q11                            / Q12 and dw
-  //   224-267     dw and Q12                     / Q22
-  // A group of v takes 17 slots, so each v entry is written one ring
+  //   1                  L' = L lambda                / -
+  //   2 to SDOT_B - 1    v = Q phi, HALF groups       / the same
+  //   SDOT_B to COMB     x: L' term, HALF terms, sum  / HALF terms
+  //   EDOT, 2 HALF       -                            / e = d - phi^T dw
+  //   R1 to R3           reciprocal                   / -
+  //   KPROD, HALF        k = r v                      / the same
+  //   FIRST to SECOND    Q11                          / Q12 and dw
+  //   SECOND to FINISH   dw and Q12                   / Q22
+  // A group of v takes 2 HALF + 1 slots, so each v entry is written one ring
   // position after the previous one and the ring stays in index order.
-  localparam logic [8:0] SLOT_SDOT_A = 9'd138;
-  localparam logic [8:0] SLOT_SDOT_B = 9'd137;
-  localparam logic [8:0] SLOT_COMB   = 9'd146;
-  localparam logic [8:0] SLOT_EDOT   = 9'd145;
-  localparam logic [8:0] SLOT_R1     = 9'd153;
-  localparam logic [8:0] SLOT_R2     = 9'd158;
-  localparam logic [8:0] SLOT_R3     = 9'd164;
-  localparam logic [8:0] SLOT_KPROD  = 9'd170;
-  localparam logic [8:0] SLOT_FIRST  = 9'd184;
-  localparam logic [8:0] SLOT_SECOND = 9'd224;
-  localparam logic [8:0] SLOT_END    = 9'd268;
+  localparam logic [8:0] SLOT_SDOT_A = 9'(SDOT_A);
+  localparam logic [8:0] SLOT_SDOT_B = 9'(SDOT_B);
+  localparam logic [8:0] SLOT_COMB   = 9'(COMB);
+  localparam logic [8:0] SLOT_EDOT   = 9'(EDOT);
+  localparam logic [8:0] SLOT_R1     = 9'(R1);
+  localparam logic [8:0] SLOT_R2     = 9'(R2);
+  localparam logic [8:0] SLOT_R3     = 9'(R3);
+  localparam logic [8:0] SLOT_KPROD  = 9'(KPROD);
+  localparam logic [8:0] SLOT_FIRST  = 9'(FIRST);
+  localparam logic [8:0] SLOT_SECOND = 9'(SECOND);
+  localparam logic [8:0] SLOT_END    = 9'(FINISH);
+  localparam logic [8:0] READ_LAST   = 9'(GROUP * HALF - 1);
 
-  logic [8:0] slot;
-  logic [2:0] slot_phase;
+  localparam logic [4:0]         GROUP_LAST = 5'(2 * HALF);
+  localparam logic [4:0]         ISSUE_LAST = 5'(2 * HALF - 1);
+  localparam logic [4:0]         ISSUE_HIGH = 5'(HALF);
+  localparam logic [PHASE_W-1:0] ROW_START  = PHASE_W'(ROW_FIRST);
+  localparam logic [3:0]         WINDOW_END = 4'(HALF);
+  localparam logic [2:0]         HALF_W     = 3'(HALF / 2);
+  localparam logic [3:0]         HALF_M     = 4'(HALF / 2);
+
+  function automatic logic [PHASE_W-1:0] ring_add(input logic [PHASE_W-1:0] x, input logic [PHASE_W-1:0] y);
+    logic [PHASE_W:0] sum;
+    sum = (PHASE_W+1)'(x) + (PHASE_W+1)'(y);
+    return (sum >= (PHASE_W+1)'(HALF)) ? PHASE_W'(sum - (PHASE_W+1)'(HALF)) : PHASE_W'(sum);
+  endfunction
+
+  function automatic logic [PHASE_W-1:0] ring_sub(input logic [PHASE_W-1:0] x, input logic [PHASE_W-1:0] y);
+    return (x >= y) ? PHASE_W'(x - y) : PHASE_W'((PHASE_W+1)'(x) + (PHASE_W+1)'(HALF) - (PHASE_W+1)'(y));
+  endfunction
+
+  logic [8:0]         slot;
+  logic [PHASE_W-1:0] slot_phase;
 
   assign slot       = cycle + 9'd1;
-  assign slot_phase = slot[2:0];
+  assign slot_phase = ring_add(phase, PHASE_W'(1));
 
-  // Group counters of v = Q phi at read time, two cycles ahead of issue
-  logic [4:0] read_n;
-  logic [2:0] read_g;
-  logic [4:0] issue_n;
-  logic [2:0] issue_g;
-  logic       read_live;
-  logic       issue_live;
+  // Group counters of v = Q phi at read time, two cycles ahead of issue.
+  // The groups take the partition rows from ROW_START on, so that each v
+  // entry is written at the ring head as its own index arrives there.
+  logic [4:0]         read_n;
+  logic [PHASE_W-1:0] read_g;
+  logic [4:0]         issue_n;
+  logic [PHASE_W-1:0] issue_g;
+  logic               read_live;
+  logic               issue_live;
 
-  assign read_live = row_active & (cycle <= 9'd135);
+  assign read_live = row_active & (cycle <= READ_LAST);
 
   always_ff @(posedge clk) begin
     if (!read_live) begin
       read_n <= '0;
-      read_g <= '0;
-    end else if (read_n == 5'd16) begin
+      read_g <= ROW_START;
+    end else if (read_n == GROUP_LAST) begin
       read_n <= '0;
-      read_g <= read_g + 3'd1;
+      read_g <= ring_add(read_g, PHASE_W'(1));
     end else begin
       read_n <= read_n + 5'd1;
     end
     issue_n    <= read_n;
     issue_g    <= read_g;
-    issue_live <= read_live & (read_n != 5'd16);
+    issue_live <= read_live & (read_n != GROUP_LAST);
   end
 
   // Update counters for the next slot: window (diagonal) and position in it
@@ -479,7 +551,7 @@ module hdc_rls
     if (slot == SLOT_FIRST - 9'd1 || slot == SLOT_SECOND - 9'd1) begin
       update_m <= '0;
       update_w <= '0;
-    end else if (update_m == 4'd8) begin
+    end else if (update_m == WINDOW_END) begin
       update_m <= '0;
       update_w <= update_w + 3'd1;
     end else begin
@@ -489,26 +561,26 @@ module hdc_rls
 
   // In the update the k rings stay in index order and the v ring in use
   // runs in insert mode, so in window w the heads hold k_a and v_(a-w),
-  // a = phase. Position 8 of each window repeats a pair and is skipped.
-  logic       first_half;
-  logic       second_half;
-  logic       pair_skip;
-  logic       half_window;
-  logic [2:0] pair_a;
-  logic [2:0] pair_b;
-  logic [5:0] pair_upper;
-  logic [5:0] pair_cross_a;
-  logic [5:0] pair_cross_b;
+  // a = phase. Position HALF of each window repeats a pair and is skipped.
+  logic               first_half;
+  logic               second_half;
+  logic               pair_skip;
+  logic               half_window;
+  logic [PHASE_W-1:0] pair_a;
+  logic [PHASE_W-1:0] pair_b;
+  logic [5:0]         pair_upper;
+  logic [5:0]         pair_cross_a;
+  logic [5:0]         pair_cross_b;
 
   assign first_half   = row_active & (slot >= SLOT_FIRST) & (slot < SLOT_SECOND);
   assign second_half  = row_active & (slot >= SLOT_SECOND) & (slot < SLOT_END);
-  assign pair_skip    = (update_m == 4'd8);
-  assign half_window  = (update_w == 3'd4);
+  assign pair_skip    = (update_m == WINDOW_END);
+  assign half_window  = (update_w == HALF_W);
   assign pair_a       = slot_phase;
-  assign pair_b       = slot_phase - update_w;
-  assign pair_upper   = (pair_a >= pair_b) ? {pair_b, pair_a} : {pair_a, pair_b};
-  assign pair_cross_a = {pair_a, pair_b};
-  assign pair_cross_b = {pair_b, pair_a};
+  assign pair_b       = ring_sub(slot_phase, PHASE_W'(update_w));
+  assign pair_upper   = (pair_a >= pair_b) ? {3'(pair_b), 3'(pair_a)} : {3'(pair_a), 3'(pair_b)};
+  assign pair_cross_a = {3'(pair_a), 3'(pair_b)};
+  assign pair_cross_b = {3'(pair_b), 3'(pair_a)};
 
   op_t        next_op_a;
   logic       next_first_a;
@@ -531,10 +603,10 @@ module hdc_rls
         next_op_a.kind = K_LPROD;
       end else if (issue_live) begin
         next_op_a.kind  = K_VDOT;
-        next_op_a.index = {3'd0, issue_g};
-        next_op_a.last  = (issue_n == 5'd15);
+        next_op_a.index = {3'd0, 3'(issue_g)};
+        next_op_a.last  = (issue_n == ISSUE_LAST);
         next_first_a    = (issue_n == 5'd0);
-        next_sub_a      = issue_n[3];
+        next_sub_a      = (issue_n >= ISSUE_HIGH);
       end else if (slot == SLOT_SDOT_A - 9'd1) begin
         next_op_a.kind = K_SDOTL;
       end else if (slot >= SLOT_SDOT_A && slot < SLOT_COMB) begin
@@ -552,10 +624,10 @@ module hdc_rls
         next_op_a.kind = K_R2S;
       end else if (slot == SLOT_R3) begin
         next_op_a.kind = K_R3;
-      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'd8) begin
+      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'(HALF)) begin
         next_op_a.kind = K_KPROD;
       end else if (first_half) begin
-        if (!pair_skip && (!half_window || !update_m[2])) begin
+        if (!pair_skip && (!half_window || update_m < HALF_M)) begin
           next_op_a.kind  = K_Q11;
           next_op_a.index = pair_upper;
         end
@@ -564,7 +636,7 @@ module hdc_rls
           next_op_a.kind = K_NOP;
         end else if (update_w == 3'd0) begin
           next_op_a.kind  = row_regularise ? K_NOP : K_DW;
-          next_op_a.index = {3'd0, pair_a};
+          next_op_a.index = {3'd0, 3'(pair_a)};
         end else begin
           next_op_a.kind  = K_Q12;
           next_op_a.index = pair_cross_a;
@@ -574,20 +646,20 @@ module hdc_rls
       // Lane B
       if (issue_live) begin
         next_op_b.kind  = K_VDOT;
-        next_op_b.index = {3'd1, issue_g};
-        next_op_b.last  = (issue_n == 5'd15);
+        next_op_b.index = {3'd1, 3'(issue_g)};
+        next_op_b.last  = (issue_n == ISSUE_LAST);
         next_first_b    = (issue_n == 5'd0);
-        next_sub_b      = issue_n[3];
-      end else if (slot >= SLOT_SDOT_B && slot < SLOT_SDOT_B + 9'd8) begin
+        next_sub_b      = (issue_n >= ISSUE_HIGH);
+      end else if (slot >= SLOT_SDOT_B && slot < SLOT_SDOT_B + 9'(HALF)) begin
         next_op_b.kind = K_SDOT;
-        next_op_b.last = (slot == SLOT_SDOT_B + 9'd7);
+        next_op_b.last = (slot == SLOT_SDOT_B + 9'(HALF - 1));
         next_first_b   = (slot == SLOT_SDOT_B);
-      end else if (slot >= SLOT_EDOT && slot < SLOT_EDOT + 9'd16 && !row_regularise) begin
+      end else if (slot >= SLOT_EDOT && slot < SLOT_EDOT + 9'(NB) && !row_regularise) begin
         next_op_b.kind = K_EDOT;
-        next_op_b.last = (slot == SLOT_EDOT + 9'd15);
+        next_op_b.last = (slot == SLOT_EDOT + 9'(NB - 1));
         next_first_b   = (slot == SLOT_EDOT);
-        next_sub_b     = (slot >= SLOT_EDOT + 9'd8);
-      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'd8) begin
+        next_sub_b     = (slot >= SLOT_EDOT + 9'(HALF));
+      end else if (slot >= SLOT_KPROD && slot < SLOT_KPROD + 9'(HALF)) begin
         next_op_b.kind = K_KPROD;
       end else if (first_half) begin
         if (!pair_skip && !half_window) begin
@@ -595,10 +667,10 @@ module hdc_rls
           next_op_b.index = pair_cross_b;
         end else begin
           next_op_b.kind  = row_regularise ? K_NOP : K_DW;
-          next_op_b.index = {3'd1, pair_a};
+          next_op_b.index = {3'd1, 3'(pair_a)};
         end
       end else if (second_half) begin
-        if (!pair_skip && (!half_window || !update_m[2])) begin
+        if (!pair_skip && (!half_window || update_m < HALF_M)) begin
           next_op_b.kind  = K_Q22;
           next_op_b.index = pair_upper;
         end
@@ -860,7 +932,8 @@ module hdc_rls
   // Preload at cycle t+3
   // --------------------------------------------------------------------------
 
-  // The dw entry of an update issued at t is at ring position 5 in t+3.
+  // The dw entry of an update issued at t is at ring position HALF - 3 in
+  // t+3.
   logic [27:0] preload_a;
   logic [27:0] preload_b;
 
@@ -871,14 +944,14 @@ module hdc_rls
       K_R3    : preload_a = y1_q;
       K_Q11   : preload_a = q_rd[0];
       K_Q12   : preload_a = q_rd[1];
-      K_DW    : preload_a = da_slots[5*28 +: 28];
+      K_DW    : preload_a = da_slots[DW_AT_ADD*28 +: 28];
       default : preload_a = '0;
     endcase
     case (stage_b[3].kind)
       K_EDOT  : preload_b = 28'(signed'(d));
       K_Q12   : preload_b = q_rd[1];
       K_Q22   : preload_b = q_rd[2];
-      K_DW    : preload_b = db_slots[5*28 +: 28];
+      K_DW    : preload_b = db_slots[DW_AT_ADD*28 +: 28];
       default : preload_b = '0;
     endcase
   end
@@ -895,7 +968,7 @@ module hdc_rls
   logic signed [11:0] base_b;
 
   // A product k = r v leaves the lane while its v entry is at ring
-  // position 2.
+  // position V_AT_RESULT.
   always_comb begin
     norm_a = 1'b0;
     fix_a  = '0;
@@ -912,7 +985,7 @@ module hdc_rls
       end
       K_KPROD : begin
         norm_a = 1'b1;
-        base_a = 12'(r_exp) + 12'(signed'(va_slots[2*VW+28 +: 10]));
+        base_a = 12'(r_exp) + 12'(signed'(va_slots[V_AT_RESULT*VW+28 +: 10]));
       end
       K_DW    : fix_a = FIX_DW;
       K_Q11   : fix_a = fix_q[0];
@@ -936,7 +1009,7 @@ module hdc_rls
       end
       K_KPROD : begin
         norm_b = 1'b1;
-        base_b = 12'(r_exp) + 12'(signed'(vb_slots[2*VW+28 +: 10]));
+        base_b = 12'(r_exp) + 12'(signed'(vb_slots[V_AT_RESULT*VW+28 +: 10]));
       end
       K_DW    : fix_b = FIX_DW;
       K_Q12   : fix_b = fix_q[1];
@@ -1043,9 +1116,10 @@ module hdc_rls
   // --------------------------------------------------------------------------
 
   // A v entry is written into the head position, so it is at the head again
-  // when phase equals its index. A k entry and an updated dw entry are
-  // written into position 1, because they leave the lane six cycles after
-  // their operands were at the head.
+  // when phase equals its index. A k entry and an updated dw entry leave the
+  // lane six cycles after their operands were at the head, so they are
+  // written into position RESULT_POS, the one that brings them back to the
+  // head on their own phase.
   logic write_v_a;
   logic write_v_b;
   logic write_k_a;
@@ -1055,16 +1129,22 @@ module hdc_rls
   logic insert_a;
   logic insert_b;
 
+  // The flag of the dw entry that a lane write replaces sits one position
+  // behind the write. At NB = 12 the result port is the tail, so a COEF write
+  // and the lane can meet on one entry in one cycle. The COEF write wins
+  // there and freezes the entry, as it would a cycle later.
+  localparam int FROZEN_POS = (RESULT_POS + 1) % HALF;
+
   assign write_v_a  = (stage_a[6].kind == K_VDOT) & stage_a[6].last;
   assign write_v_b  = (stage_b[6].kind == K_VDOT) & stage_b[6].last;
   assign write_k_a  = (stage_a[6].kind == K_KPROD);
   assign write_k_b  = (stage_b[6].kind == K_KPROD);
-  assign write_dw_a = (stage_a[6].kind == K_DW) & ~fa_slots[2];
-  assign write_dw_b = (stage_b[6].kind == K_DW) & ~fb_slots[2];
+  assign write_dw_a = (stage_a[6].kind == K_DW) & ~fa_slots[FROZEN_POS];
+  assign write_dw_b = (stage_b[6].kind == K_DW) & ~fb_slots[FROZEN_POS];
   assign insert_a   = row_active & (cycle >= SLOT_FIRST);
   assign insert_b   = row_active & (cycle >= SLOT_SECOND);
 
-  hdc_rls_ring #(.W(VW)) u_v_a (
+  hdc_rls_ring #(.N(HALF), .W(VW)) u_v_a (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (insert_a),
@@ -1072,14 +1152,14 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (write_v_a),
     .head_data   ({result_exp_a, result_a}),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (va_slots)
   );
 
-  hdc_rls_ring #(.W(VW)) u_v_b (
+  hdc_rls_ring #(.N(HALF), .W(VW)) u_v_b (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (insert_b),
@@ -1087,14 +1167,14 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (write_v_b),
     .head_data   ({result_exp_b, result_b}),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (vb_slots)
   );
 
-  hdc_rls_ring #(.W(VW)) u_k_a (
+  hdc_rls_ring #(.N(HALF), .W(VW), .RESULT_POS(RESULT_POS)) u_k_a (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -1102,14 +1182,14 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (write_k_a),
-    .second_data ({result_exp_a, result_a}),
+    .result_we   (write_k_a),
+    .result_data ({result_exp_a, result_a}),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (ka_slots)
   );
 
-  hdc_rls_ring #(.W(VW)) u_k_b (
+  hdc_rls_ring #(.N(HALF), .W(VW), .RESULT_POS(RESULT_POS)) u_k_b (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -1117,8 +1197,8 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (write_k_b),
-    .second_data ({result_exp_b, result_b}),
+    .result_we   (write_k_b),
+    .result_data ({result_exp_b, result_b}),
     .tail_we     (1'b0),
     .tail_data   ('0),
     .slots       (kb_slots)
@@ -1130,14 +1210,15 @@ module hdc_rls
 
   // w is held as shadow * 2^17 + dw. A send rounds w into the shadow, one
   // entry per cycle as the dw rings pass their heads, and keeps the
-  // remainder in dw. The first eight cycles of a send take ring A. A COEF
+  // remainder in dw. The first HALF cycles of a send take ring A. A COEF
   // write is taken when its entry is at the head, also during a send, so a
-  // write is never held for more than eight cycles.
+  // write is never held for more than one turn of the ring.
   logic [COEF_W-1:0]  coef [NB];
   logic [COEF_W-1:0]  coef_low;
   logic [COEF_W-1:0]  coef_high;
   logic [COEF_W-1:0]  rebase_coef;
   logic [COEF_W-1:0]  pending_coef;
+  logic               rebase_high;
   logic [3:0]         rebase_entry;
   logic               rebase_override;
   logic [27:0]        rebase_dw_in;
@@ -1149,13 +1230,14 @@ module hdc_rls
   logic signed [10:0] coef_diff;
   logic [27:0]        coef_dw;
 
-  assign coef_low        = coef[{1'b0, phase}];
-  assign coef_high       = coef[{1'b1, phase}];
-  assign rebase_entry    = {rebase_index[3], phase};
-  assign rebase_coef     = rebase_index[3] ? coef_high : coef_low;
-  assign pending_coef    = pending_index[3] ? coef_high : coef_low;
+  assign coef_low        = coef[4'(phase)];
+  assign coef_high       = coef[4'(phase) + 4'(HALF)];
+  assign rebase_high     = (rebase_index >= 4'(HALF));
+  assign rebase_entry    = rebase_high ? 4'(phase) + 4'(HALF) : 4'(phase);
+  assign rebase_coef     = rebase_high ? coef_high : coef_low;
+  assign pending_coef    = pending_high ? coef_high : coef_low;
   assign rebase_override = coef_apply & (pending_index == rebase_entry);
-  assign rebase_dw_in    = rebase_index[3] ? db_slots[27:0] : da_slots[27:0];
+  assign rebase_dw_in    = rebase_high ? db_slots[27:0] : da_slots[27:0];
   assign rebase_sum      = (29'(signed'(rebase_coef)) <<< FRAC_W) + 29'(signed'(rebase_dw_in));
 
   always_comb begin
@@ -1202,7 +1284,7 @@ module hdc_rls
 
   // Writes at the tail of the dw rings: reset, send and COEF write. Reset
   // clears one entry of each ring per cycle, and the synchronized reset is
-  // held for more than eight engine cycles.
+  // held for more than HALF engine cycles.
   logic        send_a;
   logic        send_b;
   logic        write_a;
@@ -1212,10 +1294,10 @@ module hdc_rls
   logic [27:0] tail_data_a;
   logic [27:0] tail_data_b;
 
-  assign send_a    = rebase & ~rebase_index[3];
-  assign send_b    = rebase & rebase_index[3];
-  assign write_a   = coef_apply & ~pending_index[3];
-  assign write_b   = coef_apply & pending_index[3];
+  assign send_a    = rebase & ~rebase_high;
+  assign send_b    = rebase & rebase_high;
+  assign write_a   = coef_apply & ~pending_high;
+  assign write_b   = coef_apply & pending_high;
   assign tail_we_a = rst | send_a | write_a;
   assign tail_we_b = rst | send_b | write_b;
 
@@ -1229,7 +1311,7 @@ module hdc_rls
     end
   end
 
-  hdc_rls_ring #(.W(28)) u_dw_a (
+  hdc_rls_ring #(.N(HALF), .W(28), .RESULT_POS(RESULT_POS)) u_dw_a (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -1237,14 +1319,14 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (write_dw_a),
-    .second_data (result_a),
+    .result_we   (write_dw_a),
+    .result_data (result_a),
     .tail_we     (tail_we_a),
     .tail_data   (tail_data_a),
     .slots       (da_slots)
   );
 
-  hdc_rls_ring #(.W(28)) u_dw_b (
+  hdc_rls_ring #(.N(HALF), .W(28), .RESULT_POS(RESULT_POS)) u_dw_b (
     .clk         (clk),
     .clear       (1'b0),
     .insert      (1'b0),
@@ -1252,15 +1334,15 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (write_dw_b),
-    .second_data (result_b),
+    .result_we   (write_dw_b),
+    .result_data (result_b),
     .tail_we     (tail_we_b),
     .tail_data   (tail_data_b),
     .slots       (db_slots)
   );
 
   // A COEF write freezes its dw entry until the next block starts.
-  hdc_rls_ring #(.W(1)) u_frozen_a (
+  hdc_rls_ring #(.N(HALF), .W(1)) u_frozen_a (
     .clk         (clk),
     .clear       (rst | block_start),
     .insert      (1'b0),
@@ -1268,14 +1350,14 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (write_a),
     .tail_data   (1'b1),
     .slots       (fa_slots)
   );
 
-  hdc_rls_ring #(.W(1)) u_frozen_b (
+  hdc_rls_ring #(.N(HALF), .W(1)) u_frozen_b (
     .clk         (clk),
     .clear       (rst | block_start),
     .insert      (1'b0),
@@ -1283,8 +1365,8 @@ module hdc_rls
     .load_data   ('0),
     .head_we     (1'b0),
     .head_data   ('0),
-    .second_we   (1'b0),
-    .second_data ('0),
+    .result_we   (1'b0),
+    .result_data ('0),
     .tail_we     (write_b),
     .tail_data   (1'b1),
     .slots       (fb_slots)
@@ -1294,8 +1376,9 @@ module hdc_rls
   // Covariance macros
   // --------------------------------------------------------------------------
 
-  // Q11 and Q22 hold only their upper triangles (row <= column). The reads
-  // of v = Q phi take entry (i, j) from (min, max).
+  // Entry (i, j) of a partition is at address 8 i + j. Q11 and Q22 hold
+  // only their upper triangles (row <= column), and the reads of v = Q phi
+  // take entry (i, j) from (min, max).
   logic [27:0] result_q_a;
   logic [27:0] result_q_b;
 
@@ -1311,22 +1394,22 @@ module hdc_rls
   logic [27:0] write_data [3];
 
   always_comb begin
-    logic [2:0] column;
-    logic [5:0] upper;
-    column = cycle[2:0] + 3'd2;
-    upper  = (read_g <= column) ? {read_g, column} : {column, read_g};
+    logic [PHASE_W-1:0] column;
+    logic [5:0]         upper;
+    column = ring_add(phase, PHASE_W'(2));
+    upper  = (read_g <= column) ? {3'(read_g), 3'(column)} : {3'(column), 3'(read_g)};
     for (int p = 0; p < 3; p++) begin
       read_en[p]   = 1'b0;
       read_addr[p] = '0;
     end
 
     // v = Q phi, read two cycles ahead of issue
-    if (read_live && read_n != 5'd16) begin
-      read_en[0]   = ~read_n[3];
+    if (read_live && read_n != GROUP_LAST) begin
+      read_en[0]   = (read_n < ISSUE_HIGH);
       read_addr[0] = upper;
       read_en[1]   = 1'b1;
-      read_addr[1] = read_n[3] ? {read_g, column} : {column, read_g};
-      read_en[2]   = read_n[3];
+      read_addr[1] = (read_n >= ISSUE_HIGH) ? {3'(read_g), 3'(column)} : {3'(column), 3'(read_g)};
+      read_en[2]   = (read_n >= ISSUE_HIGH);
       read_addr[2] = upper;
     end
 

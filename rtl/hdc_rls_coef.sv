@@ -70,18 +70,24 @@ module hdc_rls_coef
   // Commands waiting for the engine
   // --------------------------------------------------------------------------
 
+  // A COEF write to an index at or above NB names no coefficient and is
+  // dropped here, because the engine has no ring entry for it.
+  logic coef_write;
+
+  assign coef_write = coef_we & (5'(coef_index) < 5'(NB));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       init_pending <= 1'b0;
       coef_pending <= 1'b0;
     end else begin
       init_pending <= init | (init_pending & ~init_taken);
-      coef_pending <= coef_we | (coef_pending & ~coef_taken);
+      coef_pending <= coef_write | (coef_pending & ~coef_taken);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (coef_we) begin
+    if (coef_write) begin
       pending_index <= coef_index;
       pending_data  <= coef_wdata;
     end

@@ -1,38 +1,44 @@
 // ============================================================================
-// hdc_rls_ring.sv : Eight-entry rotating vector register
+// hdc_rls_ring.sv : Rotating vector register of N entries
 // ============================================================================
 
 // The ring rotates on every edge, so entries need no hold multiplexer. An
-// entry that is at position 0 in a cycle is back there eight cycles later.
+// entry that is at position 0 in a cycle is back there N cycles later.
 // In insert mode the loop passes through one extra stage, which delays
 // every entry by one cycle per turn.
+//
+// A write into position p replaces the entry that was at position p + 1.
+// The result port sits at position RESULT_POS. Where it shares the tail
+// position (N = 6), the tail write wins.
 //
 // Odd positions store the complement of their entry. The kit's flops have
 // an inverted output only, so each stage then feeds the next one without
 // an inverter.
 
 module hdc_rls_ring #(
-  parameter int W = 28
+  parameter int N          = 8,
+  parameter int W          = 28,
+  parameter int RESULT_POS = 1
 ) (
   input  logic           clk,
   input  logic           clear,
   input  logic           insert,
   input  logic           load,
-  input  logic [8*W-1:0] load_data,
+  input  logic [N*W-1:0] load_data,
   input  logic           head_we,
   input  logic [W-1:0]   head_data,
-  input  logic           second_we,
-  input  logic [W-1:0]   second_data,
+  input  logic           result_we,
+  input  logic [W-1:0]   result_data,
   input  logic           tail_we,
   input  logic [W-1:0]   tail_data,
-  output logic [8*W-1:0] slots
+  output logic [N*W-1:0] slots
 );
 
-  logic [W-1:0] entry [8];
-  logic [W-1:0] value [8];
+  logic [W-1:0] entry [N];
+  logic [W-1:0] value [N];
   logic [W-1:0] extra;
 
-  for (genvar p = 0; p < 8; p++) begin : g_value
+  for (genvar p = 0; p < N; p++) begin : g_value
     if (p % 2 == 1) begin : g_odd
       assign value[p] = ~entry[p];
     end else begin : g_even
@@ -45,28 +51,31 @@ module hdc_rls_ring #(
   end
 
   // Next value of each position when nothing is written there
-  logic [W-1:0] shifted [8];
+  logic [W-1:0] shifted [N];
 
-  for (genvar p = 0; p < 7; p++) begin : g_shift
+  for (genvar p = 0; p < N - 1; p++) begin : g_shift
     assign shifted[p] = value[p+1];
   end
 
-  assign shifted[7] = insert ? extra : value[0];
+  assign shifted[N-1] = insert ? extra : value[0];
 
-  for (genvar p = 0; p < 8; p++) begin : g_entry
+  for (genvar p = 0; p < N; p++) begin : g_entry
     logic         write;
     logic [W-1:0] data;
     logic [W-1:0] next;
 
-    if (p == 0) begin : g_head
-      assign write = head_we;
-      assign data  = head_data;
-    end else if (p == 1) begin : g_second
-      assign write = second_we;
-      assign data  = second_data;
-    end else if (p == 7) begin : g_tail
+    if (p == N - 1 && p == RESULT_POS) begin : g_tail_result
+      assign write = tail_we | result_we;
+      assign data  = tail_we ? tail_data : result_data;
+    end else if (p == N - 1) begin : g_tail
       assign write = tail_we;
       assign data  = tail_data;
+    end else if (p == RESULT_POS) begin : g_result
+      assign write = result_we;
+      assign data  = result_data;
+    end else if (p == 0) begin : g_head
+      assign write = head_we;
+      assign data  = head_data;
     end else begin : g_plain
       assign write = 1'b0;
       assign data  = '0;
@@ -96,7 +105,7 @@ module hdc_rls_ring #(
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_slot
+  for (genvar p = 0; p < N; p++) begin : g_slot
     assign slots[W*p +: W] = value[p];
   end
 

@@ -4,7 +4,10 @@
 
 module hdc_rls_seq
   import hdc_pkg::*;
-(
+#(
+  parameter int ROW_CYCLES  = 280,
+  parameter int FETCH_CYCLE = 166
+) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    peer_rst,
@@ -49,8 +52,9 @@ module hdc_rls_seq
   output logic [31:0]             row_cycles
 );
 
-  localparam logic [8:0] ROW_LAST   = 9'd279;
-  localparam logic [8:0] NEXT_FETCH = 9'd166;
+  localparam logic [8:0] ROW_LAST   = 9'(ROW_CYCLES - 1);
+  localparam logic [8:0] NEXT_FETCH = 9'(FETCH_CYCLE);
+  localparam logic [3:0] LAST_INDEX = 4'(NB - 1);
   localparam int         ACK_HOLD   = 2;
 
   typedef enum logic [2:0] {
@@ -89,8 +93,8 @@ module hdc_rls_seq
   assign take_resync_end = row_end & block_last & resync_pending & ~peer_rst & ~resync_taken;
 
   // A COEF write is taken in any state, as soon as its entry of the dw ring
-  // passes the write point, so a write during a block reaches w within eight
-  // cycles and the block's rows leave that coefficient alone.
+  // passes the write point, so a write during a block reaches w within one
+  // turn of the ring and the block's rows leave that coefficient alone.
   assign coef_apply = coef_pending & ~coef_taken & coef_slot;
 
   always_ff @(posedge clk) begin
@@ -118,7 +122,7 @@ module hdc_rls_seq
 
   assign row_active = (state == S_ROW);
   assign row_end    = row_active & (cycle == ROW_LAST);
-  assign block_last = row_regularise & (reg_index == 4'd15);
+  assign block_last = row_regularise & (reg_index == LAST_INDEX);
 
   // The next row is chosen at the fetch point, so a block that loses
   // ADAPT_EN goes on to its regularisation at the next row boundary.
@@ -130,8 +134,8 @@ module hdc_rls_seq
     end
   end
 
-  // The first row of a block is fetched at phase 6 and loaded at phase 7, so
-  // every row starts at phase 0 of the vector rings.
+  // The first row of a block is fetched two cycles before phase 0 and loaded
+  // in the last cycle of a ring turn, so every row starts at phase 0.
   assign fetch      = (state == S_FETCH & ~load_row & fetch_slot) | (row_active & (cycle == NEXT_FETCH) & ~row_regularise & (row_count != 7'd127) & adapt_en);
   assign fetch_addr = (state == S_FETCH) ? '0 : row_count + 7'd1;
 
@@ -239,7 +243,7 @@ module hdc_rls_seq
 
         S_REBASE: begin
           rebase_index <= rebase_index + 4'd1;
-          if (rebase_index == 4'd15) begin
+          if (rebase_index == LAST_INDEX) begin
             send  <= 1'b1;
             hold  <= 2'(ACK_HOLD);
             state <= S_ACK_WAIT;
