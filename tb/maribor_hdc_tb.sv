@@ -387,6 +387,7 @@ module maribor_hdc_tb;
   bit                   coef_file [SETS];
   int  coef_count = 1;
   int  coef_now   = 0;
+  longint set_first [SETS];
   bit  corr_list  [SETS];
   int  corr_count = 1;
   int  corr_now   = 0;
@@ -420,6 +421,7 @@ module maribor_hdc_tb;
       return;
     end
     coef_set[coef_count % SETS]  = coefs;
+    set_first[coef_count % SETS] = -1;
     coef_file[coef_count % SETS] = from_file;
     coef_count++;
     resolve_wanted = 1'b1;
@@ -452,6 +454,8 @@ module maribor_hdc_tb;
         if (want0 == ring_out0[slot] && want1 == ring_out1[slot]) begin
           coef_now = c;
           corr_now = r;
+          if (set_first[c % SETS] < 0)
+            set_first[c % SETS] = ring_edge[slot];
           if (ring_file_ok[slot] && coef_file[c % SETS] && corr_list[r % SETS]) begin
             file_checked++;
             if (cor_file[ring_index[slot]] != {ring_out1[slot], ring_out0[slot]})
@@ -1718,6 +1722,103 @@ module maribor_hdc_tb;
     // The engine starts over and adapts from its reset state
     follow_blocks(1, 70.0);
     report_row_cycles();
+    quiet_before_boundary();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Coefficient quiet time before a capture
+  // --------------------------------------------------------------------------
+
+  // An adp reset makes the engine send zeros and then release the buffer,
+  // and its release time sets where that send lands in the block. Each try
+  // aims the change at the first two of the 14 quiet cycles before a
+  // boundary, where the release still arrives before the decision but the
+  // quiet rule forbids a start. The first pair that leaves with zeros has
+  // the index, within its block, of the cycle in which coef_changed is high.
+  localparam int QUIET_CYCLES = COEF_QUIET_CYCLES;
+
+  task automatic quiet_before_boundary();
+    logic [31:0]          capstat;
+    logic [COEF_BITS-1:0] coefs;
+    longint               release_edge;
+    longint               first;
+    longint               boundary;
+    int                   delay;
+    int                   change;
+    int                   target;
+    int                   sensitive;
+    int                   slot;
+
+    // Codes far from zero, so every pair tells the sets apart
+    code_list[0] = 12'h5DC;
+    code_list[1] = 12'hA24;
+    code_list[2] = 12'h708;
+    code_list[3] = 12'h8F8;
+    code_count = 4;
+    stim_mode = STIM_CODES;
+    coefs = '0;
+    for (int i = 0; i < NB; i++)
+      if (i / TAPS == 0 || i / TAPS == 2)
+        coefs[i*COEF_W +: COEF_W] = 10'(60 + 7 * i);
+    delay     = -1;
+    sensitive = 0;
+
+    // Start from an idle engine, so that clearing ADAPT_EN sends nothing
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    flush_pending();
+    read_after_reset(A_STATUS, 32'h0, 1'b0);
+
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      write_ctrl(CTRL_CORR);
+      write_coefs(coefs, 1'b0);
+      wait_load_done();
+      set_floor();
+      write_ctrl(CTRL_ADAPT | CTRL_CORR);
+
+      // The delay from the release to the change comes from the try before
+      target = BLOCK_CYCLES - QUIET_CYCLES + (attempt % 2);
+      clear_of_edges();
+      adp_rst_n = 1'b0;
+      release_edge = dp_edges + longint'(ADP_RESET_NS / dp_period) + 2;
+      if (delay >= 0)
+        release_edge += longint'((target - stim_index(release_edge + delay) + BLOCK_CYCLES) % BLOCK_CYCLES);
+      while (dp_edges < release_edge)
+        @(posedge dp_clk);
+      clear_of_edges();
+      adp_rst_n    = 1'b1;
+      last_release = $realtime;
+      push_coefs('0, 1'b0);
+      shadow_now = '0;
+      blocks_now = 0;
+      slot = (coef_count - 1) % SETS;
+
+      // The zero set reaches the east ports within a block
+      for (int wait_cycle = 0; wait_cycle < BLOCK_CYCLES && set_first[slot] < 0; wait_cycle++)
+        @(posedge dp_clk);
+      first = set_first[slot];
+      if (first < 0) begin
+        miss("the zero set after an adp reset never reached the east ports");
+        break;
+      end
+      delay    = int'(first - release_edge);
+      change   = stim_index(first);
+      boundary = first + longint'((BLOCK_CYCLES - change) % BLOCK_CYCLES);
+      read_after_reset(A_STATUS, 32'h0, 1'b0);
+      ahb_read(A_CAPSTAT, capstat);
+      note($sformatf("adp released at dp edge %0d, zero set from pair %0d of its block", release_edge, change));
+
+      // A change in the quiet time defers the start by a whole block, so
+      // CAPSTAT may not count a block soon after the first boundary
+      if (change >= BLOCK_CYCLES - QUIET_CYCLES) begin
+        sensitive++;
+        while (dp_edges < boundary + BLOCK_CYCLES + 200)
+          @(posedge dp_clk);
+        expect_read(A_CAPSTAT, capstat, 32'hFFFF_0000);
+      end
+    end
+    write_ctrl(CTRL_CORR);
+    if (sensitive == 0)
+      miss("no change landed in the quiet time before a boundary");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1905,8 +2006,97 @@ module maribor_hdc_tb;
     checker_on = 1'b1;
     h_cycles(2);
     check_reset_values();
+    capture_resend();
     stim_mode = STIM_RANDOM;
     dp_cycles(200);
+  endtask
+
+  // A dp reset in capture mode clears the applied coefficients, and only adp
+  // can send them again. With scan_clk stopped adp runs on nothing but its
+  // own two pulses per fall of scan_en, so the east ports show whether they
+  // came.
+  task automatic capture_window();
+    dp_cycles(4);
+    scan_en = 1'b0;
+    dp_cycles(40);
+    scan_en = 1'b1;
+    dp_cycles(4);
+  endtask
+
+  task automatic capture_resend();
+    localparam int   RESEND_WINDOWS = 40;
+    localparam logic [11:0] LEVEL   = 12'h5A3;
+    logic [NB*BASIS_F_W-1:0] basis;
+    logic [4*BASIS_F_W-1:0]  level_b10;
+    logic [COR_W-1:0]        plain;
+    logic [COR_W-1:0]        want;
+    int                      arrived;
+
+    write_coefs(case_lines[1], 1'b1);
+    wait_load_done();
+    level_b10 = sample_b10(longint'(signed'(LEVEL)));
+    for (int k = 0; k < ORDERS; k++)
+      for (int m = 0; m < TAPS; m++)
+        basis[((k*TAPS)+m)*BASIS_F_W +: BASIS_F_W] = level_b10[k*BASIS_F_W +: BASIS_F_W];
+    plain = 13'(signed'(LEVEL));
+    want  = corrected(longint'(signed'(LEVEL)), basis, case_lines[1], 1'b1);
+    if (want == plain)
+      miss("bench limit: the resend level is not changed by the coefficients");
+
+    stim_mode = STIM_HOLD;
+    hold_word = {1'b1, LEVEL, LEVEL};
+    dp_cycles(3 * SPEC_LATENCY);
+    scan_clk_on = 1'b0;
+    #(scan_period);
+    checker_on = 1'b0;
+    clear_of_edges();
+    scan_en      = 1'b1;
+    test_mode    = 1'b1;
+    test_occ_dp  = 1'b1;
+    test_occ_adp = 1'b1;
+    dp_cycles(8);
+
+    // dp reset over three windows
+    clear_of_edges();
+    dp_rst_n = 1'b0;
+    push_coefs('0, 1'b0);
+    for (int window = 0; window < 3; window++)
+      capture_window();
+    clear_of_edges();
+    dp_rst_n = 1'b1;
+    push_coefs(case_lines[1], 1'b0);
+
+    // The level settles within ten windows, the resend takes a few more
+    arrived = -1;
+    for (int window = 0; window < RESEND_WINDOWS; window++) begin
+      capture_window();
+      if (cor_valid && cor_sample0 === want && cor_sample1 === want) begin
+        if (arrived < 0)
+          arrived = window;
+      end else if (arrived >= 0) begin
+        miss($sformatf("capture window %0d after the dp reset shows cor_valid %b, cor samples %h %h, not %h",
+                       window, cor_valid, cor_sample0, cor_sample1, want));
+      end else if (window >= 10 && !(cor_valid && cor_sample0 === plain && cor_sample1 === plain)) begin
+        miss($sformatf("capture window %0d after the dp reset shows cor_valid %b, cor samples %h %h, not %h or %h",
+                       window, cor_valid, cor_sample0, cor_sample1, plain, want));
+      end
+    end
+    if (arrived < 0)
+      miss($sformatf("coefficients not resent to dp within %0d capture windows after a dp reset",
+                     RESEND_WINDOWS));
+    else
+      note($sformatf("coefficients resent after %0d capture windows", arrived + 1));
+
+    test_occ_adp = 1'b0;
+    test_occ_dp  = 1'b0;
+    test_mode    = 1'b0;
+    scan_en      = 1'b0;
+    scan_clk_on  = 1'b1;
+    dp_cycles(4);
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    checker_on = 1'b1;
+    h_cycles(2);
+    check_reset_values();
   endtask
 
   // --------------------------------------------------------------------------
