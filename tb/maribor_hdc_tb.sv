@@ -1099,10 +1099,16 @@ module maribor_hdc_tb;
     string path;
     path = $sformatf("tests/cases/%s_coef.hex", name);
     $readmemh(path, case_lines);
-    case_lambda   = case_lines[0][159:144];
-    case_blocks   = int'(case_lines[0][143:128]);
-    case_discards = int'(case_lines[0][127:112]);
-    case_init     = int'(case_lines[0][95:80]);
+    case_lambda   = case_lines[0][COEF_BITS-1  -: 16];
+    case_blocks   = int'(case_lines[0][COEF_BITS-17 -: 16]);
+    case_discards = int'(case_lines[0][COEF_BITS-33 -: 16]);
+    case_init     = int'(case_lines[0][COEF_BITS-65 -: 16]);
+
+    // A file written for another NB is cut or padded by $readmemh without
+    // a warning, which leaves LAMBDA or the block count at zero.
+    if (case_lambda == 0 || case_blocks == 0)
+      miss($sformatf("%s holds LAMBDA %h and %0d blocks, not a case for NB = %0d", path, case_lambda,
+                     case_blocks, NB));
   endtask
 
   task automatic load_stimulus(input string name);
@@ -1917,6 +1923,9 @@ module maribor_hdc_tb;
     check_reset_values();
     dp_cycles(40);
     write_coefs(case_lines[1], 1'b1);
+
+    // COEF reads the applied set, which trails the last write by its load
+    wait_load_done();
     expect_read(A_COEF + 8'(4 * (offset % NB)), coef_word(case_lines[1], offset % NB));
   endtask
 
