@@ -14,7 +14,7 @@ model starts from the state after reset, with every earlier pair invalid.
 
 # ---- Sizes and formats ------------------------------------------------------
 
-TAPS         = 4
+TAPS         = 3
 ORDERS       = (2, 3, 4, 5)
 LANES        = 2
 

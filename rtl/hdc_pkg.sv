@@ -5,7 +5,7 @@
 package hdc_pkg;
 
   // Sizing
-  localparam int TAPS        = 4;
+  localparam int TAPS        = 3;
   localparam int ORDERS      = 4;
   localparam int NB          = ORDERS * TAPS;
 
