@@ -72,15 +72,10 @@ cycle).
 4 TAPS Decision
 ===============
 
-The table below gives the cell counts that decide TAPS. The TAPS = 4 figures
-are measured by the flow (R01, and R03 after the engine's area pass). The
-TAPS = 3 figure is an estimate, because the RLS engine's schedule is built
-for 16 basis functions and does not synthesize at 12. It adds the data path
-units measured alone at TAPS = 3 (basis 6,922 and filter 16,421 cells, Yosys
-and ABC), the observation unit scaled by its integrator count (13 of 17), the
-engine with its rings and operand selection scaled by 12/16 and its MAC lanes
-unchanged, and the ratio of 1.05 between the flow's count and the sum of the
-units' counts at TAPS = 4.
+The table below gives the cell counts that decided TAPS, all from the flow's
+synthesis (ORFS, settings of flow/config.mk). The first row is the first
+synthesis. The engine's area pass followed it, and the engine was then
+parametrized by the basis count so that TAPS = 3 could be synthesized too.
 
 .. list-table::
    :header-rows: 1
@@ -88,23 +83,27 @@ units' counts at TAPS = 4.
    * - TAPS
      - Cells
      - Distance from 53,000
-     - Source
+     - RTL
    * - 4
      - 75,084
      - +22,084
-     - R01, measured
+     - 5e9f59c, first synthesis (R01)
    * - 4
      - 63,746
      - +10,746
-     - R03, measured, after the engine's area pass
+     - eac3e8b, engine with ring vector registers (R03)
    * - 3
-     - about 51,000
-     - about -2,000
-     - estimate
+     - 56,657
+     - +3,657
+     - c86e7bf with the engine parametrized by the basis count, TAPS = 3
 
-By the plan's rule TAPS = 3 lies nearer to 53,000. TAPS stays 4 in this
-release because the engine does not yet support 12 basis functions, and the
-choice is an open item in signoff/pending. A version of the engine
-parametrized by the basis count is the step that settles it; when it
-synthesizes, the measured TAPS = 3 count replaces the estimate and TAPS is
-set by the rule.
+TAPS = 3 lies nearest to 53,000, so TAPS is 3 from commit c178980 on. The
+block then has 12 basis functions (orders 2 to 5 with three taps each) and
+12 coefficients, which the requirements accept. The RLS engine does not
+shrink with the basis count as much as the plan assumed: its two 28 x 28
+MAC lanes (about 11,700 cells) are fixed, and only its rings and shadow
+register scale, from 21,200 cells at NB = 16 to 20,300 at NB = 12. Its row
+time falls from 280 to 186 adp_clk cycles.
+
+The TAPS = 4 count of R03 predates the shorter dp_clk stages of c86e7bf,
+which added about 0.6% to the data path units at synthesis.
