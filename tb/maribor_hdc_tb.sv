@@ -2035,6 +2035,17 @@ module maribor_hdc_tb;
   task automatic capture_resend();
     localparam int   RESEND_WINDOWS = 40;
     localparam logic [11:0] LEVEL   = 12'h5A3;
+
+    // Least resend time with two pulses per domain and window, dp pulsing
+    // before adp. dp leaves reset at its 2nd edge and adp's flag falls at its
+    // 2nd. rls_req and the g_adp_rls enable register take two more edges and
+    // the send one edge per entry, so the request toggles at adp edge NB + 5
+    // or later. dp loads at the third edge after it and shows the set
+    // SPEC_LATENCY - 5 edges on. A controller that fires more pulses is faster.
+    localparam int   TOGGLE_WINDOW  = (NB + 6) / 2;
+    localparam int   LOAD_EDGE      = 2 * TOGGLE_WINDOW + 3;
+    localparam int   RESEND_LEAST   = (LOAD_EDGE + SPEC_LATENCY - 5 + 1) / 2;
+
     logic [NB*BASIS_F_W-1:0] basis;
     logic [4*BASIS_F_W-1:0]  level_b10;
     logic [COR_W-1:0]        plain;
@@ -2093,6 +2104,9 @@ module maribor_hdc_tb;
     if (arrived < 0)
       miss($sformatf("coefficients not resent to dp within %0d capture windows after a dp reset",
                      RESEND_WINDOWS));
+    else if (arrived + 1 < RESEND_LEAST)
+      miss($sformatf("coefficients resent after %0d capture windows, fewer than the %0d that two pulses per window allow",
+                     arrived + 1, RESEND_LEAST));
     else
       note($sformatf("coefficients resent after %0d capture windows", arrived + 1));
 
