@@ -35,7 +35,7 @@ OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
-.PHONY: synth floorplan scan place cts-trial check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan place cts-trial place-picture check-floorplan check-faults ci-flow clean-flow FORCE
 .PHONY: ci-bench ci-mutants ci-early ci-floorplan ci-selftest
 
 synth:      $(BUILD)/1_synth.v
@@ -80,16 +80,30 @@ $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan $(BUILD)/2_floorplan.odb
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/3_scan.log
 
 # The flow through placement fails on an unconstrained endpoint, a query that
-# matches nothing, an illegal macro or an open supply, in every mode.
+# matches nothing, an illegal macro or an open supply, in every mode. The
+# three modes are checked at once, two threads each.
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
 	for mode in $(MODES); do \
-	  CHECK_ODB=$@ CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
-	    $(OPENROAD) scripts/check_unconstrained.tcl 2>&1 | tee $(BUILD)/logs/4_check_$$mode.log; \
-	done
+	  CHECK_ODB=$@ CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc NUM_CORES=2 \
+	    $(OPENROAD) scripts/check_unconstrained.tcl > $(BUILD)/logs/4_check_$$mode.log 2>&1 & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	cat $(foreach mode,$(MODES),$(BUILD)/logs/4_check_$(mode).log); \
+	exit $$failed
 
 $(BUILD)/5_cts_trial.odb: $(BUILD)/stamps/cts-trial $(BUILD)/4_place.odb
 	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/logs/5_cts_trial.log
+
+# ---- Picture ----
+# Placed cells coloured by unit, drawn by KLayout in batch mode from the
+# cell boxes that OpenROAD writes.
+place-picture: $(BUILD)/reports/place.png
+
+$(BUILD)/reports/place.png: $(BUILD)/4_place.odb scripts/place_picture.tcl scripts/place_picture.py
+	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place_boxes.txt PICTURE_PNG=$@ \
+	  $(OPENROAD) scripts/place_picture.tcl 2>&1 | tee $(BUILD)/logs/place_picture.log
 
 # ---- Checks ----
 check-floorplan: $(BUILD)/4_place.odb
@@ -98,6 +112,7 @@ check-floorplan: $(BUILD)/4_place.odb
 # Each check is shown to fail once on a broken input: a placement with
 # overlapping macros, a cell off its supply, a misplaced macro and pin, and
 # constraints with an unconstrained output and a query that matches nothing.
+# The four broken inputs are checked at once, two threads each.
 FAULTS := $(BUILD)/faults
 PLACED := $(BUILD)/4_place.odb
 
@@ -111,16 +126,23 @@ check-faults: $(PLACED)
 	  FAULT=$$fault FAULT_ODB=$(FAULTS)/$$fault.odb PLACED_ODB=$(PLACED) \
 	    $(OPENROAD) scripts/break_placement.tcl > $(FAULTS)/break_$$fault.log 2>&1; \
 	done
-	@for case in "$(FAULTS)/unconstrained.sdc $(PLACED) unconstrained endpoints" \
-	             "$(FAULTS)/unmatched.sdc $(PLACED) STA-366" \
-	             "$(SDC_FUNC) $(FAULTS)/overlap.odb overlaps" \
-	             "$(SDC_FUNC) $(FAULTS)/supply.odb supply pins"; do \
-	  set -- $$case; sdc=$$1; odb=$$2; shift 2; \
-	  if CHECK_ODB=$$odb CHECK_SDC=$$sdc $(OPENROAD) scripts/check_unconstrained.tcl > $(FAULTS)/check.log 2>&1; then \
+	@cases=("$(FAULTS)/unconstrained.sdc $(PLACED) unconstrained endpoints" \
+	        "$(FAULTS)/unmatched.sdc $(PLACED) STA-366" \
+	        "$(SDC_FUNC) $(FAULTS)/overlap.odb overlaps" \
+	        "$(SDC_FUNC) $(FAULTS)/supply.odb supply pins"); \
+	for index in $${!cases[@]}; do \
+	  set -- $${cases[$$index]}; \
+	  ( CHECK_ODB=$$2 CHECK_SDC=$$1 NUM_CORES=2 $(OPENROAD) scripts/check_unconstrained.tcl > $(FAULTS)/check_$$index.log 2>&1 \
+	      && echo passed > $(FAULTS)/check_$$index.status || echo failed > $(FAULTS)/check_$$index.status ) & \
+	done; \
+	wait; \
+	for index in $${!cases[@]}; do \
+	  set -- $${cases[$$index]}; sdc=$$1; odb=$$2; shift 2; log=$(FAULTS)/check_$$index.log; \
+	  if [ "$$(cat $(FAULTS)/check_$$index.status)" != failed ]; then \
 	    echo "check_unconstrained passed $$sdc on $$odb, which it must reject"; exit 1; \
 	  fi; \
-	  grep -q "^FAIL.*$$*" $(FAULTS)/check.log || { echo "check_unconstrained failed without '$$*'"; cat $(FAULTS)/check.log; exit 1; }; \
-	  echo "check_unconstrained rejects $$(basename $$odb) with $$(basename $$sdc): $$(grep -m1 "^FAIL.*$$*" $(FAULTS)/check.log)"; \
+	  grep -q "^FAIL.*$$*" $$log || { echo "check_unconstrained failed without '$$*'"; cat $$log; exit 1; }; \
+	  echo "check_unconstrained rejects $$(basename $$odb) with $$(basename $$sdc): $$(grep -m1 "^FAIL.*$$*" $$log)"; \
 	done
 
 ci-flow: place check-floorplan check-faults

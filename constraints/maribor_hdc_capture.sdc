@@ -7,10 +7,12 @@
 # ---- Clocks ----
 create_clock -name dp_clk   -period 941   [get_ports dp_clk]
 create_clock -name adp_clk  -period 1176  [get_ports adp_clk]
+create_clock -name hclk     -period 2500  [get_ports hclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 28.3 [get_clocks dp_clk]
 set_clock_uncertainty -setup 35.3 [get_clocks adp_clk]
+set_clock_uncertainty -setup 75   [get_clocks hclk]
 set_clock_uncertainty -setup 300  [get_clocks scan_clk]
 set_clock_uncertainty -hold  8    [all_clocks]
 
@@ -35,8 +37,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*" {u_dp_ctrl* u_adp_ctrl*}] {
 set_case_analysis 1 [get_ports {test_mode test_occ_dp test_occ_adp}]
 set_case_analysis 0 [get_ports scan_en]
 
-# hclk is held low, since the hclk flops capture on scan_clk in this mode.
-set_case_analysis 0 [get_ports hclk]
+# hclk is defined as in func mode, but the hclk test mux selects scan_clk
+# while test_mode is high, so hclk reaches no register in this mode.
 
 # With shift_en low every chain head takes its functional input, so the value
 # on scan_in reaches no register.

@@ -20,9 +20,12 @@ proc mended_liberty {path} {
   set text [read $handle]
   close $handle
   regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
-  set handle [open $copy w]
+  # Sessions that run at once share the copies, so each is written aside and
+  # renamed into place.
+  set handle [open $copy.[pid] w]
   puts -nonewline $handle $text
   close $handle
+  file rename -force $copy.[pid] $copy
   return $copy
 }
 
@@ -92,14 +95,17 @@ proc unit_of {name} {
   return $unit
 }
 
-# WNS, TNS and failing endpoints for each clock, then the five worst
-# endpoints of each unit that launches a failing path.
+# Worst slack, TNS and failing endpoints for each clock, then the five worst
+# endpoints of each unit that launches a path within 100 ps of failing.
 proc report_timing_summary {file} {
   set report [open $file w]
   puts $report [format "%-10s %10s %12s %10s" clock wns_ps tns_ps failing]
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     set worst 0.0
+    foreach end [find_timing_paths -path_delay max -group_path_count 1 -path_group $name] {
+      set worst [sta::time_sta_ui [$end slack]]
+    }
     set total 0.0
     set failing 0
     foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
@@ -114,15 +120,54 @@ proc report_timing_summary {file} {
 
   puts $report ""
   puts $report [format "%-14s %-14s %10s  %s" launch capture slack_ps endpoint]
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 100] {
+    lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+  }
   set seen [dict create]
-  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    set from [unit_of [get_full_name [get_property $end startpoint]]]
-    set to   [get_full_name [$end pin]]
+  foreach end [lsort -real -index 0 $ends] {
+    lassign $end slack from to
+    set from [unit_of $from]
     dict incr seen $from
-    if {[dict get $seen $from] > 5} {
-      continue
+    if {[dict get $seen $from] <= 5} {
+      puts $report [format "%-14s %-14s %10.1f  %s" $from [unit_of $to] $slack $to]
     }
-    puts $report [format "%-14s %-14s %10.1f  %s" $from [unit_of $to] [sta::time_sta_ui [$end slack]] $to]
   }
   close $report
+}
+
+# ---- Cell summary ----
+# Cells exclude taps. Utilization counts cells, taps and macros over the
+# core, as the floorplan does. The SLVT share is of cells.
+proc report_cell_summary {file} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt  0
+  set area  0.0
+  set used  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set used   [expr {$used + $size}]
+    if {[$master isBlock] || [$master getName] eq $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+
+  set report [open $file w]
+  puts $report [format "%-14s %10d"      cells $cells]
+  puts $report [format "%-14s %10.1f um2" cell_area $area]
+  puts $report [format "%-14s %10.1f %%"  utilization [expr {100.0 * $used / $core_area}]]
+  puts $report [format "%-14s %10d"      slvt_cells $slvt]
+  puts $report [format "%-14s %10.1f %%"  slvt_share [expr {100.0 * $slvt / $cells}]]
+  close $report
+  return [expr {100.0 * $slvt / $cells}]
 }
