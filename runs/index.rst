@@ -12,8 +12,8 @@ Maribor-HDC Implementation Runs
 Each run below went through the flow from synthesis to the stage named. The
 timing figures are at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics, 5% OCV derates and the specification's uncertainty, before any
-clock tree unless the stage says otherwise. Area is the standard-cell area
-without the 1,650 um^2 of macros. Routing has not been reached, so overflow
+clock tree unless the stage says otherwise. Cells and area are from synthesis, the area without the 1,650 um^2 of
+macros. Routing has not been reached, so overflow
 and DRC counts are not available yet.
 
 .. list-table::
@@ -63,3 +63,25 @@ and DRC counts are not available yet.
      - not run
      - not run
      - r02_first_placements.rst
+   * - R04
+     - eac3e8b
+     - trial clock tree
+     - 63,746
+     - 8,379
+     - +47.1 / 0
+     - +48.4 / 0
+     - not run
+     - not run
+     - not run
+     - r03_clock_cluster.rst
+   * - R05
+     - c178980
+     - trial clock tree
+     - 56,714
+     - 7,313
+     - +44.3 / 0
+     - +60.9 / 0
+     - not run
+     - not run
+     - not run
+     - r03_clock_cluster.rst, r05_excerpts.txt, r05_place.png
