@@ -32,9 +32,9 @@ The table below lists them.
      - lambda^n is shifted back into [0.5, 1) after each row and the same
        shift is added to the three partition exponents. k and the update are
        unchanged.
-     - Bench run ``converge`` at the smallest lambda over many
-       renormalizations, coefficients bit-exact against the model after each
-       block; model run with a phi = 0 row.
+     - Bench run ``lambda_min`` (LAMBDA below 0x8000, so lambda^n
+       renormalizes in every row) and ``converge``, coefficients bit-exact
+       against the model after each block.
    * - R2
      - adc_valid drops, g_dp_pipe closes and the engine finishes a block. A
        one-cycle replica load meets a closed gate while the acknowledge
@@ -42,15 +42,16 @@ The table below lists them.
      - serious
      - Coefficient registers and replicas are clocked behind g_dp_base, the
        replicas copy on every edge, and the acknowledge follows the load.
-     - Bench run ``gaps``: a coefficient update arrives during a gap in
-       adc_valid, and the first output after the gap is checked.
+     - Bench run ``gaps``: a coefficient update arrives during a long gap in
+       adc_valid, and every output after the gap is checked bit-exactly.
    * - R3
      - Code 0x7FF gives x^2 that rounds to 512 in Q1.9 and wraps to -1.0;
        codes 0x800 and 0x801 wrap in Q1.9 and Q1.13.
      - serious
      - Rounding saturates at 511 and 8191.
-     - Bench run ``fullscale`` with 0x7FF, 0x800 and 0x801 on both lanes,
-       checked bit-exactly; test vectors from the model in tests/cases.
+     - Bench run ``fullscale`` with 0x7FF, 0x800 and 0x801 in every pairing
+       on both lanes, checked bit-exactly, and one adaptation block against
+       the model's vectors in tests/cases.
    * - R4
      - Spending a spare stage moves cor_* to edge 13 while the error window
        still opens six cycles after the basis window, so every block moves w
@@ -58,9 +59,9 @@ The table below lists them.
      - serious
      - The latency and the basis edge are constants of one package, and the
        error delay is derived from them.
-     - Rows are not visible at the ports. Bench run ``converge`` checks the
-       coefficients after each block bit-exactly against the model, and any
-       misaligned row changes them.
+     - Rows are not visible at the ports. Bench runs ``workload``,
+       ``converge`` and ``gaps`` check the coefficients after each block
+       bit-exactly against the model, and any misaligned row changes them.
    * - R5
      - adc_valid is low for one cycle at the last pair of window W-1. W is
        kept, but its first two pairs take taps from the invalid pair.
@@ -76,8 +77,9 @@ The table below lists them.
      - serious
      - One ordered channel per destination domain, and hreadyout held low on
        an access behind a crossing until the previous acknowledge has returned.
-     - Bench run ``ahb`` with back-to-back writes and a write followed at once
-       by a read, at several clock phase offsets.
+     - Bench runs ``ahb`` at two clock phase offsets (back-to-back writes,
+       writes followed at once by reads) and ``converge`` (back-to-back
+       LAMBDA writes with no torn value).
    * - R7
      - From a random start with the g_dp_pipe enable at 0, dp_rst_n resets
        the leaf flops but the gate passes no edge, so stale valid bits survive.
@@ -85,16 +87,18 @@ The table below lists them.
      - Every enable register resets to the open state, and each minimum reset
        length covers the synchronizer, the enable registers and two gated
        edges.
-     - Bench runs ``resets`` (random start, minimum length) and sign-off's
-       gate-level runs from random and all-ones starts.
+     - Bench run ``reset_all`` from a random start of every flop, the enable
+       registers included, with all resets at their minimum length. Sign-off's
+       gate-level runs from random and all-ones starts are not run yet (no
+       final netlist).
    * - R8
      - hresetn falls just after an hclk edge, hreadyout stays low into reset,
        and a write accepted meanwhile ends OKAY but is lost.
      - serious
      - hreadyout is high and hresp OKAY while hresetn is low. The
        hresetn-to-hreadyout arc has one bounded exception.
-     - Bench run ``resets``: hresetn alone during a waited read and during a
-       write.
+     - Bench run ``reset_h``: hresetn alone during waited reads of STATUS and
+       CAPSTAT and during LAMBDA and CTRL writes.
    * - R9
      - Four capture macros in a 2 x 2 group are 67.2 um tall against a
        northern band of about 42 um.
@@ -110,24 +114,25 @@ The table below lists them.
      - Enable registers are ordinary leaves of the always-on branch beside
        their root gates, and the controller's counter sits on a branch padded
        to the leaf latency.
-     - The skew measurement per fast domain on the routed design (not run
-       yet: the design is routed in a later stage).
+     - The trial clock tree's skew per fast domain over every flop and macro
+       clock pin (run R05: 67.2 and 26.9 ps). The measurement on the routed
+       design is not run yet.
    * - R11
      - At the slow corner the controller takes 88 ps in RVT and the root gate
        42 ps; with a 260 to 300 ps tree the insertion is 340 to 430 ps.
      - serious
      - SLVT for controllers, root gates and tree buffers, clock wires
        estimated on M5, and a budget of 55 + 25 + 230 ps plus 40 ps margin.
-     - The trial clock tree on the first placement (runs/), and the
-       insertion-delay measurement on the routed design later.
+     - The trial clock tree (runs R02 to R05; R05: 308.8 and 307.3 ps from
+       the port). The measurement on the routed design is not run yet.
    * - R12
      - 10,000 scan flops take 3,700 um^2, so the die estimate leaves 0.037
        um^2 per logic cell, below an INVx1.
      - serious
      - The area is estimated by cell type, and the first synthesis fixes the
        core.
-     - The first synthesis's area report (runs/) and the utilization check in
-       CI.
+     - The first synthesis's area report (run R01) and the utilization
+       check of the floorplan check in CI (R05: 52.2% at placement).
    * - R13
      - With lambda = 0.99 and a pilot that repeats every 64 samples, half of
        the 16 basis directions get no excitation. Q grows there with every
@@ -137,9 +142,9 @@ The table below lists them.
      - After each block, one extra update per basis index with phi = epsilon
        in that position only, without forgetting and with dw unchanged. This
        bounds Q in every direction.
-     - Model runs over 2,000 rows with the 64-sample pilot and with a constant
-       input; bench run ``converge`` (the regularization updates are part of
-       every block).
+     - tests/test_model_review.py (model runs over 2,000 rows with the
+       64-sample pilot and with a constant input); bench runs ``converge`` and
+       ``lambda_min``, in which the regularization updates end every block.
    * - R14
      - The error is measured with the saturated 10-bit coefficients while dw
        is added to the unsaturated w, so w winds up past the largest code and
@@ -147,7 +152,9 @@ The table below lists them.
      - serious
      - Each block starts with dw = w - w_applied and ends with w = w_applied +
        dw.
-     - Model run with a coefficient that needs 1.2 times the largest code.
+     - tests/test_model_review.py (a coefficient that needs 1.2 times the
+       largest code); bench run ``fullscale`` adapts one block from
+       coefficients at the largest codes.
    * - R15
      - After a reset of one domain the coefficient and control copies of the
        domains disagree, and nothing resends them, so the filter can stay at
@@ -155,8 +162,9 @@ The table below lists them.
      - serious
      - When its own or its peer's reset ends, each sender resends its held
        state, and captures wait until the coefficient load is acknowledged.
-     - Bench run ``recover``: each reset alone after convergence, then
-       coefficients and adaptation checked.
+     - Bench runs ``reset_dp``, ``reset_adp`` and ``reset_h``: each reset
+       alone in mid-adaptation, then the coefficients at the ports and the
+       next block bit-exact against the model.
    * - R16
      - An AHB transfer in the first hclk cycle after hresetn rises is
        accepted by the fabric while the block's synchronized reset still holds
@@ -165,8 +173,8 @@ The table below lists them.
      - The address phase is registered in flops outside the synchronized
        reset, and hreadyout is held low in that transfer's data phase until
        the internal reset ends; the transfer is then performed.
-     - Bench run ``resets``: a write and a read in the first cycle after
-       hresetn rises.
+     - Bench run ``reset_h``: a transfer in the first hclk cycle after each
+       hresetn release.
    * - R17
      - After a long gap in adc_valid the first pairs take tap history from the
        frozen stages of g_dp_pipe, and after a short gap from the samples
@@ -175,8 +183,8 @@ The table below lists them.
      - Invalid pairs are zero samples from the input register on, and
        g_dp_pipe stays open until the output register holds an invalid pair,
        so the tap history after any gap is zeros.
-     - Bench run ``gaps`` with a long and a short gap, outputs bit-exact
-       against the in-bench reference.
+     - Bench run ``gaps`` with gaps of 2, 20 and 79 cycles, outputs bit-exact
+       against the in-bench reference with exact tap history.
    * - R18
      - No mode times the fall of scan_en to the scan flops before the
        at-speed launch pulse, so a flop whose scan enable is still high
@@ -184,6 +192,7 @@ The table below lists them.
      - serious
      - The controller starts its two pulses a fixed 16 fast cycles after the
        synchronized fall of scan_en.
-     - A timing run with scan_en not held constant, checking its delay to
-       every sink against that wait (not run yet: needs the scan-stitched
-       layout).
+     - Bench run ``reset_all`` checks exactly two pulses per scan_en fall.
+       The timing run with scan_en not held constant, checking its delay to
+       every sink against the wait, is not run yet (it needs the stitched
+       chains and the built tree).

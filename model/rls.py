@@ -386,9 +386,13 @@ def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
     state["norm"] = {p: smallest[p] - 1 for p in PARTITIONS}
 
 
-def update_row(state, phi, d, lam, regularising=False):
-    """One rank-one update. Returns a dict of the row's intermediate values."""
-    hold = max(state["exp"].values()) >= EXP_HOLD
+def update_row(state, phi, d, lam, regularising=False, forgetting_hold=True):
+    """One rank-one update. Returns a dict of the row's intermediate values.
+
+    forgetting_hold=False removes the forgetting hold, to show in tests what
+    the hold prevents.
+    """
+    hold = forgetting_hold and max(state["exp"].values()) >= EXP_HOLD
     factor = UNITY_LAMBDA if regularising or hold else lam
     l_next = extract(shift_term(state["l"], factor, 0), LAMBDA_W)
 
@@ -424,9 +428,9 @@ def update_row(state, phi, d, lam, regularising=False):
             "e": (e_mant, e_exp), "l": state["l"]}
 
 
-def process_row(state, phi, d, lam):
+def process_row(state, phi, d, lam, forgetting_hold=True):
     """One capture row: phi (NB signed 14-bit), d (signed 16-bit), lam Q0.16."""
-    return update_row(state, phi, d, lam)
+    return update_row(state, phi, d, lam, forgetting_hold=forgetting_hold)
 
 
 def regularise(state):
@@ -443,16 +447,30 @@ def end_block(state):
     return send_shadow(state)
 
 
-def process_block(state, rows, lam):
+def process_block(state, rows, lam, regularisation=True, dw_from_applied=True):
     """A block of rows, the regularisation and the coefficient update.
 
     rows holds (phi, d) pairs, lam is the LAMBDA register value (Q0.16,
     raised to 0x8000 when below). Returns the new 10-bit shadow coefficients.
+
+    Two switches remove a fix of the specification, to show in tests what it
+    prevents. regularisation=False leaves out the NB regularisation updates.
+    dw_from_applied=False starts the rows from dw = 0 and adds their
+    correction to w at the end of the block, so a coefficient whose optimum
+    lies beyond the 10-bit range winds up.
     """
     lam = max(lam, 1 << (LAMBDA_W - 1))
+    carried = state["dw"]
+    if not dw_from_applied:
+        state["dw"] = [0] * len(carried)
+
     for phi, d in rows:
         process_row(state, phi, d, lam)
-    regularise(state)
+    if regularisation:
+        regularise(state)
+
+    if not dw_from_applied:
+        state["dw"] = [a + b for a, b in zip(carried, state["dw"])]
     return end_block(state)
 
 

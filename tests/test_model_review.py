@@ -1,0 +1,210 @@
+# ============================================================================
+# test_model_review.py : model runs of the RLS review cases
+# ============================================================================
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT))
+
+from model import observe, rls  # noqa: E402
+
+# ---- Bounds -----------------------------------------------------------------
+
+LAMBDA_099 = 0xFD71
+LAMBDA_MIN = 0x8000
+LAMBDA_RESET = 0xFF7C
+NB = rls.NB
+HALF = NB // 2
+
+# An unexcited direction keeps lambda^128 of its information over the rows of
+# a block and gains epsilon^2 in its regularisation update, so P never
+# exceeds this figure.
+FORGET = (LAMBDA_099 / 65536) ** -128
+P_BOUND = (FORGET - 1) / rls.EPSILON ** 2
+
+# In normal operation the forgetting hold never acts.
+EXP_NORMAL = -30
+
+# At the smallest lambda the hold keeps every exponent in this range.
+EXP_LOW = -46
+EXP_HIGH = -24
+
+# Optimum of one coefficient beyond the largest 10-bit code
+LARGEST_CODE = (1 << (rls.COEF_W - 1)) - 1
+OPTIMUM = 1.2 * LARGEST_CODE
+SATURATED_INDEX = 3
+W_TOLERANCE = 1.0
+SETTLED_BLOCK = 10
+
+
+# ---- Helpers ----------------------------------------------------------------
+
+def largest_p(state):
+    return max(abs(value) for row in rls.p_matrix(state) for value in row)
+
+
+def smallest_p_diagonal(state):
+    p = rls.p_matrix(state)
+    return min(p[i][i] for i in range(NB))
+
+
+def pilot_rows(state):
+    # constant input plus a pilot at fs/4, one period of 64 samples
+    samples = [round(700 + 900 * math.cos(math.pi * n / 2 + 0.3))
+               for n in range(2 * observe.BLOCK_PAIRS)]
+    block = observe.periodic_block(samples[0::2], samples[1::2],
+                                   state["shadow"])
+    return [(list(phi), d) for phi, d in block.rows]
+
+
+def half_excited_rows(generator):
+    rows = []
+    for _ in range(rls.BLOCK_ROWS):
+        phi = [int(generator.gauss(0, 2000)) for _ in range(HALF)]
+        phi += [0] * HALF
+        d = int(sum(value * 0.1 for value in phi) + generator.gauss(0, 2))
+        rows.append((phi, rls.sat(d, rls.ERROR_W)))
+    return rows
+
+
+def constant_input_rows():
+    samples = [700] * observe.BLOCK_PAIRS
+    block = observe.periodic_block(samples, samples, [0] * NB)
+    return [(list(phi), d) for phi, d in block.rows]
+
+
+def fixed_rows():
+    phi = [1234, -77, 0, 5, 4000, 1, -1, 2, 3, 900, -900, 17, 0, 0, 8191, -3]
+    return [(phi[:NB], 100)] * rls.BLOCK_ROWS
+
+
+# ---- R13 unexcited directions at lambda = 0.99 -------------------------------
+
+def run_pilot(blocks, regularisation=True):
+    state = rls.init_state()
+    largest = 0.0
+    smallest_diagonal = math.inf
+    highest_exp = rls.EXP_MIN
+    for _ in range(blocks):
+        rls.process_block(state, pilot_rows(state), LAMBDA_099,
+                          regularisation=regularisation)
+        largest = max(largest, largest_p(state))
+        smallest_diagonal = min(smallest_diagonal, smallest_p_diagonal(state))
+        highest_exp = max(highest_exp, *state["exp"].values())
+    return largest, smallest_diagonal, highest_exp
+
+
+def run_half_excited(blocks, regularisation=True):
+    generator = random.Random(5)
+    state = rls.init_state()
+    largest = 0.0
+    smallest_diagonal = math.inf
+    highest_exp = rls.EXP_MIN
+    for _ in range(blocks):
+        rls.process_block(state, half_excited_rows(generator), LAMBDA_099,
+                          regularisation=regularisation)
+        largest = max(largest, largest_p(state))
+        smallest_diagonal = min(smallest_diagonal, smallest_p_diagonal(state))
+        highest_exp = max(highest_exp, *state["exp"].values())
+    return largest, smallest_diagonal, highest_exp
+
+
+def test_pilot_keeps_p_bounded():
+    largest, smallest_diagonal, highest_exp = run_pilot(16)
+    assert largest <= P_BOUND
+    assert smallest_diagonal > 0
+    assert highest_exp <= EXP_NORMAL
+
+
+def test_pilot_without_regularisation_breaks_bound():
+    largest, _, highest_exp = run_pilot(16, regularisation=False)
+    assert largest > P_BOUND
+    assert highest_exp > EXP_NORMAL
+
+
+def test_half_excited_keeps_p_bounded():
+    largest, smallest_diagonal, highest_exp = run_half_excited(16)
+    assert largest <= P_BOUND
+    assert smallest_diagonal > 0
+    assert highest_exp <= EXP_NORMAL
+
+
+def test_half_excited_without_regularisation_breaks_bound():
+    largest, _, highest_exp = run_half_excited(16, regularisation=False)
+    assert largest > P_BOUND
+    assert highest_exp > EXP_NORMAL
+
+
+# ---- R13 constant input at the smallest lambda ------------------------------
+
+def exponent_range(rows, blocks, forgetting_hold=True):
+    state = rls.init_state()
+    low = rls.EXP_MAX
+    high = rls.EXP_MIN
+    for _ in range(blocks):
+        for phi, d in rows:
+            rls.process_row(state, phi, d, LAMBDA_MIN,
+                            forgetting_hold=forgetting_hold)
+            low = min(low, *state["exp"].values())
+            high = max(high, *state["exp"].values())
+        rls.regularise(state)
+        rls.end_block(state)
+    return low, high
+
+
+def test_constant_input_keeps_exponents():
+    low, high = exponent_range(constant_input_rows(), 40)
+    assert EXP_LOW <= low
+    assert high <= EXP_HIGH
+
+
+def test_fixed_row_keeps_exponents():
+    low, high = exponent_range(fixed_rows(), 40)
+    assert EXP_LOW <= low
+    assert high <= EXP_HIGH
+
+
+def test_constant_input_without_hold_overflows():
+    _, high = exponent_range(constant_input_rows(), 40, forgetting_hold=False)
+    assert high > EXP_HIGH
+
+
+# ---- R14 coefficient beyond the largest code -------------------------------
+
+def run_saturated(blocks, dw_from_applied=True):
+    generator = random.Random(7)
+    optimum = [generator.uniform(-300, 300) for _ in range(NB)]
+    optimum[SATURATED_INDEX] = OPTIMUM
+    state = rls.init_state()
+    history = []
+    for _ in range(blocks):
+        applied = rls.applied_coefs(state)
+        rows = []
+        for _ in range(rls.BLOCK_ROWS):
+            phi = [int(generator.gauss(0, 1500)) for _ in range(NB)]
+            d = sum(value * (target - code) / 1024
+                    for value, target, code in zip(phi, optimum, applied))
+            d += generator.gauss(0, 2)
+            rows.append((phi, rls.sat(round(d), rls.ERROR_W)))
+        rls.process_block(state, rows, LAMBDA_RESET,
+                          dw_from_applied=dw_from_applied)
+        weights = [value / (1 << rls.COEF_FRAC) for value in rls.weights(state)]
+        errors = [abs(w - target) for w, target in zip(weights, optimum)]
+        history.append((rls.applied_coefs(state)[SATURATED_INDEX], errors))
+    return history
+
+
+def test_saturated_coefficient_settles():
+    history = run_saturated(40)
+    for code, _ in history:
+        assert code == LARGEST_CODE
+    for _, errors in history[SETTLED_BLOCK:]:
+        assert max(errors) <= W_TOLERANCE
+
+
+def test_saturated_coefficient_winds_up_without_correction():
+    history = run_saturated(40, dw_from_applied=False)
+    assert max(errors[SATURATED_INDEX] for _, errors in history) > W_TOLERANCE
