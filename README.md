@@ -78,7 +78,8 @@ pending row whose reason starts with 'tool:'; there is none so far.
 The project needs the tools of the machine image: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, KLayout and Python 3. Nothing is fetched at build time.
+Verilator, Icarus Verilog, KLayout and Python 3. CI installs pytest from PyPI
+when it is missing; nothing else is fetched.
 
 ## Use
 
@@ -91,6 +92,8 @@ Verilator, KLayout and Python 3. Nothing is fetched at build time.
 | `make ci-early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make check-faults` | shows that each of the project's own checks fails on a bad input |
+| `python3 -m pytest tests/test_model_review.py` | the model's review cases (R13, R14) |
+| `bash scripts/check_vectors.sh` | the committed vectors equal the model's |
 | `bash .ci/run` | everything above, as CI runs it |
 
 Results go to build/, which is not part of the repository.
