@@ -91,7 +91,8 @@ def pack_row(row):
     """Four 64-bit macro words of a row.
 
     Word j: [13:0] b[4j], [27:14] b[4j+1], [41:28] b[4j+2], [55:42] b[4j+3],
-    [59:56] error bits 4j+3 to 4j, [63:60] zero.
+    [59:56] error bits 4j+3 to 4j, [63:60] zero. Fields of indices at and
+    above NB are zero.
     """
     basis, error = row
     error_code = error & ((1 << ERROR_W) - 1)
@@ -99,7 +100,8 @@ def pack_row(row):
     for j in range(CAP_RAMS):
         word = 0
         for k in range(4):
-            word |= (basis[4 * j + k] & ((1 << BASIS_W) - 1)) << (BASIS_W * k)
+            if 4 * j + k < NB:
+                word |= (basis[4 * j + k] & ((1 << BASIS_W) - 1)) << (BASIS_W * k)
         word |= ((error_code >> (4 * j)) & 0xF) << (4 * BASIS_W)
         words.append(word)
     return words
@@ -111,7 +113,8 @@ def unpack_row(words):
     error_code = 0
     for j, word in enumerate(words):
         for k in range(4):
-            basis.append(signed(word >> (BASIS_W * k), BASIS_W))
+            if 4 * j + k < NB:
+                basis.append(signed(word >> (BASIS_W * k), BASIS_W))
         error_code |= ((word >> (4 * BASIS_W)) & 0xF) << (4 * j)
     return basis, signed(error_code, ERROR_W)
 

@@ -279,7 +279,11 @@ module hdc_observe
 
   for (genvar j = 0; j < CAP_RAMS; j++) begin : g_word
     for (genvar k = 0; k < 4; k++) begin : g_field
-      assign row_data[j*CAP_WORD_W + k*BASIS_W +: BASIS_W] = write_q ? value_q[4*j+k] : hold_i[4*j+k];
+      if (4*j + k < NB) begin : g_basis
+        assign row_data[j*CAP_WORD_W + k*BASIS_W +: BASIS_W] = write_q ? value_q[4*j+k] : hold_i[4*j+k];
+      end else begin : g_unused
+        assign row_data[j*CAP_WORD_W + k*BASIS_W +: BASIS_W] = '0;
+      end
     end
     assign row_data[j*CAP_WORD_W + 4*BASIS_W +: 4] = row_error[4*j +: 4];
     assign row_data[j*CAP_WORD_W + 4*BASIS_W + 4 +: 4] = 4'b0000;
