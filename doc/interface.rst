@@ -12,7 +12,7 @@ Maribor-HDC Interface Description
 Maribor-HDC cancels harmonic distortion in one RF-sampling receiver channel.
 It takes two 12-bit ADC samples in every dp_clk cycle on its west edge and
 returns two corrected 13-bit samples in every cycle on its east edge, at a
-fixed latency of 12 dp_clk cycles. An RLS engine on adp_clk adapts the 16
+fixed latency of 12 dp_clk cycles. An RLS engine on adp_clk adapts the 12
 filter coefficients in the background. A 32-bit AHB-Lite responder on hclk,
 on the north edge, holds the enables and the forgetting factor and reads back
 the coefficients and status. Scan and test pins are on the south edge.
@@ -81,8 +81,8 @@ driven from it.
      - out
      - 1
      - dp_clk
-     - adc_valid delayed by exactly 12 cycles. It is low while the dp_clk
-       reset is asserted, and an invalid pair leaves as zero samples.
+     - adc_valid delayed by exactly 12 cycles, except around a dp_clk reset
+       (section 3). An invalid pair leaves as zero samples.
    * - hclk
      - in
      - 1
@@ -244,6 +244,31 @@ three must be asserted. The clocking and reset section of the specification
 derives the minimum length and describes what each reset does to the other
 domains.
 
+The data-path ports follow dp_rst_n at the dp_clk edges listed below. F is
+the first edge at which dp_rst_n is sampled low and R the first edge at which
+it is sampled high again. Each is the first dp_clk edge after the change at
+the pin, or the second when the first synchronizer flop resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Data-path ports
+   * - F + 1
+     - Last edge of normal operation. The pair captured at edge F - 11
+       leaves, and it is the last pair before the reset to do so.
+   * - F + 2
+     - cor_valid is low from this edge until the first pair after the reset
+       leaves. The pairs captured at edges F - 10 to R + 1 are dropped.
+   * - F + 4
+     - cor_sample0 and cor_sample1 are zero from this edge on. After edges
+       F + 2 and F + 3 they can still carry samples of dropped pairs.
+   * - R + 2
+     - The first pair after the reset is taken at the west ports.
+   * - R + 14
+     - That pair leaves at the east ports.
+
 The test pins select the mode as follows.
 
 .. list-table::
@@ -331,8 +356,8 @@ sets the wait states of an access (section 5.2).
      - COEF[i]
      - RW
      - adp
-     - Applied coefficient i, for i = 0 to 15
-   * - 0x1C to 0x3C, 0x80 to 0xFC
+     - Applied coefficient i, for i = 0 to NB - 1 (11 with TAPS = 3)
+   * - 0x1C to 0x3C, 0x40 + 4 NB to 0xFC (0x70 to 0xFC with TAPS = 3)
      -
      -
      -
@@ -394,12 +419,19 @@ The fields of each register are listed below.
      - 2
      - LOAD_PENDING
      - 0
-     - A coefficient load to dp is outstanding.
+     - A COEF write or a coefficient send is not yet complete. It is high
+       from the adp_clk edge after the one at which adp acknowledges a COEF
+       write until dp has acknowledged the load that carries the written
+       code, so every later STATUS read sees it high until then.
    * - STATUS
      - 31:16
      - BLOCKS
      - 0
-     - Blocks processed since the adp_clk reset, modulo 2^16.
+     - Blocks processed since the adp_clk reset, modulo 2^16. It counts up
+       at the edge at which the engine releases the buffer after the block's
+       send has been acknowledged. A block that stops early because ADAPT_EN
+       fell counts once, like a full one. A block released unprocessed while
+       ADAPT_EN is 0 does not count.
    * - ROWCYC
      - 15:0
      - LAST
@@ -524,6 +556,33 @@ after hresetn rises therefore has at most 2 wait states if it is answered in
 hclk (3 for an ERROR), at most 32 if it goes through one channel and at most
 39 if it writes CTRL.
 
+After adp_rst_n or dp_rst_n rises, an access that needs that domain ends with
+ERROR after one wait state for as long as hclk sees the domain in reset
+(section 5.3). A later access waits behind the resends ahead of it, as
+described above. After adp_rst_n these are the CTRL and LAMBDA resends to adp
+and, when the adp reset cut a CTRL write short, the CTRL resend to dp. After
+dp_rst_n it is the CTRL resend to dp. The bounds below hold for an access
+whose data phase starts at or after the hclk edge at which hclk sees the
+reset end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Access
+     - After adp_rst_n
+     - After dp_rst_n
+   * - Answered in hclk
+     - 0
+     - 0
+   * - Read of STATUS, ROWCYC, COEF[i] or CAPSTAT, write of LAMBDA, CMD or
+       COEF[i]
+     - at most 28
+     - at most 14
+   * - Write of CTRL
+     - at most 35
+     - at most 21
+
 Note that AHB recommends no more than 16 wait states. The steady-state bounds
 keep to it, and only the first accesses after a reset can exceed it.
 
@@ -632,9 +691,14 @@ order is free.
        ADAPT_EN was cleared. The outcome is given in the RLS engine section
        of the specification.
    * - A COEF[i] write followed by a COEF[i] read
-     - The read returns the shadow register, which takes the written code
-       when the engine applies the write. The RLS engine section of the
-       specification gives when that is.
+     - The read returns coefficient i of the shadow register as it is in the
+       adp cycle in which the read is executed. The written code reaches the
+       shadow in the engine's next send, which can come before or after that
+       cycle, so a read that follows the write at once returns either the
+       written code or the previous one. Once a STATUS read made after the
+       write has returned LOAD_PENDING = 0, COEF[i] reads return the written
+       code and the filter applies it, until the coefficient is written again
+       or a block updates it.
    * - A read of STATUS, ROWCYC, COEF[i] or CAPSTAT and the domain's own
        updates
      - The read returns the value in the domain cycle in which the receiver

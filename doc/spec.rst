@@ -12,8 +12,9 @@ Maribor-HDC Block Specification
 Maribor-HDC cancels the harmonic distortion of one RF-sampling receiver
 channel. It is a hard macro placed once per ADC channel. Two 12-bit samples
 enter in every dp_clk cycle (2.125 GS/s at 1.0625 GHz). The block forms a
-memory-polynomial basis of orders 2 to 5 with four memory taps each, filters
-it with 16 coefficients, and subtracts the result from the delayed input. Two
+memory-polynomial basis of orders 2 to 5 with three memory taps each,
+filters it with 12 coefficients, and subtracts the result from the delayed
+input. Two
 corrected 13-bit samples leave in every cycle, at a fixed latency and without
 stalls.
 
@@ -32,9 +33,11 @@ are not repeated here.
 =======
 
 The units, their clock domains and their planned sizes are listed below.
-TAPS, the number of memory taps per order, sets the size. It is 4, and 3 is
-accepted. The basis count is NB = 4 x TAPS. Cells are counted at the first
-synthesis, and TAPS is then set to the value whose count lies nearest 53,000.
+TAPS, the number of memory taps per order, sets the size, and both 4 and 3
+are accepted. The basis count is NB = 4 x TAPS. TAPS is set to the value whose
+synthesized cell count lies nearest 53,000. That is TAPS = 3 (NB = 12), with
+56,657 cells against 63,746 at TAPS = 4. The sections below give NB-dependent
+figures for both sizes where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -229,21 +232,32 @@ Edge   Stage                                                       Clock
 5      p4 x, partial products in carry-save form                   g_dp_pipe
 6      p5, rounding of p2 to p5 to b14 and b10, taps               g_dp_pipe
 7      c_i x b10_i, partial products in carry-save form            g_dp_pipe
-8      c_i x b10_i (20 bits)                                       g_dp_pipe
-9      Sums of four products (22 bits), rounding half added        g_dp_pipe
-10     Sum of the groups (bits 23 to 9 kept)                       g_dp_pipe
-11     Subtraction from x, saturation, CORR_EN, zero if invalid    g_dp_pipe
+8      Sums of four products in carry-save form (22 bits)          g_dp_pipe
+9      x - s in carry-save form (24 bits), rounding term added     g_dp_pipe
+10     Carry-propagate add of bits 0 to 11, bits 9 to 11 kept      g_dp_pipe
+11     Add of bits 12 to 23, saturation, CORR_EN, zero if invalid  g_dp_pipe
 12     Output register, which drives cor_* directly                g_dp_pipe
 =====  ==========================================================  =========
 
-Every multiplier has two stages. The first forms the partial products and
-reduces them to carry-save form, and the second adds the two rows. The squares
-x^2 and p2^2 use a squarer, which forms each symmetric pair of partial
-products once. The sample is delayed alongside to edge 10 for the
-subtraction. The two spare cycles allowed by the latency limit are held for
-the west-to-east distance and the adder trees, and are spent only when a
-placed path shows the need. LATENCY and BASIS_EDGE are constants of one
-package, and every alignment that depends on them is derived from them.
+Every multiplier of the basis generator has two stages. The first forms the
+partial products and reduces them to carry-save form, and the second adds the
+two rows. The squares x^2 and p2^2 use a squarer, which forms each symmetric
+pair of partial products once.
+
+The filter keeps its sum in carry-save form up to edge 10. Its partial
+products are added without the Baugh-Wooley correction constant, so the
+carry-save pair of each product is a non-negative number below 2^20, which is
+widened with zeros. The corrections of all products, the rounding term and
+the sample, as a row of weight 2^9, enter the tree at edge 9, which gives
+2^9 x - s + 255. Bits 9 to 23 of that value are x - rnd(s, 9). The
+carry-propagate add is split at bit 12 between edges 10 and 11, and the carry
+out of the lower part is registered with bits 9 to 11. The sample is also
+delayed to edge 10 for CORR_EN = 0.
+
+The two spare cycles allowed by the latency limit are not used. They are
+held for the west-to-east distance and the adder trees, and are spent only
+when a placed path shows the need. LATENCY and BASIS_EDGE are constants of
+one package, and every alignment that depends on them is derived from them.
 
 Control inputs are sampled at fixed edges of a pair's passage. A pair
 captured at edge e uses the coefficients held by the replica registers before
@@ -252,7 +266,7 @@ edge e + 7 and the CORR_EN value present before edge e + 11.
 4.5 Coefficient Load
 --------------------
 
-The 160-bit coefficient word crosses from adp_clk as held data with a toggle
+The coefficient word of NB x 10 bits crosses from adp_clk as held data with a toggle
 handshake. Coefficient i occupies bits 10i + 9 to 10i. The coefficient
 registers and the two replica registers, one per lane beside that lane's
 multipliers, are clocked on g_dp_base, so a load is never lost while
@@ -299,13 +313,15 @@ depend on the length of the gap.
 4.7 Reset
 ---------
 
-The data registers of the data path have no reset. While the dp_clk reset is
-asserted they are flushed with zero samples, which takes 13 edges, well
-within the minimum reset length. Because the root gates pass edges during
-reset, cor_valid is low from the second edge of the synchronized reset. A
-dp_clk reset clears the coefficient registers to zero, so the filter passes x
-unchanged until the sender's next load. After the reset the first pair sees
-zeros in its taps and a history bit of zero.
+While the dp_clk reset is asserted, the input register holds zero samples
+with its valid bit clear, every valid bit and the coefficient handshake are
+cleared, and the coefficient registers are set to zero, so the filter passes
+x unchanged until the sender's next load. The data registers have no reset.
+Because the root gates pass edges during reset, the zero samples flush them up
+to the output register within 13 edges of the synchronized reset. After the
+reset the first pair sees zeros in its taps and a history bit of zero. The
+edges at which adc_* is ignored and cor_* follow dp_rst_n are given in the
+Interface Description, section 3.
 
 5 Observation and Capture
 =========================
@@ -383,6 +399,20 @@ integration, and both cover the same 32 pairs. Because ERROR_DELAY is derived
 from the two package constants, a change of the pipeline moves the error
 window with it.
 
+The window is rectangular and has no taper. Relative to a component at fs/4,
+a component at fs/4 + d enters a row with the gain below, which is zero
+wherever d is a multiple of fs/64 (33.203125 MHz) that is not a multiple of
+fs/2.
+
+.. math::
+
+   G(d) = \left| \frac{\sin(64 \pi d / f_s)}{32 \sin(2 \pi d / f_s)} \right|
+
+This is a limitation for the pilot-tone placement. A tone whose distance from
+fs/4 is not a multiple of fs/64 leaks into the rows, with a gain of -3.9 dB
+at half that spacing and sidelobes of up to -13.2 dB further out. Tones that
+the rows must not see have to lie at fs/4 plus a non-zero multiple of fs/64.
+
 No entry can saturate. The basis values of orders 2 and 4 lie in 0 to 8,191,
 those of order 3 in -8,192 to 8,180 and those of order 5 in -8,191 to 8,172.
 Because 16 pairs of a window have each sign, every basis sum lies within
@@ -430,7 +460,8 @@ For each kept window the I row and then the Q row are written, at
 consecutive addresses from 0 to 127. A row occupies the same address in all
 four macros, and macro j holds basis entries 4j to 4j + 3 and four bits of
 the error entry, as listed below. Basis entries and the error entry are
-two's-complement codes. The write mask is all ones.
+two's-complement codes. The write mask is all ones. At NB = 12 macro 3
+holds no basis entry, and the engine does not read its basis fields.
 
 .. list-table::
    :header-rows: 1
@@ -593,14 +624,24 @@ the entries because the sums are taken modulo the integrator width.
 Tap m of lane 1 is tap m - 1 of lane 0 in the same cycle, so the Q sum of
 tap m is minus the I sum of tap m - 1. Only tap 0 has its own Q integrator,
 and the other Q entries are formed as -I, plus one when the I sum lay
-exactly on a rounding tie. The unit thus has 20 basis and 2 error
-integrators. The I and Q basis results are held from the end of the window
+exactly on a rounding tie. The unit thus has NB + 4 basis integrators (20 at
+NB = 16, 16 at NB = 12) and 2 error integrators. The I and Q basis results are held from the end of the window
 until the error sums are final six cycles later.
+
+The carry chain of each integrator is split into a lower part of 10 bits
+(basis) or 9 bits (error) and an upper part. The borrow out of the lower part
+is registered and enters the upper part in the next cycle, so an integrator
+holds its value as (high - borrow) x 2^k + low, where k is the width of the
+lower part. At the end of a window the basis integrators are captured in this
+form, and the entries are resolved from it in the following cycles. The Q
+entries formed from I are registered one cycle after the window ends. The
+select of the start value lies behind the adders, and the start of the error
+window is decoded from the window counter one cycle ahead into a register.
 
 6 RLS Engine
 ============
 
-The RLS engine (hdc_rls) adapts the 16 filter coefficients from the blocks of
+The RLS engine (hdc_rls) adapts the NB filter coefficients from the blocks of
 128 observation rows that the capture buffer holds. It runs an exponentially
 weighted recursive least-squares update per row on adp_clk, with two MAC lanes,
 a reciprocal unit and a sequencer. The engine keeps Q = lambda^n P, the inverse
@@ -614,21 +655,27 @@ needs a division by lambda. With v = Q phi, one row computes
    Q <- Q - k v^T
 
 where lambda^n already includes the current row's factor. Q is held as three
-8 x 8 partitions (Q11, Q12, Q22) of 28-bit mantissas with one exponent each.
+H x H partitions (Q11, Q12, Q22) of 28-bit mantissas with one exponent each.
 Bank A and bank B each hold the three partitions in three cov_ram macros.
 Every row reads one bank, writes the updated partitions into the other, and
-the banks swap after the row. After the rows of a block the engine runs 16
-regularization updates, rounds w into the 160-bit shadow register and sends
-it to dp_clk.
+the banks swap after the row. After the rows of a block the engine runs NB
+regularization updates, rounds w into the NB x 10-bit shadow register and
+sends it to dp_clk.
 
-The arithmetic below is bit-exact. The reference model in model/ implements
-exactly these rules, and the RTL matches it bit for bit.
+The basis count follows the memory taps of the data path, NB = 4 TAPS, and
+H = NB / 2 is the size of a partition. The engine is built for TAPS = 4
+(NB = 16, H = 8) and TAPS = 3 (NB = 12, H = 6) from the same source. The
+arithmetic is the same for both, and only the sizes and the row schedule
+change.
+
+The arithmetic below is bit-exact. The reference model (model/rls.py)
+implements exactly these rules, and the RTL matches it bit for bit.
 
 6.1 Notation
 ------------
 
-The operations rnd(v, s) and sat(v, w) are those of section 3. The engine
-also uses the operations below.
+All values are two's-complement integers. The operations rnd(v, s) and
+sat(v, w) are those of section 3. The engine also uses the operations below.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +701,7 @@ also uses the operations below.
 6.2 Formats
 -----------
 
-Each quantity of the engine has the format given below. A float is a 28-bit mantissa m and
+Each quantity has the format given below. A float is a 28-bit mantissa m and
 a 10-bit exponent E with the value m 2^E. Units are codes of the row entries,
 so phi is in 14-bit basis codes and d in 16-bit error codes.
 
@@ -681,9 +728,9 @@ so phi is in 14-bit basis codes and d in 16-bit error codes.
      - 28 bits, [2^25, 2^27)
      - lambda^n of the current row, before renormalization
    * - Q partition
-     - 64 x 28 bits, E 10 bits
-     - entry (i, j) at macro address 8i + j, value m 2^E. Q11 and Q22
-       keep only the entries with i <= j
+     - H x H of 28 bits, E 10 bits
+     - entry (i, j) at macro address 8i + j of a 64 x 28 macro, value
+       m 2^E. Q11 and Q22 keep only the entries with i <= j
    * - v_i, k_i, e, x, r
      - float
      - per-entry mantissa and exponent
@@ -738,9 +785,13 @@ phi_i 2^14.
 
 1. Forgetting. L' = sat(rnd(L lambda_r, 16), 28). The factor lambda_r is the
    LAMBDA value, or 2^16 in a regularization update and in a row that starts
-   with any partition exponent at -24 or above (forgetting hold). A LAMBDA
-   write applies to every row whose forgetting step, in cycle 1 of the row,
-   comes after the write has reached adp.
+   with any partition exponent at -24 or above (forgetting hold). The
+   LAMBDA value is the one that adp holds in cycle 1 of the row. adp takes a
+   LAMBDA write at the edge at which it acknowledges the write, so a write
+   during a block applies from the row in progress if that edge is no later
+   than the edge that begins the row's cycle 1, and otherwise from the next
+   row. A write taken while the engine is idle applies to every row of the
+   next block.
 
 2. v = Q phi. With MA = max(E11, E12) and MB = max(E12, E22), v is formed as
    follows.
@@ -748,9 +799,9 @@ phi_i 2^14.
    ::
 
      v_i     = norm( sum_j term(Q11[i][j], phi_j 2^14,     MA - E11)
-                   + sum_j term(Q12[i][j], phi_(8+j) 2^14, MA - E12), MA - 14 )
-     v_(8+j) = norm( sum_i term(Q12[i][j], phi_i 2^14,     MB - E12)
-                   + sum_l term(Q22[j][l], phi_(8+l) 2^14, MB - E22), MB - 14 )
+                   + sum_j term(Q12[i][j], phi_(H+j) 2^14, MA - E12), MA - 14 )
+     v_(H+j) = norm( sum_i term(Q12[i][j], phi_i 2^14,     MB - E12)
+                   + sum_l term(Q22[j][l], phi_(H+l) 2^14, MB - E22), MB - 14 )
 
 3. Denominator. With TS = max(max(E11, E12, E22) + 3, -53), x is formed as
    follows.
@@ -777,8 +828,9 @@ phi_i 2^14.
    updates and for a coefficient that a COEF write has set during the block.
 
 6. Covariance update, Q <- Q - k v^T, into the other bank. Each partition p is
-   written at its write exponent W_p (section 6.6), and each of its 136
-   distinct entries is formed as follows.
+   written at its write exponent W_p (section 6.6). Each of the
+   NB (NB + 1) / 2 distinct entries of Q (136 at NB = 16, 78 at NB = 12) is
+   formed as follows.
 
    ::
 
@@ -798,29 +850,29 @@ phi_i 2^14.
         - a
         - b
         - Lane
-      * - Q11 (i, j), i <= j, j - i <= 4
+      * - Q11 (i, j), i <= j, j - i <= H/2
         - j
         - i
         - A
-      * - Q11 (i, j), j - i >= 5
+      * - Q11 (i, j), j - i > H/2
         - i
         - j
         - A
-      * - Q12 (i, j), (i - j) mod 8 from 1 to 4
+      * - Q12 (i, j), (i - j) mod H from 1 to H/2
         - i
-        - 8 + j
+        - H + j
         - A
       * - Q12 (i, j), other
-        - 8 + j
+        - H + j
         - i
         - B
-      * - Q22 (i, j), i <= j, j - i <= 4
-        - 8 + j
-        - 8 + i
+      * - Q22 (i, j), i <= j, j - i <= H/2
+        - H + j
+        - H + i
         - B
-      * - Q22 (i, j), j - i >= 5
-        - 8 + i
-        - 8 + j
+      * - Q22 (i, j), j - i > H/2
+        - H + i
+        - H + j
         - B
 
 7. Renormalization of lambda^n. If L' < 2^26 then L = 2 L' and every partition
@@ -874,14 +926,14 @@ below.
 The largest mantissa of each partition thus lands in [2^25, 2^26). The
 normalization takes effect at the partition's next write, as the macros are
 never rewritten for it. The second term of W12 keeps room for Q12 to grow,
-because in a positive semidefinite Q the magnitude of Q12(i, j) is at most
-sqrt(Q11(i, i) Q22(j, j)). With it, W_p - E_p never exceeds 1, so the 28-bit
-mantissa keeps one guard bit.
+because in a positive semidefinite Q no entry Q12(i, j) exceeds
+sqrt(Q11(i, i) Q22(j, j)) in magnitude. With it, W_p - E_p never exceeds 1,
+so the 28-bit mantissa keeps one guard bit.
 
 6.7 Regularization and Forgetting Hold
 --------------------------------------
 
-After the rows of a block the engine runs 16 regularization updates. Update i
+After the rows of a block the engine runs NB regularization updates. Update i
 is a row with phi = epsilon e_i, lambda_r = 2^16 and no dw update, so it adds
 epsilon^2 to the information in direction i without data and without
 forgetting. epsilon is 128. This bounds P in a direction that the rows do not
@@ -893,7 +945,7 @@ excited directions and move no coefficient. For rows of 64 codes the slowing
 is about 3%.
 
 Below lambda of about 0.93 the growth of lambda^-128 per block is too large
-for 16 updates to pull back with 28-bit mantissas. A row therefore runs
+for NB updates to pull back with 28-bit mantissas. A row therefore runs
 without forgetting whenever it starts with a partition exponent at -24 or
 above. In normal operation (lambda from 0.95 up) the exponents stay at -30 or
 below and the hold never acts. At lambda = 0.5 with a constant input it keeps
@@ -917,10 +969,10 @@ A saturated coefficient keeps its excess in dw, so the rows see the applied
 value and w settles at the least-squares optimum instead of winding up. A COEF
 write sets w_i to the written code with a zero fraction, dw_i = (code - c_i)
 2^17, and asks for a send. The write reaches dw when the entry passes the
-head of its ring, within eight cycles. A write during a block freezes dw_i
+head of its ring, within H cycles. A write during a block freezes dw_i
 until the next block starts, so the rows still in progress leave that
-coefficient alone.
-The written code reaches the shadow, and so the COEF reads, in the next send.
+coefficient alone. A COEF write to an index at or above NB is dropped. The
+written code reaches the shadow, and so the COEF reads, in the next send.
 That send starts as soon as the engine is idle and no load is outstanding, or
 at the end of the block in progress.
 
@@ -968,114 +1020,151 @@ changes nothing but lambda^n.
 6.11 Row Schedule
 -----------------
 
-A row takes 280 adp_clk cycles, against the limit of 300, and the row time
-scales with NB^2.
-Both lanes issue one operation per cycle, and a lane's result can be used 7
-cycles after its issue. Each lane's accumulate loop must close in one adp_clk
-cycle, so it holds one 64-bit adder and its register with at most a 2:1
-multiplexer inside. The vectors phi, v, k and dw are held in rings of
-eight entries (indices 0 to 7 and 8 to 15) that turn on every cycle. Entry i
-or 8 + i is at the head of its ring whenever the ring phase, a count of
-engine cycles modulo 8, equals i, and every row starts at phase 0. The
-schedule takes each entry as it passes the head, so the vector registers
-need no read multiplexers. The row's cycles are listed below.
+A row takes 280 adp_clk cycles at NB = 16, where 264 were first budgeted,
+and 186 at NB = 12, against the limit of 300. Both lanes issue one operation
+per cycle, and a lane's result can be used 7 cycles after its issue. Each
+lane's accumulate loop must close in one adp_clk cycle, so it holds one 64-bit
+adder and its register with at most a 2:1 multiplexer inside. The vectors phi, v, k and dw are held
+in rings of H entries (indices 0 to H - 1 and H to NB - 1) that turn on
+every cycle. Entry i or H + i is at the head of its ring whenever the ring
+phase, a count of engine cycles modulo H, equals i, and every row starts at
+phase 0, so a row lasts a whole number of ring turns. The schedule takes
+each entry as it passes the head, so the vector registers need no read
+multiplexers. The row's issue cycles are listed below for both sizes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 44 12 10 10
+   :widths: 13 13 38 8 10 9 9
 
-   * - Cycles
+   * - NB = 16
+     - NB = 12
      - Operation
      - Lanes
-     - Products
-     - Count
+     - Products (16, 12)
+     - Count (16)
+     - Count (12)
    * - 0 to 1
+     - 0 to 1
      - first covariance reads, L' on lane A
      - A
-     - 1
+     - 1, 1
+     - 2
      - 2
    * - 2 to 137
-     - v = Q phi in eight groups of 17 cycles. Lane A takes row i of Q11
-       then of Q12, lane B column i of Q12 then row i of Q22, both with the
-       phi entry at the head
+     - 2 to 79
+     - v = Q phi in H groups of 2H + 1 cycles. Lane A takes a row of Q11
+       then of Q12, lane B the same column of Q12 then row of Q22, both with
+       the phi entry at the head
      - A, B
-     - 256
+     - 256, 144
      - 136
+     - 78
    * - 137 to 146
-     - x, nine terms on lane A, eight on lane B, then lane B's sum added
-       into lane A
+     - 80 to 87
+     - x, H + 1 terms on lane A, H on lane B, then lane B's sum added into
+       lane A
      - A, B
-     - 17
+     - 17, 13
      - 10
+     - 8
    * - 145 to 160
+     - 86 to 97
      - e = d - phi^T dw on lane B
      - B
-     - 16
-     - 16, overlapped
+     - 16, 12
+     - (16)
+     - (12)
    * - 147 to 169
+     - 88 to 110
      - normalization of x, seed, two Newton iterations on lane A
      - A
-     - 4
+     - 4, 4
+     - 23
      - 23
    * - 170 to 177
+     - 111 to 116
      - k = r v
      - A, B
-     - 16
+     - 16, 12
      - 8
+     - 6
    * - 178 to 183
+     - 117 to 125
      - the k rings fill
      -
-     - 0
+     - 0, 0
      - 6
+     - 9
    * - 184 to 223
-     - Q11 on lane A, half of Q12 and dw 8 to 15 on lane B
+     - 126 to 149
+     - Q11 on lane A, half of Q12 and dw H to NB - 1 on lane B
      - A, B
-     - 76
+     - 76, 45
      - 40
+     - 24
    * - 224 to 267
-     - dw 0 to 7 and the other half of Q12 on lane A, Q22 on lane B
+     - 150 to 176
+     - dw 0 to H - 1 and the other half of Q12 on lane A, Q22 on lane B
      - A, B
-     - 76
+     - 76, 45
      - 44
+     - 27
    * - 268 to 279
+     - 177 to 185
      - last covariance writes
      -
-     - 0
+     - 0, 0
      - 12
+     - 9
    * - Total
      -
      -
-     - 462
+     -
+     - 462, 276
      - 280
+     - 186
 
-A group of v = Q phi takes 17 cycles, so each v entry is written one ring
-position after the previous one and the ring stays in index order. The next
-row's phi and d are read from the capture buffer in cycle 166 and loaded in
-cycle 167, after e has used the current row's values. The first row of a
-block is fetched at phase 6, so that it starts at phase 0.
+The cycles follow from H and the lane latency. A group of v = Q phi takes
+2H + 1 cycles, so each v entry is written one ring position after the
+previous one and the ring stays in index order. Group g takes partition row
+(g + 8) mod H (rows in index order at NB = 16, from row 2 on at NB = 12), so
+that the entry leaves the lane just as its index reaches the ring head. The
+x sums start once the last v entry is at the head in both lanes' windows,
+and each following step starts when its operands are ready. A k entry
+reaches the ring head on its own phase at least 7 cycles after its issue,
+which sets the start of the covariance update. That update takes
+H (H + 2) / 2 cycles in its first half and H (H + 1) / 2 + H in its second,
+and the row ends on a ring turn once the last write has reached the
+partition magnitudes. The next row's phi and d are read from the capture
+buffer in cycle 166 (100 at NB = 12) and loaded in the last cycle of that
+ring turn, after e has used the current row's values. The first row of a
+block is fetched at phase H - 2, so that it starts at phase 0.
 
 In the covariance update the k rings stay in index order, while the v ring
-in use (indices 0 to 7 in cycles 184 to 223, 8 to 15 in cycles 224 to 267)
-loops through one extra stage and falls back by one entry every nine
-cycles. In window w (w = 0 to 4) of either half, a lane therefore meets
-k_a and v_(a - w) at phase a, eight pairs a window, with one cycle skipped
-between windows. The windows sweep the wrapped diagonals of each 8 x 8
+in use (indices 0 to H - 1 in the first half, H to NB - 1 in the second)
+loops through one extra stage and falls back by one entry every H + 1
+cycles. In window w (w = 0 to H/2) of either half, a lane therefore meets
+k_a and v_(a - w) at phase a, H pairs a window, with one cycle skipped
+between windows. The windows sweep the wrapped diagonals of each H x H
 block, so every distinct entry is met exactly once, and lane A and lane B
 never use the same macro in one cycle. The pairs (a, b) of step 6 follow
-from this order. Lane B updates dw 8 to 15 in the cycles that its Q12 sweep
-leaves free, and lane A updates dw 0 to 7 in window 0 of the second half.
+from this order. Lane B updates dw H to NB - 1 in the cycles that its Q12
+sweep leaves free, and lane A updates dw 0 to H - 1 in window 0 of the
+second half.
 
 6.12 Block Sequence
 -------------------
 
 A block starts when the capture buffer signals a full block while ADAPT_EN is
-1. The engine reads row 0 (2 cycles), runs up to 128 rows and the 16
+1. The engine reads row 0 (2 cycles), runs up to 128 rows and the NB
 regularization updates, waits until no coefficient load is outstanding, sends
-the shadow (16 cycles), waits for the acknowledge and only then releases the
-buffer. A block takes about 40,400 cycles, or 48 us. If ADAPT_EN falls during
-a block, the block stops at the next row boundary and goes on with its
-regularization, send and release. A full block found while ADAPT_EN is 0 is
-released unprocessed.
+the shadow (NB cycles), waits for the acknowledge and only then releases the
+buffer. A block takes about 40,400 cycles (48 us) at NB = 16 and about 26,100
+cycles (31 us) at NB = 12. The next row is chosen when it is fetched (section
+6.11). If adp holds ADAPT_EN = 0 in that cycle, the row in progress is the
+block's last row of data, and the regularization, send and release follow, so
+a block that has started processes at least row 0. A full block found while
+ADAPT_EN is 0 is released unprocessed.
 
 6.13 Clocking and Handshakes
 ----------------------------
@@ -1084,11 +1173,11 @@ The engine, its macros and its registers run behind g_adp_rls. Its enable
 request rls_req is a register on g_adp_base that opens the gate while the
 engine is busy or has work waiting (a full block, INIT, a COEF write, a
 resend) and while adp is in reset. The logic that must run while the gate is
-closed is on g_adp_base. It holds the coefficient request toggle coef_req,
-the synchronizer of coef_ack, and the registers that hold INIT and COEF writes
+closed is on g_adp_base: the coefficient request toggle coef_req, the
+synchronizer of coef_ack, and the registers that hold INIT and COEF writes
 until the engine takes them. The shadow register only changes in a send,
 which waits until no request is outstanding, so the filter never loads a
-changing shadow. While dp is in reset coef_req is held at zero, as
+changing shadow. While dp is in reset (peer_rst) coef_req is held at zero, as
 dp clears its acknowledge. After adp's own reset and after dp's reset ends,
 the engine sends the shadow again and then releases the capture buffer, so
 dp's first capture uses a known coefficient set.
@@ -1097,7 +1186,7 @@ The engine supplies the STATUS and ROWCYC fields of the register map. BUSY
 is also high while a send is requested, and LOAD_PENDING covers a COEF write
 or send not yet done as well as a request not yet acknowledged. ROWCYC counts
 only the rows of captured data, so with the present schedule both of its
-fields read 280 once a block has run.
+fields read 280 at NB = 16 and 186 at NB = 12 once a block has run.
 
 7 Memories
 ==========
@@ -1127,7 +1216,7 @@ testbench. The two macro groups are listed below.
      - fakeram7_64x28, 14.63 x 6.0 um
      - 6
      - g_adp_rls
-     - three 8 x 8 partitions of 28-bit mantissas in each of two banks
+     - three H x H partitions of 28-bit mantissas in each of two banks
 
 Both macros have a typical view only. Sign-off derates their timing by 10%,
 and every figure that rests on their timing or power is an estimate. That
@@ -1367,22 +1456,25 @@ stitched by the project's own script, since scan_replace fails on this kit.
 The flops of the two controllers (scan_en synchronizer, pulse counter and
 pulse register) stay functional flops.
 
-Each chain holds at most 350 flops of one clock domain. The block has 36
-chains (SCAN_CHAINS), each with its own scan_in and scan_out pin. Because
-each of the three domains leaves less than one chain partly filled, 36 chains
-hold every split of up to 33 x 350 = 11,550 scan flops. The first synthesis
-gave the counts below, which need 28 chains.
+Each chain holds at most 350 flops of one clock domain and has its own
+scan_in and scan_out pin. The block has 36 such pin pairs (SCAN_CHAINS). The
+count is fixed with the port list rather than taken from one synthesis, so
+that the pins and the floorplan stay put while the flop counts move. Each of
+the three domains leaves at most one chain partly filled, so 36 pairs hold
+every split of up to 33 x 350 = 11,550 scan flops. Run R05, the synthesis of
+the present RTL at TAPS = 3, gives the counts below, which need 23 chains.
 
 ======== ======= =======================
 Domain   Flops   Chains of at most 350
 ======== ======= =======================
-dp_clk   4,574   14
-adp_clk  4,253   13
+dp_clk   3,623   11
+adp_clk  3,536   11
 hclk     106     1
-Total    8,933   28
+Total    7,265   23
 ======== ======= =======================
 
-scan_out is gated by test_mode, so it is quiet in func mode.
+The pairs without a chain are spare, and their scan_out pins are tied low.
+Every other scan_out is gated by test_mode, so it is quiet in func mode.
 
 9 Resets
 ========
@@ -1459,12 +1551,14 @@ holds its reset value and the resends carry those values.
 ------------------------
 
 Every reset pin must stay low for at least 20 ns, alone or together with the
-others. That is 22 cycles of dp_clk, 17 of adp_clk and 8 of hclk. The bound
-comes from the longest of the chains below, each counted from the rise of the
-synchronized reset of domain X. Crossing paths are taken at their constrained
-limit of one destination period, and a two-flop synchronizer passes a change
-at the second destination edge after it arrives. The synchronized reset stays
-high for at least the pin's low time less one period of its own clock.
+others. That is 22 cycles of dp_clk, 17 of adp_clk and 8 of hclk. The chains
+below must finish while the reset is still asserted, and each is counted from
+the rise of the synchronized reset of domain X. Crossing paths are taken at
+their constrained limit of one destination period, and a two-flop
+synchronizer passes a change at the second destination edge after it arrives.
+The synchronized reset stays high for at least the pin's low time less one
+period of its own clock. The longest chain needs the pin low for 18.1 ns, so
+the minimum of 20 ns leaves 1.9 ns of margin.
 
 .. list-table::
    :header-rows: 1
@@ -1473,10 +1567,13 @@ high for at least the pin's low time less one period of its own clock.
    * - Chain that must finish inside the reset
      - Time needed
      - Shortest reset pin
-   * - Own domain: enable registers open and two gated edges reset every
-       gated flop, within 16 cycles of the own clock (hclk needs 4)
-     - dp 15.1 ns, adp 18.8 ns, hclk 10.0 ns
-     - 16.0 ns (dp), 20.0 ns (adp), 12.5 ns (hclk)
+   * - Own domain: the first edge opens the root gates. dp then flushes its
+       data path with zero samples up to the output register (13 edges), adp
+       clears its dw rings on one gated edge per ring entry (at most 9
+       edges), and hclk clears its request toggles at the third edge
+       (3 edges)
+     - dp 12.2 ns, adp 10.6 ns, hclk 7.5 ns
+     - 13.2 ns (dp), 11.8 ns (adp), 10.0 ns (hclk)
    * - X = adp or dp: hclk sees the flag (3 hclk cycles), clears its request
        toggle (1 cycle), and X sees the cleared toggle (3 cycles of X) before
        its reset ends
@@ -1486,7 +1583,7 @@ high for at least the pin's low time less one period of its own clock.
        dp edge of the reset (9.4 ns), reaches hclk (3 hclk cycles) before
        hclk's flag falls
      - 16.9 ns
-     - 18.1 ns (adp), 17.8 ns (dp)
+     - 18.1 ns (adp), 17.9 ns (dp)
    * - X = hclk: the request toggles, cleared at the third hclk edge of the
        reset (7.5 ns), reach adp and dp (3 of their cycles) before their
        flags fall
@@ -1564,7 +1661,7 @@ changed.
      - dp_clk
      - toggle through hdc_sync in hdc_filter
    * - rls_shadow
-     - 160
+     - NB x 10
      - adp_clk
      - dp_clk
      - held data while the coefficient request is outstanding
@@ -1626,11 +1723,11 @@ M1 to M7, and M8 and M9 carry the supply only.
 11.1 Die and Core
 -----------------
 
-The core is sized from the first synthesis at 53% utilization, counting
-cells, tap cells and macros over the core. Every flop outside the two clock
-controllers is counted at the area of its SDFH scan twin, since the scan
-flops replace the functional ones after the floorplan is made. The figures
-below come from that synthesis, which preceded the present RLS engine.
+The core is sized from synthesis at 53% utilization, counting cells, tap cells
+and macros over the core. Every flop outside the two clock controllers is
+counted at the area of its SDFH scan twin, since the scan flops replace the
+functional ones after the floorplan is made. The figures below come from that
+synthesis, run R03 of the Maribor-HDC Implementation Runs.
 
 .. list-table::
    :header-rows: 1
@@ -1640,35 +1737,35 @@ below come from that synthesis, which preceded the present RLS engine.
      - Value
      - Basis
    * - Standard cells after scan
-     - 10,179 um\ :sup:`2`
-     - 75,015 cells, 8,933 of them scan flops
+     - 9,113 um\ :sup:`2`
+     - 63,746 cells, 8,732 of them scan flops
    * - Macros
      - 1,650 um\ :sup:`2`
      - 4 fakeregfile_128x64, 6 fakeram7_64x28
    * - Tap cells
-     - 132 um\ :sup:`2`
-     - 4,530 cells of 0.029 um\ :sup:`2`
+     - 126 um\ :sup:`2`
+     - 4,330 cells of 0.029 um\ :sup:`2`
    * - Objects in the core
-     - 11,962 um\ :sup:`2`
+     - 10,890 um\ :sup:`2`
      -
    * - Core
-     - 184.518 x 122.310 um
-     - 22,568 um\ :sup:`2`, 53.0% utilization
+     - 176.472 x 116.910 um
+     - 20,631 um\ :sup:`2`, 52.8% utilization
    * - Die
-     - 186.678 x 124.470 um
+     - 178.632 x 119.070 um
      - core plus 1.08 um on each side, 1.500 to 1
 
 The core height is a whole number of 0.27 um rows and its width a whole
 number of 0.054 um sites. After placement and design repair the utilization
-is 52.5%. The floorplan check allows 53 +- 3%.
+is 52.2%. The floorplan check allows 53 +- 3%.
 
 11.2 Bands
 ----------
 
 The southern band holds the data path (hdc_basis and hdc_filter). Its height
-is the data path's share of the placed area, 4,534 of 11,830 um\ :sup:`2`,
-which gives 46.9 um of the 122.3 um core. The northern band is 75.4 um tall
-and holds the regions listed below, west to east.
+is the data path's share of the placed area, 4,561 of 10,764 um\ :sup:`2`,
+which gives 49.5 um of the 116.9 um core. The northern band is 67.4 um tall
+and holds the units listed below, west to east.
 
 .. list-table::
    :header-rows: 1
@@ -1678,22 +1775,22 @@ and holds the regions listed below, west to east.
      - Cell area
      - Contents
    * - Observation
-     - 729 um\ :sup:`2`
-     - hdc_observe and the write side of hdc_capture, fed by the 448-bit
-       basis bus from the south
+     - 728 um\ :sup:`2`
+     - hdc_observe and the write side of hdc_capture, fed by the 448-bit basis
+       bus from the south
    * - Capture row
      - 1,124 um\ :sup:`2` of macros
      - four cap_ram
    * - RLS engine
-     - 4,699 um\ :sup:`2`
+     - 3,622 um\ :sup:`2` and 527 um\ :sup:`2` of macros
      - MAC lanes, reciprocal unit, sequencer and the six cov_ram
    * - Control port
-     - 165 um\ :sup:`2`
-     - hdc_ahb, hdc_regs and both links, under the AHB pins in the
-       north-east corner
+     - 172 um\ :sup:`2`
+     - hdc_ahb, hdc_regs and both links, under the AHB pins in the north-east
+       corner
 
-The RLS engine was larger than the data path after that synthesis, so the
-northern band is the taller one.
+The macros and the RLS engine make the northern band the taller one, so the
+data path takes 42% of the core height.
 
 11.3 Macros
 -----------
@@ -1703,12 +1800,11 @@ and index. Each macro lies flush with a core edge or with a channel of at
 least 8 um, where hold buffers for its pins can be placed. Macros that abut
 form one group.
 
-The four fakeregfile_128x64 stand upright in one row against the north edge.
-They form two back-to-back pairs with an 8 um channel between the pairs, so
-the row is 4 x 8.36 + 8 = 41.44 um wide and 33.6 um tall. The outer macros
-face the observation unit (west) and the RLS engine (east), and the two inner
-macros share the middle channel. The orientations are listed below, west to
-east.
+The four fakeregfile_128x64 (8.36 x 33.6 um) stand upright in one row against
+the north edge. They form two back-to-back pairs with an 8 um channel between
+the pairs, so the row is 41.44 um wide. The outer macros face the observation
+unit (west) and the RLS engine (east), and the two inner macros share the
+middle channel. The orientations are listed below, west to east.
 
 .. list-table::
    :header-rows: 1
@@ -1730,15 +1826,15 @@ east.
      - MY
      - east, RLS engine
 
-The row starts 8 um east of the core's west edge plus the observation unit's
-share of the remaining width, at x = 22.45 um. Its top lies on the 48 nm M4
-track grid, within 36 nm of the north core edge, so every macro pin is on a
-track.
+The row starts 8 um from the west core edge plus the observation unit's share
+of the remaining width, 24.13 um from the core's west edge. Its origin lies
+on the 48 nm M4 track grid, less than one pitch below the north core edge, so
+every macro pin is on a track.
 
-The six fakeram7_64x28 stand in one column of 36 um against the east edge,
-bank A over bank B, all in R0 so that the pins face west to the MAC lanes.
-The column sits on the band boundary (y = 48.0 um) and leaves 38.4 um above
-it for the control port.
+The six fakeram7_64x28 (14.63 x 6.0 um) stand in one column of 36 um against
+the east edge, bank A over bank B, all in R0 so that the pins face west to
+the MAC lanes. The column sits on the band boundary (y = 50.6 um) and leaves
+31.4 um above it for the control port.
 
 11.4 Pins
 ---------
@@ -1769,11 +1865,11 @@ group. The groups are listed below.
    * - South
      - scan_in, scan_out, scan_clk, scan_en, test_mode, test_occ_dp,
        test_occ_adp
-     - one scan_in and scan_out pair for every chain, spread evenly, test
-       pins in the middle
+     - one scan_in and scan_out pair for every chain, spread evenly, test pins
+       in the middle
 
-With 36 chains the south edge holds 77 pins. Spread over the core width less
-an 8 um channel at each end, 168.5 um, they lie 2.2 um apart.
+With 36 scan pin pairs the south edge holds 77 pins. Spread over the core
+width less an 8 um channel at each end, 160.5 um, they lie 2.1 um apart.
 
 11.5 Power Grid and IR Drop
 ---------------------------
@@ -1865,11 +1961,11 @@ at most 80 ps. The budget is split as follows.
      - 350 ps
      -
 
-A trial tree was built on the first placement with SLVT buffers (BUFx4 to
+A trial tree was built on the placement of run R03 with SLVT buffers (BUFx4 to
 BUFx12) and clock wires estimated on M5. Its figures are estimates from
 placement parasitics at the slow corner, and the macro clock pins rest on
-typical-only views. The arrivals below include the 55 ps of the port's
-driving cell (BUFx4_ASAP7_75t_R).
+typical-only views. The arrivals below include the 55 ps of the port's driving
+cell (BUFx4_ASAP7_75t_R).
 
 .. list-table::
    :header-rows: 1
@@ -1880,34 +1976,34 @@ driving cell (BUFx4_ASAP7_75t_R).
      - adp_clk
      - Budget
    * - Controller output
-     - 190 ps
-     - 192 ps
+     - 185 ps
+     - 175 ps
      - 55 ps
    * - Latest root gate output
-     - 277 ps
-     - 354 ps
+     - 272 ps
+     - 344 ps
      - 80 ps
    * - Earliest sink
-     - 394 ps
-     - 450 ps
+     - 379 ps
+     - 416 ps
      -
    * - Latest sink (insertion)
-     - 436 ps
-     - 478 ps
+     - 424 ps
+     - 475 ps
      - 350 ps
    * - Skew
-     - 42 ps
-     - 28 ps
+     - 45 ps
+     - 58 ps
      - 80 ps
 
-Skew meets its limit, and insertion misses it by 86 ps (dp_clk) and 128 ps
-(adp_clk). The tree below the root gates takes 152 ps on the longest dp_clk
+Skew meets its limit, and insertion misses it by 74 ps (dp_clk) and 125 ps
+(adp_clk). The tree below the root gates takes 170 ps on the longest dp_clk
 branch, within its 230 ps. The excess lies ahead of the root gates. Each
 controller is pulled by its scan_clk and test pin nets to the middle of the
-south edge, about 110 um from its clock port (dp_clk on the west edge,
+south edge, about 100 um from its clock port (dp_clk on the west edge,
 adp_clk on the north edge), so the tree builder drives that wire with two
 root buffers and the trunk on to the root gates with two more. For adp_clk
-it also delays the g_adp_base branch by about 90 ps to balance it with the
+it also delays the g_adp_base branch by about 100 ps to balance it with the
 larger g_adp_rls branch. The limit therefore needs each controller and its
 root gates placed as one fixed cluster on the trunk from the port to the
 domain's centre, with the trunk driven once.
@@ -1927,19 +2023,19 @@ typical-only SRAM views or on placement parasitics are marked as estimates.
      - Limit
      - Margin
    * - Die
-     - 186.678 x 124.470 um
+     - 178.632 x 119.070 um
      - 1.5:1
      -
    * - Core utilization at the floorplan
-     - 53.0%
+     - 52.8%
      - 53% +- 3%
      -
    * - Bands, south and north
-     - 46.9 um and 75.4 um
+     - 49.5 um and 67.4 um
      -
      - capture row 33.6 um in the northern band
    * - Pin pitch
-     - 0.192 um on the west, east and north edges, 2.2 um on the south edge
+     - 0.192 um on the west, east and north edges, 2.1 um on the south edge
      -
      -
    * - Latency
@@ -1947,21 +2043,21 @@ typical-only SRAM views or on placement parasitics are marked as estimates.
      - 14 cycles
      - 2 cycles
    * - Row time
-     - 280 adp_clk cycles
+     - 186 adp_clk cycles at NB = 12, 280 at NB = 16
      - 300 cycles
-     - 20 cycles (7%)
+     - 114 cycles, 20 cycles at NB = 16
    * - Insertion delay (budget)
      - 310 ps plus 40 ps margin
      - 350 ps
      - 40 ps
    * - Insertion delay (trial tree, estimate)
-     - 436 ps dp_clk, 478 ps adp_clk
+     - 424 ps dp_clk, 475 ps adp_clk
      - 350 ps
-     - missed by 86 ps and 128 ps
+     - missed by 74 ps and 125 ps
    * - Skew (trial tree, estimate)
-     - 42 ps dp_clk, 28 ps adp_clk
+     - 45 ps dp_clk, 58 ps adp_clk
      - 80 ps
-     - 38 ps and 52 ps
+     - 35 ps and 22 ps
    * - Idle standard-cell power (plan)
      - 10% of full load
      - 15%
