@@ -32,61 +32,69 @@ are not repeated here.
 2 Units
 =======
 
-The units, their clock domains and their planned sizes are listed below.
 TAPS, the number of memory taps per order, sets the size, and both 4 and 3
 are accepted. The basis count is NB = 4 x TAPS. TAPS is set to the value whose
 synthesized cell count lies nearest 53,000. That is TAPS = 3 (NB = 12), with
-56,657 cells against 63,746 at TAPS = 4. The sections below give NB-dependent
-figures for both sizes where they differ.
+56,657 cells against 63,746 at TAPS = 4 when the choice was made. Run R05 of
+the Maribor-HDC Implementation Runs synthesizes the present RTL to 56,714
+cells. The sections below give NB-dependent figures for both sizes where they
+differ.
+
+The units and their clock domains are listed below with their areas in run
+R05. The areas are those of the floorplan, with every scanned flop at its
+SDFH twin's area and each combinational cell counted in the unit of the first
+register that it feeds, so a cell that drives several units, such as the hclk
+test multiplexer, is counted in one of them. The top level's own
+11.2 um\ :sup:`2` is not listed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 14 38 10
+   :widths: 18 20 14 34 14
 
    * - Unit
      - Module
      - Domain
      - Content
-     - Cells
+     - Area (um\ :sup:`2`)
    * - Basis generator
      - hdc_basis
      - dp_clk
      - Input register, x^2 to x^5 per lane, tap delay line, rounding to 14
        and 10 bits
-     - 9,000
+     - 1,077.5
    * - Reconstruction filter
      - hdc_filter
      - dp_clk
      - Coefficient registers and replicas, 2 x NB products, two adder trees,
        input delay line, subtraction and saturation, coefficient receive side
-     - 24,000
+     - 2,488.0
    * - Observation unit
      - hdc_observe
      - dp_clk
      - fs/4 mixer, integrators over 64 samples, row assembly
-     - 3,000
+     - 600.2
    * - Capture buffer
      - hdc_capture
      - dp_clk, adp_clk
      - Four cap_ram, window counter, capture start rule, block handshake
-     - 1,000
+     - 117.8, and 1,123.6 of macros
    * - RLS engine
      - hdc_rls
      - adp_clk
      - Two MAC lanes, reciprocal unit, sequencer, vector registers, six
        cov_ram, shadow register
-     - 14,000
+     - 3,460.3, and 526.7 of macros
    * - Control port
      - hdc_ahb, hdc_regs, hdc_link_adp, hdc_link_dp
      - hclk, adp_clk, dp_clk
      - AHB-Lite responder, registers, one ordered link to each fast domain
-     - 1,500
+     - 166.4
    * - Clocking and reset
      - hdc_clock_ctrl, hdc_hclk_mux, hdc_icg, hdc_reset_sync, hdc_sync
      - all
      - Two at-speed clock controllers, hclk test multiplexer, root clock
        gates, reset synchronizers, synchronizers
-     - 500
+     - 18.9
 
 3 Number Formats
 ================
@@ -1718,7 +1726,10 @@ The block is a rectangle 1.5 times as wide as it is tall. The data path fills
 a band along the south edge, from the ADC pins on the west edge to the output
 pins on the east edge. The observation unit, the capture row, the RLS engine
 and the control port share the northern band, west to east. Signals route on
-M1 to M7, and M8 and M9 carry the supply only.
+M1 to M7, and M8 and M9 carry the supply only. Every figure in this section
+comes from run R05 of the Maribor-HDC Implementation Runs, the flow on the
+present RTL at TAPS = 3, unless another run is named. Positions are given
+from the south-west corner of the die.
 
 11.1 Die and Core
 -----------------
@@ -1726,8 +1737,8 @@ M1 to M7, and M8 and M9 carry the supply only.
 The core is sized from synthesis at 53% utilization, counting cells, tap cells
 and macros over the core. Every flop outside the two clock controllers is
 counted at the area of its SDFH scan twin, since the scan flops replace the
-functional ones after the floorplan is made. The figures below come from that
-synthesis, run R03 of the Maribor-HDC Implementation Runs.
+functional ones after the floorplan is made. The figures from the synthesis
+and floorplan of run R05 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1737,35 +1748,37 @@ synthesis, run R03 of the Maribor-HDC Implementation Runs.
      - Value
      - Basis
    * - Standard cells after scan
-     - 9,113 um\ :sup:`2`
-     - 63,746 cells, 8,732 of them scan flops
+     - 7,940.5 um\ :sup:`2`
+     - 56,714 cells, 7,265 of them scan flops
    * - Macros
-     - 1,650 um\ :sup:`2`
+     - 1,650.3 um\ :sup:`2`
      - 4 fakeregfile_128x64, 6 fakeram7_64x28
    * - Tap cells
-     - 126 um\ :sup:`2`
-     - 4,330 cells of 0.029 um\ :sup:`2`
+     - 107.1 um\ :sup:`2`
+     - 3,672 cells of 0.029 um\ :sup:`2` estimated, 9 in each of 408 rows
    * - Objects in the core
-     - 10,890 um\ :sup:`2`
+     - 9,697.9 um\ :sup:`2`
      -
    * - Core
-     - 176.472 x 116.910 um
-     - 20,631 um\ :sup:`2`, 52.8% utilization
+     - 166.320 x 110.160 um
+     - 18,321.8 um\ :sup:`2`, 52.9% utilization
    * - Die
-     - 178.632 x 119.070 um
+     - 168.480 x 112.320 um
      - core plus 1.08 um on each side, 1.500 to 1
 
 The core height is a whole number of 0.27 um rows and its width a whole
 number of 0.054 um sites. After placement and design repair the utilization
-is 52.2%. The floorplan check allows 53 +- 3%.
+is 52.2%, and 53.8% once the trial clock tree is in. The floorplan check
+allows 53 +- 3% and passes on the placed design.
 
 11.2 Bands
 ----------
 
 The southern band holds the data path (hdc_basis and hdc_filter). Its height
-is the data path's share of the placed area, 4,561 of 10,764 um\ :sup:`2`,
-which gives 49.5 um of the 116.9 um core. The northern band is 67.4 um tall
-and holds the units listed below, west to east.
+is the data path's share of the cell and macro area, 3,565.5 of
+9,590.8 um\ :sup:`2`, which gives 40.95 um of the 110.16 um core. The
+northern band is 69.21 um tall and holds the units listed below, west to
+east.
 
 .. list-table::
    :header-rows: 1
@@ -1775,22 +1788,25 @@ and holds the units listed below, west to east.
      - Cell area
      - Contents
    * - Observation
-     - 728 um\ :sup:`2`
-     - hdc_observe and the write side of hdc_capture, fed by the 448-bit basis
+     - 718.0 um\ :sup:`2`
+     - hdc_observe and the write side of hdc_capture, fed by the 336-bit basis
        bus from the south
    * - Capture row
-     - 1,124 um\ :sup:`2` of macros
+     - 1,123.6 um\ :sup:`2` of macros
      - four cap_ram
    * - RLS engine
-     - 3,622 um\ :sup:`2` and 527 um\ :sup:`2` of macros
+     - 3,460.3 um\ :sup:`2` and 526.7 um\ :sup:`2` of macros
      - MAC lanes, reciprocal unit, sequencer and the six cov_ram
    * - Control port
-     - 172 um\ :sup:`2`
+     - 166.4 um\ :sup:`2`
      - hdc_ahb, hdc_regs and both links, under the AHB pins in the north-east
        corner
 
 The macros and the RLS engine make the northern band the taller one, so the
-data path takes 42% of the core height.
+data path takes 37% of the core height. The bands set the macro and pin
+positions. The placer is given no region constraints, so in R05 the filter
+reaches north of the band boundary in the middle of the core and the RLS
+engine fills the east of the southern band.
 
 11.3 Macros
 -----------
@@ -1826,15 +1842,18 @@ middle channel. The orientations are listed below, west to east.
      - MY
      - east, RLS engine
 
-The row starts 8 um from the west core edge plus the observation unit's share
-of the remaining width, 24.13 um from the core's west edge. Its origin lies
-on the 48 nm M4 track grid, less than one pitch below the north core edge, so
-every macro pin is on a track.
+The width left over by the row, the covariance column and two 8 um channels,
+94.25 um, is shared between the observation unit and the engine side in
+proportion to their areas (718.0 against 4,153.4 um\ :sup:`2`, the control
+port and the cov_ram included). The row therefore starts 8 um plus 13.89 um
+from the core's west edge, at x = 22.97 um. Its origin lies on the 48 nm M4
+track grid, 0.024 um below the north core edge (y = 77.616 um), so every
+macro pin is on a track.
 
 The six fakeram7_64x28 (14.63 x 6.0 um) stand in one column of 36 um against
 the east edge, bank A over bank B, all in R0 so that the pins face west to
-the MAC lanes. The column sits on the band boundary (y = 50.6 um) and leaves
-31.4 um above it for the control port.
+the MAC lanes. The column starts on the band boundary rounded down to the
+track grid (y = 42.00 um) and leaves 33.2 um above it for the control port.
 
 11.4 Pins
 ---------
@@ -1845,37 +1864,79 @@ group. The groups are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 10 45 15 30
 
    * - Edge
      - Ports
+     - Pins
      - Position
    * - West
      - adc_sample1, adc_valid, dp_clk, dp_rst_n, adc_sample0
-     - 27 pins centred on the data path band
+     - 27
+     - centred on the data path band, y = 21.56 um
    * - East
      - cor_sample1, cor_valid, cor_sample0
-     - 27 pins centred on the data path band
+     - 27
+     - centred on the data path band, y = 21.56 um
    * - North
      - adp_clk, adp_rst_n
-     - midway between the capture row and the covariance column
+     - 2
+     - midway between the capture row and the covariance column,
+       x = 108.59 um
    * - North
      - hclk, hresetn and the AHB-Lite signals
-     - 83 pins ending 8 um from the north-east core corner
+     - 84
+     - x = 143.27 to 159.21 um, ending 8 um from the north-east core corner
    * - South
      - scan_in, scan_out, scan_clk, scan_en, test_mode, test_occ_dp,
        test_occ_adp
-     - one scan_in and scan_out pair for every chain, spread evenly, test pins
-       in the middle
+     - 77
+     - 36 scan_in and scan_out pairs spread evenly, test pins in the
+       middle
 
-With 36 scan pin pairs the south edge holds 77 pins. Spread over the core
-width less an 8 um channel at each end, 160.5 um, they lie 2.1 um apart.
+The west and east groups each span 4.99 um of the 40.95 um band. The south
+edge holds 77 pins over the core width less an 8 um channel at each end,
+150.32 um, so they lie 1.98 um apart, each rounded to the track grid.
 
-11.5 Power Grid and IR Drop
+11.5 Clock Roots
+----------------
+
+Each controller, its root gates and the hclk test multiplexer are fixed
+beside their clock port before global placement. Left free, they are pulled
+to the middle of the south edge by the scan_clk and test pin nets, about
+100 um from the fast clock ports, and the tree builder must then buffer the
+wire from the port and the trunk on to the root gates. The cells are placed
+as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Cells and rows
+   * - dp_clk (west)
+     - The controller's fast-clock gate and OR2, then the three root gates,
+       west to east from the core edge in the row of the port. The rest of
+       the controller (its scan-clock gate, flops and logic) fills the rows
+       above and below.
+   * - adp_clk (north)
+     - The controller's fast-clock gate and OR2 in the top row, centred
+       under the port. The root gates g_adp_base and g_adp_rls in the row
+       below, and the rest of the controller in the two rows below that.
+   * - hclk (north)
+     - The hclk test multiplexer in the top row, centred under the port.
+
+The wires from each port through its controller to the root gates are then
+a few microns long and stay unbuffered. The tree is built from the root gate
+outputs and the multiplexer output. The enable registers of the root gates
+are not fixed and are left to the timing-driven placer.
+
+11.6 Power Grid and IR Drop
 ---------------------------
 
 The grid is built in the floorplan and fed from the SoC through the block's
-M9 straps, which are its supply pins. The layers are listed below.
+M9 straps, which are its supply pins. The layers are listed below. Each strap
+is a VDD and VSS pair.
 
 .. list-table::
    :header-rows: 1
@@ -1917,19 +1978,23 @@ M9 straps, which are its supply pins. The layers are listed below.
      - vertical
      - straps and supply pins
 
-The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
-and M9 a cut pitch of 0.114 um, because the generator's default arrays break
-the kit's V6 and V8 spacing rules.
+The rails join the M5 straps directly, and the macros' M4 supply bars join
+them inside a 2 um halo around each macro. The vias between M6 and M7 use a
+cut pitch of 0.078 um and those between M8 and M9 a cut pitch of 0.114 um,
+because the generator's default arrays break the kit's V6 and V8 spacing
+rules.
 
-The static drop is at most 2% of the supply on each rail, 14 mV at the
-typical corner (0.70 V). The macros draw 2 mW for each fakeram7_64x28 and
-4 mW for each fakeregfile_128x64, 28 mW in all. The feed points are the M9
-straps, 1.6 um wide and 21.6 um apart, which the SoC grid contacts along
-their length. No cell then lies more than 10.8 um from an M9 strap or 2.7 um
-from an M5 strap. Note that the limit is the block's own share, because the
-drops of the SoC grid and the block add.
+The feed points are the M9 straps, 1.6 um wide and 21.6 um apart, which the
+SoC grid contacts along their length. No cell then lies more than 10.8 um
+from an M9 strap or 2.7 um from an M5 strap. The static drop is at most 2%
+of the supply on each rail, 14 mV at the typical corner (0.70 V). The macros
+draw 2 mW for each fakeram7_64x28 and 4 mW for each fakeregfile_128x64,
+28 mW in all (40 mA at 0.70 V), and their share of the drop is an estimate,
+since both macros have a typical view only. Note that the limit is the
+block's own share, because the drops of the SoC grid and the block add. The
+drop has not been analysed on any run yet.
 
-11.6 Clock Insertion Delay and Skew
+11.7 Clock Insertion Delay and Skew
 -----------------------------------
 
 Each fast clock enters at its port, passes its controller (an ICG and an
@@ -1961,11 +2026,14 @@ at most 80 ps. The budget is split as follows.
      - 350 ps
      -
 
-A trial tree was built on the placement of run R03 with SLVT buffers (BUFx4 to
-BUFx12) and clock wires estimated on M5. Its figures are estimates from
-placement parasitics at the slow corner, and the macro clock pins rest on
-typical-only views. The arrivals below include the 55 ps of the port's driving
-cell (BUFx4_ASAP7_75t_R).
+Run R05 built a trial tree on its placement with SLVT buffers (BUFx4 to
+BUFx12) and clock wires estimated on M5. Buffers (BUFx2, RVT) were then
+chained ahead of the early root gates, macro groups and the controllers' own
+ungated flops, so that each branch reaches the latest branch's mean arrival
+(19 buffers on dp_clk, 23 on adp_clk). Every figure below is an estimate,
+because it rests on placement parasitics and the macro clock pins rest on
+typical-only views. Each clock port is driven by BUFx4_ASAP7_75t_R, as every
+input is in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -1976,43 +2044,50 @@ cell (BUFx4_ASAP7_75t_R).
      - adp_clk
      - Budget
    * - Controller output
-     - 185 ps
-     - 175 ps
+     - 50.2 ps
+     - 48.5 ps
      - 55 ps
-   * - Latest root gate output
-     - 272 ps
-     - 344 ps
+   * - Root gate output, unpadded branch
+     - 86.5 ps
+     - 83.1 ps
      - 80 ps
+   * - Root gate output, padded branch
+     - 119.4 ps
+     - 193.9 ps
+     -
    * - Earliest sink
-     - 379 ps
-     - 416 ps
+     - 241.7 ps
+     - 280.5 ps
+     -
+   * - Mean sink
+     - 284.3 ps
+     - 290.5 ps
      -
    * - Latest sink (insertion)
-     - 424 ps
-     - 475 ps
+     - 308.8 ps
+     - 307.3 ps
      - 350 ps
    * - Skew
-     - 45 ps
-     - 58 ps
+     - 67.2 ps
+     - 26.9 ps
      - 80 ps
 
-Skew meets its limit, and insertion misses it by 74 ps (dp_clk) and 125 ps
-(adp_clk). The tree below the root gates takes 170 ps on the longest dp_clk
-branch, within its 230 ps. The excess lies ahead of the root gates. Each
-controller is pulled by its scan_clk and test pin nets to the middle of the
-south edge, about 100 um from its clock port (dp_clk on the west edge,
-adp_clk on the north edge), so the tree builder drives that wire with two
-root buffers and the trunk on to the root gates with two more. For adp_clk
-it also delays the g_adp_base branch by about 100 ps to balance it with the
-larger g_adp_rls branch. The limit therefore needs each controller and its
-root gates placed as one fixed cluster on the trunk from the port to the
-domain's centre, with the trunk driven once.
+Insertion meets its limit by 41.2 ps (dp_clk) and 42.7 ps (adp_clk). The
+controller and root gate together take 6.5 ps and 3.1 ps more than their
+80 ps, which the tree's own share covers. The latest sink behind an unpadded
+root gate lies 204.3 ps (dp_clk) and 222.0 ps (adp_clk) after it, within 230 ps.
+The latest dp_clk sink is a controller flop, whose padding overshoots the
+leaf latency by about 17 ps, and the g_dp_obs flops spread over 47 ps. These
+two set most of the dp_clk skew. Hold was not checked, and only the slow
+corner was loaded.
 
 12 Derived Sizes and Margins
 ============================
 
-The main sizes and margins are collected below. Figures that rest on the
-typical-only SRAM views or on placement parasitics are marked as estimates.
+The main sizes and margins are collected below. The physical figures come
+from run R05, and figures that rest on the typical-only SRAM views or on
+placement parasitics are marked as estimates. Latency and row time are the
+testbench's figures on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -2022,48 +2097,60 @@ typical-only SRAM views or on placement parasitics are marked as estimates.
      - Derived or measured
      - Limit
      - Margin
-   * - Die
-     - 178.632 x 119.070 um
+   * - Die (R05)
+     - 168.480 x 112.320 um, 1.500 to 1
      - 1.5:1
      -
-   * - Core utilization at the floorplan
-     - 52.8%
+   * - Core (R05)
+     - 166.320 x 110.160 um
+     -
+     -
+   * - Utilization (R05)
+     - 52.9% at the floorplan, 52.2% placed, 53.8% with the trial tree
      - 53% +- 3%
+     - at least 2.2 points
+   * - Bands, south and north (R05)
+     - 40.95 um and 69.21 um
      -
-   * - Bands, south and north
-     - 49.5 um and 67.4 um
-     -
-     - capture row 33.6 um in the northern band
-   * - Pin pitch
-     - 0.192 um on the west, east and north edges, 2.1 um on the south edge
+     - 35.6 um below the capture row in the northern band
+   * - Pin pitch (R05)
+     - 0.192 um on the west, east and north edges, 1.98 um on the south edge
      -
      -
+   * - SLVT share (R05, trial tree)
+     - 8.5%
+     - 35%
+     - 26.5 points
    * - Latency
      - 12 dp_clk cycles
      - 14 cycles
      - 2 cycles
    * - Row time
-     - 186 adp_clk cycles at NB = 12, 280 at NB = 16
+     - 186 adp_clk cycles
      - 300 cycles
-     - 114 cycles, 20 cycles at NB = 16
+     - 114 cycles
    * - Insertion delay (budget)
-     - 310 ps plus 40 ps margin
+     - 55 + 25 + 230 ps plus 40 ps margin
      - 350 ps
      - 40 ps
-   * - Insertion delay (trial tree, estimate)
-     - 424 ps dp_clk, 475 ps adp_clk
+   * - Insertion delay (R05 trial tree, estimate)
+     - 308.8 ps dp_clk, 307.3 ps adp_clk
      - 350 ps
-     - missed by 74 ps and 125 ps
-   * - Skew (trial tree, estimate)
-     - 45 ps dp_clk, 58 ps adp_clk
+     - 41.2 ps and 42.7 ps
+   * - Skew (R05 trial tree, estimate)
+     - 67.2 ps dp_clk, 26.9 ps adp_clk
      - 80 ps
-     - 35 ps and 22 ps
+     - 12.8 ps and 53.1 ps
+   * - Setup WNS, func (R05 trial tree, estimate)
+     - +24.5 ps dp_clk, +31.4 ps adp_clk
+     - 0 ps
+     - 24.5 ps and 31.4 ps
    * - Idle standard-cell power (plan)
      - 10% of full load
      - 15%
      - 5 points
    * - Static IR drop (estimate)
-     - not yet analysed
+     - not analysed
      - 2% per rail, 14 mV
      -
 
