@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : maribor_hdc flow from RTL through placement
+# Makefile : maribor_hdc flow from RTL through routing
 # ============================================================================
 
 SHELL       := bash
@@ -35,7 +35,7 @@ OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
-.PHONY: synth floorplan scan place cts-trial place-picture check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan place cts-trial stitch cts grt route scan-sim place-picture check-floorplan check-faults ci-flow clean-flow FORCE
 .PHONY: ci-bench ci-mutants ci-early ci-floorplan ci-selftest
 
 synth:      $(BUILD)/1_synth.v
@@ -43,6 +43,10 @@ floorplan:  $(BUILD)/2_floorplan.odb
 scan:       $(BUILD)/3_scan.odb
 place:      $(BUILD)/4_place.odb
 cts-trial:  $(BUILD)/5_cts_trial.odb
+stitch:     $(BUILD)/4_stitch.odb
+cts:        $(BUILD)/5_cts.odb
+grt:        $(BUILD)/6_grt.odb
+route:      $(BUILD)/7_route.odb
 
 # ---- Content stamps ----
 # Each stamp holds the hashes of a stage's inputs and the stamp of the stage
@@ -62,6 +66,18 @@ $(BUILD)/stamps/place: $(BUILD)/stamps/scan FORCE
 
 $(BUILD)/stamps/cts-trial: $(BUILD)/stamps/place FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/cts_trial.tcl
+
+$(BUILD)/stamps/stitch: $(BUILD)/stamps/place FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/scan_stitch.tcl
+
+$(BUILD)/stamps/cts: $(BUILD)/stamps/stitch FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/cts.tcl flow/shift_repair.tcl flow/mode_check.tcl
+
+$(BUILD)/stamps/grt: $(BUILD)/stamps/cts FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/grt.tcl flow/shift_repair.tcl flow/mode_check.tcl
+
+$(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/route.tcl
 
 # ---- Stages ----
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth
@@ -95,6 +111,38 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
 
 $(BUILD)/5_cts_trial.odb: $(BUILD)/stamps/cts-trial $(BUILD)/4_place.odb
 	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/logs/5_cts_trial.log
+
+# ---- Stages after placement ----
+# The chains are stitched on the placed database, and the clock tree, the
+# routing and the timing repair that goes with them follow on the stitched
+# one. The trial tree above stays on the placed database.
+export SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+
+$(BUILD)/4_stitch.odb: $(BUILD)/stamps/stitch $(BUILD)/4_place.odb
+	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_stitch.log
+
+# Each stage after the tree repairs the functional mode first, then hold in
+# shift mode in a session of its own, and records functional timing last.
+$(BUILD)/5_cts.odb: $(BUILD)/stamps/cts $(BUILD)/4_stitch.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
+	STAGE=cts STAGE_IN=5_1_cts.odb STAGE_OUT=5_cts.odb $(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_shift.log
+	STAGE=cts STAGE_OUT=5_cts.odb $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/logs/5_cts_check.log
+
+$(BUILD)/6_grt.odb: $(BUILD)/stamps/grt $(BUILD)/5_cts.odb
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/6_grt.log
+	STAGE=grt STAGE_IN=6_1_grt.odb STAGE_OUT=6_grt.odb $(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_shift.log
+	STAGE=grt STAGE_OUT=6_grt.odb $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/logs/6_grt_check.log
+
+$(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+
+# Shift simulation of every chain, on the stitched netlist unless another
+# stage's database is named (SCAN_SIM_ODB=build/maribor_hdc/6_grt.odb)
+SCAN_SIM_ODB ?= $(BUILD)/4_stitch.odb
+
+scan-sim: $(SCAN_SIM_ODB)
+	python3 scripts/scan_shift_sim --build $(BUILD) --odb $< --work $(BUILD)/scan_sim_$(basename $(notdir $<)) 2>&1 \
+	  | tee $(BUILD)/reports/scan_sim_$(basename $(notdir $<)).txt
 
 # ---- Picture ----
 # Placed cells coloured by unit, drawn by KLayout in batch mode from the

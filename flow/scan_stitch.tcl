@@ -309,6 +309,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 global_connect
+estimate_parasitics -placement
 
 # ---- Chain list ----
 set report [open [file join $::env(BUILD_DIR) reports scan_chains.txt] w]
@@ -329,5 +330,9 @@ puts $report [format "%-22s %d" sync_moves $sync_moves]
 puts $report [format "%-22s %d to %d" unused_ports [llength $chains] [expr {$ports - 1}]]
 puts $report "Unused scan_out ports stay tied low and unused scan_in ports stay unconnected."
 close $report
+
+# ---- Record ----
+report_timing_summary [file join $::env(BUILD_DIR) reports stitch_timing.txt]
+report_cell_summary [file join $::env(BUILD_DIR) reports stitch_cells.txt]
 
 save_stage [file join $::env(BUILD_DIR) 4_stitch.odb]

@@ -13,8 +13,8 @@ Each run below went through the flow from synthesis to the stage named. The
 timing figures are at the slow corner (SS, 0.63 V, 100 C) with placement
 parasitics, 5% OCV derates and the specification's uncertainty, before any
 clock tree unless the stage says otherwise. Cells and area are from synthesis, the area without the 1,650 um^2 of
-macros. Routing has not been reached, so overflow
-and DRC counts are not available yet.
+macros. Overflow is from global routing and DRC
+the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +85,14 @@ and DRC counts are not available yet.
      - not run
      - not run
      - r03_clock_cluster.rst, r05_excerpts.txt, r05_place.png
+   * - R06
+     - 770e5cd
+     - detailed route
+     - 56,700
+     - 7,317
+     - +49.2 / 0 (routed)
+     - +20.0 / 0 (routed)
+     - func met; shift -26.6 ps
+     - 0
+     - 5
+     - r04_first_route.rst, r06_summary.txt

@@ -1,0 +1,148 @@
+# ============================================================================
+# corners.tcl : slow and fast corners after placement
+# ============================================================================
+
+# ---- Liberty ----
+# Setup is repaired and judged at the slow corner, hold at the fast one. The
+# macros have a typical view only, which serves both corners under the
+# constraints' 10% derate.
+proc read_corner_views {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach path $::env(LIB_FILES) {
+    read_liberty -corner slow [mended_liberty $path]
+  }
+  foreach path [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast [mended_liberty $path]
+  }
+}
+
+proc load_corner_stage {odb} {
+  read_corner_views
+  read_db $odb
+}
+
+# ---- Constraints ----
+# The flow frees test_mode and scan_in in every stage after placement, as
+# placement and stitching do. The scan enable then gets a buffer tree, and
+# the chains' shift paths are timed, and repaired for hold, on the
+# functional clocks of their own domain.
+proc read_flow_constraints {sdc} {
+  read_constraints $sdc
+  if {[string match *_func.sdc $sdc]} {
+    unset_case_analysis [get_ports {test_mode scan_in[*]}]
+  }
+}
+
+# ---- Timing by corner ----
+set parasitics placement
+
+# Worst slack, TNS and failing endpoints of one path group at one corner
+proc corner_slack {group corner delay} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -path_group $group] {
+    set worst [sta::time_sta_ui [$end slack]]
+  }
+  set total   0.0
+  set failing 0
+  foreach end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 0 -path_group $group] {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+    incr failing
+  }
+  if {$worst eq ""} {
+    return [list - 0.0 0]
+  }
+  list [format %.1f $worst] $total $failing
+}
+
+# Setup at the slow corner and hold at the fast one, for each clock, then
+# hold at the slow corner as a cross-check.
+proc report_corner_timing {file mode} {
+  set report [open $file w]
+  puts $report "mode $mode, setup at the slow corner, hold at the fast corner (ps), parasitics from $::parasitics"
+  puts $report [format "%-10s %10s %12s %8s %10s %12s %8s %12s" \
+                  clock setup_wns setup_tns failing hold_wns hold_tns failing hold_wns_ss]
+  foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    lassign [corner_slack $name slow max] setup setup_total setup_failing
+    lassign [corner_slack $name fast min] hold hold_total hold_failing
+    lassign [corner_slack $name slow min] hold_slow
+    puts $report [format "%-10s %10s %12.1f %8d %10s %12.1f %8d %12s" \
+                    $name $setup $setup_total $setup_failing $hold $hold_total $hold_failing $hold_slow]
+  }
+  close $report
+}
+
+# ---- Clock tree ----
+# Latest arrival of the clock's own rising edge at a pin, at the slow corner.
+# The pin's arrival property is not used, because test_mode is free in the
+# flow and its unclocked arrival reaches the clock pins through the clock
+# muxes (about 450 ps at the hclk flops).
+proc clock_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found] && $found eq $clock} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no arrival of $clock at [get_full_name $pin]"
+  }
+  return $latest
+}
+
+# Latency of every flop and macro clock pin of a clock at the slow corner
+proc sink_arrivals {clock} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"] {
+    if {[string match *clk [get_property $pin lib_pin_name]]
+        && $clock in [lmap found [get_property $pin clocks] { get_full_name $found }]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  lsort -real [lmap pin [dict values $sinks] { clock_arrival $pin $clock }]
+}
+
+proc report_clock_tree {file clocks} {
+  set report [open $file w]
+  puts $report [format "%-10s %7s %10s %10s %10s %10s" clock sinks earliest mean insertion skew]
+  foreach clock $clocks {
+    set sinks [sink_arrivals $clock]
+    if {![llength $sinks]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+    puts $report [format "%-10s %7d %10.1f %10.1f %10.1f %10.1f" $clock [llength $sinks] \
+                    [lindex $sinks 0] $mean [lindex $sinks end] [expr {[lindex $sinks end] - [lindex $sinks 0]}]]
+  }
+  puts $report "Latency from the port at the slow corner (ps), over every flop and macro clock pin."
+  close $report
+}
+
+# ---- Parasitics ----
+# A globally routed database is estimated from its routes, a placed one from
+# placement with the clock wires on M5.
+proc estimate_stage_parasitics {} {
+  source $::env(SET_RC_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set ::parasitics global_routing
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set ::parasitics placement
+  }
+  return $::parasitics
+}
