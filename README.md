@@ -16,23 +16,27 @@ Placed layout of run R05 (RTL of commit c178980, flow of commit f80db8d).
 
 ## Status
 
-The block is **not signed off**. The flow reaches placement and a trial
-clock tree; clock tree synthesis, routing, GDS and the whole sign-off run are
-not built yet, so every sign-off check that needs the routed layout stands
-open in signoff/pending with its reason. What CI checks passes: the lock,
-design.json, the twelve testbench runs, the mutant check (28 of 30 and 18 of
-20 caught, four survivors listed in signoff/pending), the flow
-through placement with its constraint checks in every mode, `signoff run
---early` on the placed database (SIGNOFF PARTIAL with no failing item), the
-floorplan and scan-target check and the self-tests of the project's own
-checks. The figures below are from commit e674720 and the runs it names.
+The block is **not signed off**. The flow runs from synthesis through scan
+stitching, the clock tree, global routing and detailed routing (run R06);
+GDS, the hand-off views and the whole sign-off run are not built yet, so
+every sign-off check that needs them stands open in signoff/pending with its
+reason. R06's routed layout still misses dp_clk skew (92.1 ps against 80 ps)
+and shift-mode hold (-26.6 ps on 20 endpoints), and the router leaves 5 M4
+spacing violations at the abutting covariance macros. What CI checks passes:
+the lock, design.json, the twelve testbench runs, the mutant check (28 of 30
+and 18 of 20 caught, four survivors listed in signoff/pending), the model's
+review cases, the flow through placement with its constraint checks in every
+mode, `signoff run --early` on the placed database (SIGNOFF PARTIAL with no
+failing item), the floorplan and scan-target check and the self-tests of the
+project's own checks. The figures below are from commit aa8e2db and the runs
+it names.
 
 ## Targets
 
 The table below holds the specification's targets against the latest
-measured figures. Placement and trial-tree figures are estimates: they use
-placement parasitics, only the slow corner, and the macros' typical-only
-views.
+measured figures. Every timing figure is the flow's own, not sign-off's, and rests on the
+macros' typical-only views, so it is an estimate; placement figures also use
+placement parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,16 +45,16 @@ views.
 | Corrected samples per dp_clk cycle | at least 2 | 2.0 | bench run workload |
 | Latency, ADC port to corrected output | at most 14 cycles, fixed | 12 in every run | bench, all runs |
 | RLS row time | at most 300 adp_clk cycles | 186 | bench (ROWCYC) |
-| Setup, func, slow corner with OCV | no negative slack | dp_clk +44.3 ps, adp_clk +60.9 ps, hclk +458 ps at placement; +24.5 / +31.4 ps after the trial tree | R05 |
+| Setup, func, slow corner with OCV | no negative slack | dp_clk +49.2 ps, adp_clk +20.0 ps, hclk +371 ps routed and extracted (flow's timing) | R06 |
 | Setup, shift | no negative slack | scan_clk +1,471 ps at placement | R05 |
 | Setup, capture | no negative slack | dp_clk +44.3 ps, adp_clk +60.9 ps, scan_clk +4,983 ps at placement | R05 |
-| Hold, slow and fast corners | no negative slack | not checked yet | |
-| Insertion delay from the port | at most 350 ps | dp_clk 308.8 ps, adp_clk 307.3 ps (trial tree) | R05 |
-| Skew per fast domain | at most 80 ps | dp_clk 67.2 ps, adp_clk 26.9 ps (trial tree) | R05 |
-| SLVT share of cells | at most 35% | 8.5% (trial tree) | R05 |
+| Hold, fast corner | no negative slack | func: dp_clk +5.7 ps, adp_clk +8.2 ps, hclk +11.0 ps routed; shift: -26.6 ps on 20 endpoints (miss) | R06 |
+| Insertion delay from the port | at most 350 ps | dp_clk 306.5 ps, adp_clk 306.2 ps routed | R06 |
+| Skew per fast domain | at most 80 ps | dp_clk 92.1 ps (miss), adp_clk 42.2 ps routed | R06 |
+| SLVT share of cells | at most 35% | 8.8% after the clock tree | R06 |
 | Outline and starting utilization | 1.5:1, 53% | die 168.48 x 112.32 um, 52.2% at placement | R05 |
-| Signal and power layers | signals M1-M7, M8-M9 power | flow settings only; not routed | |
-| Scan chains | at most 350 flops, one domain each | 23 planned (dp_clk 11, adp_clk 11, hclk 1); not stitched in the flow | R05 |
+| Signal and power layers | signals M1-M7, M8-M9 power | signals routed on M2-M7; 5 router violations open | R06 |
+| Scan chains | at most 350 flops, one domain each | 23 stitched (dp_clk 11, adp_clk 11, hclk 1), at most 330 flops; shift simulation passed on the global-routed database | R06 |
 | Idle power | at most 15% of full load | not measured | |
 | Static IR drop per rail | at most 2% | not analysed | |
 | Sign-off | SIGNOFF PASS | not reached | signoff/pending |
