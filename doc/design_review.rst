@@ -114,9 +114,10 @@ The table below lists them.
      - Enable registers are ordinary leaves of the always-on branch beside
        their root gates, and the controller's counter sits on a branch padded
        to the leaf latency.
-     - The trial clock tree's skew per fast domain over every flop and macro
-       clock pin (run R05: 67.2 and 26.9 ps). The measurement on the routed
-       design is not run yet.
+     - The flow's skew report per fast domain over every flop and macro clock
+       pin: 67.2 and 26.9 ps on the trial tree (R05), 92.1 and 42.2 ps on the
+       routed layout (R06). dp_clk misses on the routed layout and stays
+       open.
    * - R11
      - At the slow corner the controller takes 88 ps in RVT and the root gate
        42 ps; with a 260 to 300 ps tree the insertion is 340 to 430 ps.
@@ -124,7 +125,7 @@ The table below lists them.
      - SLVT for controllers, root gates and tree buffers, clock wires
        estimated on M5, and a budget of 55 + 25 + 230 ps plus 40 ps margin.
      - The trial clock tree (runs R02 to R05; R05: 308.8 and 307.3 ps from
-       the port). The measurement on the routed design is not run yet.
+       the port) and the routed layout (R06: 306.5 and 306.2 ps).
    * - R12
      - 10,000 scan flops take 3,700 um^2, so the die estimate leaves 0.037
        um^2 per logic cell, below an INVx1.
