@@ -104,11 +104,11 @@ proc units_area {names} {
 }
 
 # ---- Die and core ----
-# 53% of the core holds cells, taps and macros, and the die is 1.5 times as
-# wide as it is tall. Each row holds a tap cell every 25 um and two end
-# caps.
-set utilization 0.53
-set aspect      1.5
+# The outline is fixed since RTL freeze: 168.48 x 112.32 um (1.5:1), which
+# gave 53% of the core to cells, taps and macros at the frozen RTL's first
+# synthesis. Each row holds a tap cell every 25 um and two end caps.
+set die_w       168.480
+set die_h       112.320
 set site_width  0.054
 set row_height  0.270
 set margin_x    [expr {20 * $site_width}]
@@ -116,21 +116,11 @@ set margin_y    [expr {4 * $row_height}]
 set tap_master  [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area    [area_um2 $tap_master]
 
-set objects [expr {$cell_area + $macro_area}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_target [expr {$objects / $utilization}]
-  # (a H - 2 mx)(H - 2 my) = core area, with the die width a H
-  set b [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
-  set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-  set core_rows  [expr {int(ceil(($die_height - 2 * $margin_y) / $row_height))}]
-  set core_h     [expr {$core_rows * $row_height}]
-  set die_h      [expr {$core_h + 2 * $margin_y}]
-  set die_w      [expr {round($aspect * $die_h / $site_width) * $site_width}]
-  set core_w     [expr {$die_w - 2 * $margin_x}]
-  set taps       [expr {$core_rows * (int($core_w / 25.0) + 3)}]
-  set objects    [expr {$cell_area + $macro_area + $taps * $tap_area}]
-}
+set core_rows [expr {int(round(($die_h - 2 * $margin_y) / $row_height))}]
+set core_h    [expr {$core_rows * $row_height}]
+set core_w    [expr {$die_w - 2 * $margin_x}]
+set taps      [expr {$core_rows * (int($core_w / 25.0) + 3)}]
+set objects   [expr {$cell_area + $macro_area + $taps * $tap_area}]
 
 set core_llx $margin_x
 set core_lly $margin_y

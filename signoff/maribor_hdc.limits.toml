@@ -71,6 +71,11 @@ name      = ["scan_*", "test_*"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Outline at RTL freeze: 168.48 x 112.32 um, 1.5:1, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 18924
+
 # Throughput, latency and adaptation rate from the bench
 [[goal]]
 figure = "bench_samples_per_cycle"
