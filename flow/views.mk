@@ -3,55 +3,84 @@
 # ============================================================================
 
 VIEW_ODB       ?= $(BUILD)/final.odb
+VIEW_GDS       ?= $(BUILD)/final.gds
 VIEW_SPEF_SLOW ?= $(BUILD)/final.spef
 VIEW_SPEF_FAST ?= $(BUILD)/final.spef
 VIEW_DIR       ?= $(BUILD)/views
 
 VIEW_CORNERS := slow fast
+VIEW_GDS_OUT := $(VIEW_DIR)/$(DESIGN).gds
 VIEW_LEF     := $(VIEW_DIR)/$(DESIGN).lef
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_PORTS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ports_$(corner).txt)
 VIEW_NETLIST := $(VIEW_DIR)/$(DESIGN).v
 VIEW_PG      := $(VIEW_DIR)/$(DESIGN)_pg.v
 VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_SDCS    := $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_LOADS   := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/load_$(mode)_$(corner).txt))
 VIEW_LOGS    := $(VIEW_DIR)/logs
 
-# The final stage writes its SPEF beside the database.
+# The model's port arcs may differ from the block's own timing by this much
+# (ps) at each corner. Its clock-to-output tables are measured at their own
+# loads, and between those the model's linear interpolation reads up to 2 ps
+# low at the specification's 10 fF.
+VIEW_TOLERANCE := 3
+
+# The final stage writes its SPEF beside the database. The kit has one set
+# of extraction rules, so the slow and fast corners share that SPEF.
 $(BUILD)/final.spef: $(BUILD)/final.odb
 
-.PHONY: views views-lef views-lib views-netlist views-spef views-sdc
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-load views-selftest
 
-views:         views-lef views-lib views-netlist views-spef views-sdc
+views:         views-gds views-lef views-lib views-netlist views-spef views-sdc views-load
+views-gds:     $(VIEW_GDS_OUT)
 views-lef:     $(VIEW_LEF)
 views-lib:     $(VIEW_DIR)/lib_compare.txt
 views-netlist: $(VIEW_NETLIST) $(VIEW_PG)
 views-spef:    $(VIEW_SPEFS)
 views-sdc:     $(VIEW_SDCS)
+views-load:    $(VIEW_LOADS)
+
+# ---- Layout ----
+$(VIEW_GDS_OUT): $(VIEW_GDS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@.tmp
+	mv $@.tmp $@
 
 # ---- Abstract ----
-# The script checks the abstract's size, pins and obstruction against the
-# database before it keeps the file.
+# The script checks the abstract's size, pins, pin edges, supply straps and
+# obstruction against the database before it keeps the file.
 $(VIEW_LEF): $(VIEW_ODB) flow/views_lef.tcl $(STAGE_TCL)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_ODB=$< VIEW_LEF=$@ $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEW_LOGS)/lef.log
 
 # ---- Timing models ----
-# Each corner is written in a session of its own. The fast model waits for
-# the slow one, so that make -j never runs two sessions of NUM_CORES threads.
-$(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_slow.spef: corner_spef = $(VIEW_SPEF_SLOW)
-$(VIEW_DIR)/$(DESIGN)_fast.lib $(VIEW_DIR)/$(DESIGN)_fast.spef: corner_spef = $(VIEW_SPEF_FAST)
-$(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_slow.spef: $(VIEW_SPEF_SLOW)
-$(VIEW_DIR)/$(DESIGN)_fast.lib $(VIEW_DIR)/$(DESIGN)_fast.spef: $(VIEW_SPEF_FAST)
-$(VIEW_DIR)/$(DESIGN)_fast.lib: | $(VIEW_DIR)/$(DESIGN)_slow.lib
+# Each corner is written in a session of its own, and the block's own port
+# timing is measured in another. Every session waits for the one before it,
+# so that make -j never runs two sessions of NUM_CORES threads.
+$(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_slow.spef $(VIEW_DIR)/ports_slow.txt: corner_spef = $(VIEW_SPEF_SLOW)
+$(VIEW_DIR)/$(DESIGN)_fast.lib $(VIEW_DIR)/$(DESIGN)_fast.spef $(VIEW_DIR)/ports_fast.txt: corner_spef = $(VIEW_SPEF_FAST)
+$(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_slow.spef $(VIEW_DIR)/ports_slow.txt: $(VIEW_SPEF_SLOW)
+$(VIEW_DIR)/$(DESIGN)_fast.lib $(VIEW_DIR)/$(DESIGN)_fast.spef $(VIEW_DIR)/ports_fast.txt: $(VIEW_SPEF_FAST)
+$(VIEW_DIR)/ports_slow.txt: | $(VIEW_DIR)/$(DESIGN)_slow.lib
+$(VIEW_DIR)/$(DESIGN)_fast.lib: | $(VIEW_DIR)/ports_slow.txt
+$(VIEW_DIR)/ports_fast.txt: | $(VIEW_DIR)/$(DESIGN)_fast.lib
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_ODB) flow/views_lib.tcl $(STAGE_TCL) $(SDC)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(corner_spef) VIEW_DIR=$(VIEW_DIR) VIEW_LIB=$@ \
 	  $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(VIEW_LOGS)/lib_$*.log
 
-# Area, arcs and delays of the two models, fast below slow throughout
-$(VIEW_DIR)/lib_compare.txt: $(VIEW_LIBS) flow/views_compare.tcl
-	VIEW_LIB_SLOW=$(word 1,$(VIEW_LIBS)) VIEW_LIB_FAST=$(word 2,$(VIEW_LIBS)) VIEW_SAMPLE_ARC=cor_valid/dp_clk \
+$(VIEW_DIR)/ports_%.txt: $(VIEW_DIR)/$(DESIGN)_%.lib $(VIEW_ODB) flow/views_ports.tcl $(STAGE_TCL)
+	VIEW_CORNER=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(corner_spef) VIEW_DIR=$(VIEW_DIR) VIEW_PORTS=$@ \
+	  $(OPENROAD) flow/views_ports.tcl 2>&1 | tee $(VIEW_LOGS)/ports_$*.log
+
+# Fast below slow throughout, and each model's port arcs against the
+# block's own timing at its corner
+$(VIEW_DIR)/lib_compare.txt: $(VIEW_LIBS) $(VIEW_PORTS) flow/views_compare.tcl
+	VIEW_LIB_SLOW=$(word 1,$(VIEW_LIBS)) VIEW_LIB_FAST=$(word 2,$(VIEW_LIBS)) \
+	VIEW_PORTS_SLOW=$(word 1,$(VIEW_PORTS)) VIEW_PORTS_FAST=$(word 2,$(VIEW_PORTS)) \
+	VIEW_TOLERANCE=$(VIEW_TOLERANCE) VIEW_SAMPLE_ARC=cor_valid/dp_clk \
 	  $(OPENROAD) flow/views_compare.tcl 2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
@@ -72,3 +101,37 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_ODB) $(VIEW_SPEF
 	mkdir -p $(VIEW_LOGS)
 	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF_SLOW) VIEW_MODE_SDC=$< VIEW_SDC=$@ \
 	  $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log
+
+# ---- Views read together ----
+# The abstract, one corner's model, the netlist and one mode's constraints
+# are read into one session, which fails on a name that matches nothing. A
+# warning of any kind while they are read fails it too.
+$(VIEW_DIR)/load_%.txt: $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_NETLIST) flow/views_load.tcl $(STAGE_TCL)
+	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(lastword $(subst _, ,$*)).lib \
+	VIEW_MODE_SDC=$(VIEW_DIR)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) \
+	  $(OPENROAD) flow/views_load.tcl 2>&1 | tee $@.tmp
+	if grep -n WARNING $@.tmp; then echo "warnings while the views were read"; exit 1; fi
+	mv $@.tmp $@
+
+# ---- Self-test ----
+# Each check of the views must reject a broken input: a database with a pin
+# moved off its edge, a slow model with one setup value 20 ps off, and
+# functional constraints that name a port the block does not have.
+VIEW_FAULTS := $(VIEW_DIR)/faults
+
+views-selftest: $(VIEW_LIBS) $(VIEW_PORTS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_DIR)/$(DESIGN)_func.sdc
+	mkdir -p $(VIEW_FAULTS)
+	VIEW_ODB=$(VIEW_ODB) VIEW_LIB_SLOW=$(word 1,$(VIEW_LIBS)) VIEW_MODE_SDC=$(VIEW_DIR)/$(DESIGN)_func.sdc \
+	VIEW_FAULTS=$(VIEW_FAULTS) $(OPENROAD) flow/views_faults.tcl 2>&1 | tee $(VIEW_FAULTS)/faults.log
+	@cases=("lef|pin cor_valid in the database is on M5|VIEW_ODB=$(VIEW_FAULTS)/moved_pin.odb VIEW_LEF=$(VIEW_FAULTS)/moved_pin.lef flow/views_lef.tcl" \
+	        "lib|slow: setup rise at adc_valid on dp_clk|VIEW_LIB_SLOW=$(VIEW_FAULTS)/$(DESIGN)_slow.lib VIEW_LIB_FAST=$(word 2,$(VIEW_LIBS)) VIEW_PORTS_SLOW=$(word 1,$(VIEW_PORTS)) VIEW_PORTS_FAST=$(word 2,$(VIEW_PORTS)) VIEW_TOLERANCE=$(VIEW_TOLERANCE) VIEW_SAMPLE_ARC=cor_valid/dp_clk flow/views_compare.tcl" \
+	        "load|STA-|VIEW_CORNER=slow VIEW_LEF=$(VIEW_LEF) VIEW_LIB=$(word 1,$(VIEW_LIBS)) VIEW_NETLIST=$(VIEW_NETLIST) VIEW_MODE_SDC=$(VIEW_FAULTS)/$(DESIGN)_func.sdc flow/views_load.tcl"); \
+	for entry in "$${cases[@]}"; do \
+	  IFS='|' read -r check expected command <<< "$$entry"; \
+	  log=$(VIEW_FAULTS)/$$check.log; \
+	  if env $${command% *} $(OPENROAD) $${command##* } > $$log 2>&1; then \
+	    echo "views-selftest: the $$check check passed a broken input"; exit 1; \
+	  fi; \
+	  grep -q -F "$$expected" $$log || { echo "views-selftest: the $$check check failed without '$$expected'"; tail -5 $$log; exit 1; }; \
+	  echo "views-selftest: the $$check check rejects its broken input: $$(grep -m1 -F "$$expected" $$log)"; \
+	done

@@ -1,15 +1,17 @@
 # ============================================================================
-# views_compare.tcl : slow and fast timing models side by side
+# views_compare.tcl : timing models against each other and the block
 # ============================================================================
 
-# Cell area, pins, arcs and every delay value of a written timing model
+# Cell area, then the delay tables and the scalar check values of every
+# arc, each under its pin, related pin, timing type and table
 proc read_model {path} {
   set handle [open $path]
-  set model [dict create area "" arcs [dict create]]
+  set model [dict create area "" arcs [dict create] index [dict create] checks [dict create]]
   set pin ""
   set related ""
   set kind ""
   set table ""
+  set index ""
   while {[gets $handle line] >= 0} {
     if {[regexp {^\s*area\s*:\s*([0-9.]+)} $line -> area]} {
       dict set model area $area
@@ -17,9 +19,19 @@ proc read_model {path} {
       set related ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind]} {
-    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line -> table]} {
+      set index ""
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> found]} {
+      set index [split [string map {" " ""} $found] ,]
     } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
-      dict set model arcs [list $pin $related $kind $table] [split [string map {" " ""} $values] ,]
+      set key [list $pin $related $kind $table]
+      set values [split [string map {" " ""} $values] ,]
+      if {[string match *_constraint $table]} {
+        dict set model checks $key $values
+      } else {
+        dict set model arcs $key $values
+        dict set model index $key $index
+      }
       set table ""
     }
   }
@@ -77,10 +89,94 @@ foreach table {cell_rise cell_fall} {
 }
 puts "Delays in ps at the least load of each table."
 
+# ---- Port arcs against the block ----
+# Each corner's model must give the port timing that the routed block shows
+# in a session of its own, within the tolerance. The model has one clock to
+# output arc, the late one, so the early arrival is only recorded.
+set tolerance $::env(VIEW_TOLERANCE)
+
+proc at_load {index values load} {
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  set segment 0
+  while {$segment < $last && $load > [lindex $index [expr {$segment + 1}]]} {
+    incr segment
+  }
+  lassign [lrange $index $segment [expr {$segment + 1}]] x0 x1
+  lassign [lrange $values $segment [expr {$segment + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
+set kinds [dict create setup setup_rising hold hold_rising clock_to_output rising_edge clock_to_output_min rising_edge]
+set tables [dict create \
+  setup,rise rise_constraint setup,fall fall_constraint \
+  hold,rise rise_constraint hold,fall fall_constraint \
+  clock_to_output,rise cell_rise clock_to_output,fall cell_fall \
+  clock_to_output_min,rise cell_rise clock_to_output_min,fall cell_fall]
+set worst    [dict create]
+set compared [dict create]
+
+foreach {corner model ports} [list slow $slow $::env(VIEW_PORTS_SLOW) fast $fast $::env(VIEW_PORTS_FAST)] {
+  set handle [open $ports]
+  set header [gets $handle]
+  if {![regexp {^# corner (\S+) load_ff (\S+)} $header -> measured load] || $measured ne $corner} {
+    lappend failures "$ports is not a port record of the $corner corner"
+    close $handle
+    continue
+  }
+  while {[gets $handle line] >= 0} {
+    lassign $line port clock edge arc value
+    if {$port eq "port" || $port eq ""} {
+      continue
+    }
+    set key [list $port $clock [dict get $kinds $arc] [dict get $tables $arc,$edge]]
+    set group [expr {[string match *_constraint [lindex $key 3]] ? "checks" : "arcs"}]
+    set found [dict exists $model $group $key]
+    if {$value eq "none"} {
+      if {$found} {
+        lappend failures "$corner: the model has $arc $edge at $port on $clock, the block has no such path"
+      }
+      continue
+    }
+    if {!$found} {
+      lappend failures "$corner: no $arc $edge arc at $port on $clock in the model"
+      continue
+    }
+    set table  [dict get $model $group $key]
+    set index  [expr {$group eq "arcs" ? [dict get $model index $key] : {}}]
+    set difference [expr {[at_load $index $table $load] - $value}]
+    set entry [list $corner $arc]
+    if {$arc eq "clock_to_output_min"} {
+      set entry [list $corner "early output [expr {[string match cor_* $port] ? "east" : "north"}]"]
+    }
+    dict incr compared $entry
+    if {![dict exists $worst $entry] || abs($difference) > abs([lindex [dict get $worst $entry] 0])} {
+      dict set worst $entry [list $difference "$port $edge"]
+    }
+    if {$arc ne "clock_to_output_min" && abs($difference) > $tolerance} {
+      lappend failures [format "%s: %s %s at %s on %s is %.2f ps in the model, %.2f ps in the block" \
+                          $corner $arc $edge $port $clock [expr {$value + $difference}] $value]
+    }
+  }
+  close $handle
+}
+
+puts ""
+puts [format "%-6s %-20s %6s %12s  %s" corner arc values worst_ps port]
+dict for {entry record} $worst {
+  lassign $entry corner arc
+  lassign $record difference where
+  puts [format "%-6s %-20s %6d %12.2f  %s" $corner $arc [dict get $compared $entry] $difference $where]
+}
+puts "Model less block in ps, outputs at $load fF. The tolerance of $tolerance ps holds for every arc but the"
+puts "early outputs, where the model's late clock to output stands against the block's earliest arrival."
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
   exit 1
 }
-puts "PASS $values fast delays below the slow ones"
+puts "PASS $values fast delays below the slow ones, every port arc within $tolerance ps of the block"
