@@ -76,7 +76,9 @@
     "files": [
       "tb/maribor_hdc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -90,10 +92,10 @@
       "+test=fullscale",
       "+test=ahb +phase=0",
       "+test=ahb +phase=2",
-      "+test=reset_dp +phase=1",
-      "+test=reset_adp +phase=3",
-      "+test=reset_h +phase=2",
-      "+test=reset_all +phase=1 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_dp +phase=1 +sweep_transfer=coef_load,block_full +sweep_stride=12",
+      "+test=reset_adp +phase=3 +sweep_transfer=ctrl,release +sweep_stride=12",
+      "+test=reset_h +phase=2 +sweep_transfer=lambda,capstat +sweep_stride=8",
+      "+test=reset_all +phase=1 +verilator+rand+reset+2 +verilator+seed+11 +sweep_transfer=coef_read,block_full +sweep_stride=14"
     ]
   },
   "spec": "doc/spec.rst",

@@ -318,6 +318,12 @@ first pairs after any gap therefore see zeros, exactly as if the pipeline had
 been clocked throughout with zero samples, and the corrected output does not
 depend on the length of the gap.
 
+The request falls at edge e + 14 unless adc_valid is high again, and the
+enable register falls at edge e + 15. g_dp_pipe then passes no edge until the
+request has seen a valid pair at the port, from edge e + 16 on. An extra edge
+would load the same zero-derived values, so no port shows one, and the rule
+is seen only in the idle power of section 12.
+
 4.7 Reset
 ---------
 
@@ -799,7 +805,10 @@ phi_i 2^14.
    during a block applies from the row in progress if that edge is no later
    than the edge that begins the row's cycle 1, and otherwise from the next
    row. A write taken while the engine is idle applies to every row of the
-   next block.
+   next block. The adp copy of LAMBDA changes at no other time than at the
+   edge that takes a LAMBDA write or resend and in the adp reset, which sets
+   it to 0xFF7C. It keeps its value while adp sees hclk in reset, whatever
+   the held command word holds.
 
 2. v = Q phi. With MA = max(E11, E12) and MB = max(E12, E22), v is formed as
    follows.
@@ -1160,6 +1169,52 @@ from this order. Lane B updates dw H to NB - 1 in the cycles that its Q12
 sweep leaves free, and lane A updates dw 0 to H - 1 in window 0 of the
 second half.
 
+The covariance macros are enabled only in the two steps that use Q. In
+v = Q phi each read is made two cycles ahead of its issue, so group g reads
+in row cycles (2H + 1) g + n for n = 0 to 2H - 1. The Q12 macro of the read
+bank is read in all of these cycles, the Q11 macro for n < H and the Q22
+macro for n >= H, and no macro is read in the last cycle of a group. In the
+covariance update each distinct entry is read from the read bank one cycle
+after its issue and written into the other bank at t + 7. No other cycle of
+a row, and no cycle in which the engine is idle, enables a covariance macro.
+The accesses of one row are listed below. The NB regularization updates of a
+block follow the same schedule, so a block of 128 rows makes 128 + NB times
+these accesses, and it reads each capture row once, all four capture macros
+in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 16 16
+
+   * - Accesses per row
+     - Formula
+     - Q11
+     - Q12
+     - Q22
+   * - Reads, NB = 16
+     - H (3H + 1) / 2, 3 H\ :sup:`2`
+     - 100
+     - 192
+     - 100
+   * - Writes, NB = 16
+     - H (H + 1) / 2, H\ :sup:`2`
+     - 36
+     - 64
+     - 36
+   * - Reads, NB = 12
+     - H (3H + 1) / 2, 3 H\ :sup:`2`
+     - 57
+     - 108
+     - 57
+   * - Writes, NB = 12
+     - H (H + 1) / 2, H\ :sup:`2`
+     - 21
+     - 36
+     - 21
+
+At NB = 12 a block thus makes 31,080 covariance reads, 10,920 covariance
+writes and 512 capture reads.
+
 6.12 Block Sequence
 -------------------
 
@@ -1237,6 +1292,10 @@ macro, and its output is registered again before use.
 The wrappers hold the macro enables low while shift_en (test_mode AND
 scan_en) is high, so the macros stay idle while the chains shift. cap_ram
 gates both its write and read enables, and cov_ram gates its chip enable.
+No macro is read or written at any edge at which shift_en is high. In the
+RTL the engine and the capture logic go on running on scan_clk in shift, so
+a row fetch can fall in a shift. Its read is then suppressed, and the
+capture macros keep their previous output words.
 
 8 Clocks, Modes and Test
 ========================
@@ -1618,6 +1677,22 @@ within 7.5 ns and the cleared acknowledge cannot be seen before 11.9 ns. A
 request in flight when its domain is reset therefore ends with ERROR, unless
 its acknowledge had already returned.
 
+9.3 Transfers Cut by a Reset
+----------------------------
+
+hclk takes the value of a CTRL or LAMBDA write into its register when it
+sends the write to adp. A LAMBDA write that ends with ERROR because hclk sees
+the adp reset while the write is in flight therefore keeps the written value,
+as a CTRL write does, and adp receives it with the resend. A write refused in
+its first data-phase cycle has no effect.
+
+A block whose full toggle reaches adp before adp sees the dp reset flag is
+taken by an idle engine in the cycle in which block_ready is high, and an
+engine that is not idle then drops it. A block that is taken is processed
+once and counted in STATUS.BLOCKS, although the dp reset has cleared
+CAPSTAT. The shadow is resent to dp at the end of that block, so
+the filter applies the zero set until then.
+
 10 Clock-Domain Crossings
 =========================
 
@@ -1997,6 +2072,14 @@ because the generator's default arrays break the kit's V6 and V8 spacing
 rules. M8 and M9 are at the kit's largest width of 2 um. Signals keep M2 to
 M5 and the gaps of M6 and M7, which carried 3% and 0.5% of the signal
 wiring before the grid was widened.
+
+Wider M8 and M9 straps are not possible, since both layers are already at
+the kit's largest width. The further metal that the 2% limit needed after the
+first grid therefore went into M6 and M7, whose straps now take about three
+quarters of each layer. The signal routing hardly needs those tracks. In run
+R09 M6 carried 1,122 um of the 280,760 um of signal wire (0.4%) and M7 none,
+and the ECO's slew and hold repair adds buffers whose nets are routed on M2
+to M5 (the wire by layer of the release run is given in its record).
 
 The block is fed through bumps on its M9 straps, one bump for each rail
 every 43.2 um across and 50 um up the block, each with a pad that covers

@@ -176,6 +176,15 @@ names  = ["htrans[0]"]
 reason = "NONSEQ and SEQ are served alike, so only htrans[1] marks an active transfer"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "hdc_rls_seq"
+text   = ["default: begin"]
+reason = "state_t has seven codes in three bits, and neither the reset nor any transition gives state the eighth"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

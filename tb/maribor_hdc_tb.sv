@@ -971,6 +971,51 @@ module maribor_hdc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Macro accesses
+  // --------------------------------------------------------------------------
+
+  // A block of BLOCK_ROWS rows and NB regularization updates
+  localparam int     PART_SIZE     = NB / 2;
+  localparam longint BLOCK_UPDATES = BLOCK_ROWS + NB;
+  localparam longint COV_READS     = BLOCK_UPDATES * (6 * PART_SIZE * PART_SIZE + PART_SIZE);
+  localparam longint COV_WRITES    = BLOCK_UPDATES * (2 * PART_SIZE * PART_SIZE + PART_SIZE);
+  localparam longint CAP_READS     = BLOCK_ROWS * CAP_RAMS;
+
+  // Longest row of the schedule at either size
+  localparam int     SHIFT_ROW_CYCLES = 280;
+
+  // Counts at the last block boundary, kept only while no reset or cleared
+  // ADAPT_EN has cut a block short since
+  bit     access_marked   = 1'b0;
+  longint cov_reads_mark  = 0;
+  longint cov_writes_mark = 0;
+  longint cap_reads_mark  = 0;
+
+  function automatic void mark_accesses();
+    access_marked   = 1'b1;
+    cov_reads_mark  = fakeram7_64x28_access::reads;
+    cov_writes_mark = fakeram7_64x28_access::writes;
+    cap_reads_mark  = fakeregfile_128x64_access::reads;
+  endfunction
+
+  always @(negedge dp_rst_n or negedge adp_rst_n or negedge hresetn)
+    access_marked = 1'b0;
+
+  function automatic void check_block_accesses(input longint cov_reads, input longint cov_writes,
+                                               input longint cap_reads);
+    if (access_marked &&
+        (cov_reads - cov_reads_mark != COV_READS || cov_writes - cov_writes_mark != COV_WRITES ||
+         cap_reads - cap_reads_mark != CAP_READS))
+      miss($sformatf("block %0d read the covariance macros %0d times and wrote them %0d times, and read the capture macros %0d times, not %0d, %0d and %0d",
+                     blocks_now, cov_reads - cov_reads_mark, cov_writes - cov_writes_mark,
+                     cap_reads - cap_reads_mark, COV_READS, COV_WRITES, CAP_READS));
+    access_marked   = 1'b1;
+    cov_reads_mark  = cov_reads;
+    cov_writes_mark = cov_writes;
+    cap_reads_mark  = cap_reads;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Register-level helpers
   // --------------------------------------------------------------------------
 
@@ -989,6 +1034,8 @@ module maribor_hdc_tb;
   endfunction
 
   task automatic write_ctrl(input logic [31:0] value);
+    if (!value[0])
+      access_marked = 1'b0;
     push_corr(value[1]);
     ahb_write(A_CTRL, value);
     ctrl_now = value & 32'h3;
@@ -1046,6 +1093,9 @@ module maribor_hdc_tb;
     logic [COEF_BITS-1:0] after;
     real                  deadline;
     int                   blocks;
+    longint               cov_reads;
+    longint               cov_writes;
+    longint               cap_reads;
     deadline = $realtime + limit_us * 1000.0;
     while (blocks_now < target) begin
       if (watch && check_model && blocks_now < case_blocks) begin
@@ -1059,15 +1109,21 @@ module maribor_hdc_tb;
         end
       end
       ahb_read(A_STATUS, status);
+      cov_reads  = fakeram7_64x28_access::reads;
+      cov_writes = fakeram7_64x28_access::writes;
+      cap_reads  = fakeregfile_128x64_access::reads;
       blocks = int'(status[31:16]);
       if (blocks != blocks_now) begin
         read_coefs(coefs);
         ahb_read(A_STATUS, again);
         if (again[31:16] != status[31:16])
           continue;
-        if (blocks != blocks_now + 1)
+        if (blocks != blocks_now + 1) begin
           miss($sformatf("STATUS counts %0d blocks, expected %0d", blocks, blocks_now + 1));
+          access_marked = 1'b0;
+        end
         blocks_now = blocks;
+        check_block_accesses(cov_reads, cov_writes, cap_reads);
         shadow_now = coefs;
         push_coefs(coefs, 1'b0);
         note($sformatf("block %0d:%s", blocks_now, coef_text(coefs)));
@@ -1285,6 +1341,7 @@ module maribor_hdc_tb;
 
   task automatic start_adaptation();
     sets_known = 1'b0;
+    mark_accesses();
     write_ctrl(CTRL_ADAPT | CTRL_CORR);
   endtask
 
@@ -1525,6 +1582,12 @@ module maribor_hdc_tb;
     dp_cycles(300);
     write_ctrl(CTRL_CORR);
 
+    // Every coefficient at its negative limit drives x - s past both ends
+    write_coefs({NB{10'h200}}, 1'b0);
+    wait_load_done();
+    dp_cycles(400);
+    write_coefs(case_lines[1], 1'b1);
+
     // Random codes, whose rare rounding cases the largest coefficients expose
     stim_mode = STIM_RANDOM;
     random_valid_pct = 100;
@@ -1536,6 +1599,81 @@ module maribor_hdc_tb;
     dp_cycles(2 * BLOCK_CYCLES);
     start_adaptation();
     follow_blocks(case_blocks, 60.0);
+    unprocessed_block();
+  endtask
+
+  // Waits until the engine is idle, then takes the applied set from COEF
+  task automatic settle_engine();
+    logic [31:0]          status;
+    logic [COEF_BITS-1:0] coefs;
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(A_STATUS, status);
+      if (!status[0] && !status[2])
+        break;
+      wait_us(0.5);
+    end
+    read_coefs(coefs);
+    shadow_now = coefs;
+    push_coefs(coefs, 1'b0);
+    set_floor();
+    flush_pending();
+  endtask
+
+  // A full block that adp finds with ADAPT_EN low is released unprocessed.
+  // ADAPT_EN is cleared a set time after the last but one window's rows are
+  // written, so that the adp leg lands before block_ready and the dp leg
+  // after the last row. A try that lands early aborts the capture, and one
+  // that lands late runs a short block, so the delay moves for the next try.
+  task automatic unprocessed_block();
+    logic [31:0]          status;
+    logic [31:0]          capstat;
+    logic [COEF_BITS-1:0] coefs;
+    longint               writes;
+    longint               cov_reads;
+    int                   captured;
+    int                   delay;
+    bit                   found;
+    write_ctrl(CTRL_CORR);
+    settle_engine();
+    delay = 12;
+    found = 1'b0;
+    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+      ahb_read(A_CAPSTAT, capstat);
+      captured  = int'(capstat[31:16]);
+      writes    = fakeregfile_128x64_access::writes;
+      cov_reads = fakeram7_64x28_access::reads;
+      sets_known = 1'b0;
+      write_ctrl(CTRL_ADAPT | CTRL_CORR);
+      while (fakeregfile_128x64_access::writes - writes < CAP_RAMS * (BLOCK_ROWS - 2))
+        @(posedge dp_clk);
+      dp_cycles(delay);
+      write_ctrl(CTRL_CORR);
+      wait_us(1.0);
+      ahb_read(A_STATUS, status);
+      ahb_read(A_CAPSTAT, capstat);
+      if (int'(capstat[31:16]) == captured) begin
+        delay += 6;
+      end else if (int'(status[31:16]) != blocks_now || status[0]) begin
+        delay -= 4;
+      end else begin
+        found = 1'b1;
+        read_coefs(coefs);
+        if (coefs !== shadow_now)
+          miss("COEF changed although the block was found with ADAPT_EN low");
+        if (fakeram7_64x28_access::reads != cov_reads)
+          miss("the engine read the covariance macros for a block found with ADAPT_EN low");
+        note($sformatf("block released unprocessed, ADAPT_EN cleared %0d dp_clk cycles after row %0d", delay,
+                       BLOCK_ROWS - 3));
+      end
+      settle_engine();
+      blocks_now = int'(status[31:16]);
+    end
+    if (!found)
+      miss("no full block was found with ADAPT_EN low in 8 tries");
+
+    // The released buffer takes the next block
+    write_ctrl(CTRL_ADAPT | CTRL_CORR);
+    wait_captured(captured + 2, 6.0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1701,6 +1839,51 @@ module maribor_hdc_tb;
     // Coefficients return to dp and adaptation goes on
     follow_blocks(2, 60.0);
     report_row_cycles();
+    dp_reset_in_ctrl();
+  endtask
+
+  // A dp reset during the adp leg of a CTRL write refuses the dp leg. CTRL
+  // keeps the new value and dp takes it from the resend.
+  task automatic dp_reset_in_ctrl();
+    logic [31:0]          value;
+    logic [31:0]          status;
+    logic [COEF_BITS-1:0] coefs;
+    int                   slot;
+
+    // The stopped block sends its own set, read back once it is applied
+    write_ctrl(CTRL_CORR);
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(A_STATUS, status);
+      if (!status[0] && !status[2])
+        break;
+      wait_us(0.5);
+    end
+    read_coefs(coefs);
+    shadow_now = coefs;
+    push_coefs(coefs, 1'b0);
+    set_floor();
+    flush_pending();
+
+    for (int offset = 0; offset < 8; offset++) begin
+      value = (offset % 2) ? CTRL_CORR : 32'h0;
+      push_corr(value[1]);
+      slot = ahb_queue(1'b1, A_CTRL, value, EITHER);
+      while (!(data_slot == slot && !s_ready)) begin
+        @(posedge hclk);
+        #0.35;
+      end
+      #(0.5 * real'(offset) * h_period);
+      ctrl_now = value;
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      ahb_wait(slot);
+      read_after_reset(A_CAPSTAT, 32'h0, 1'b0);
+      expect_read(A_CTRL, value);
+      dp_cycles(200);
+      flush_pending();
+      dp_cycles(2);
+      if (corr_list[corr_now % SETS] != value[1])
+        miss($sformatf("dp does not apply CORR_EN %0d after the CTRL write met a dp reset", value[1]));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1724,11 +1907,39 @@ module maribor_hdc_tb;
     expect_read(A_STATUS, 32'h0, 32'hFFFF_0000);
     expect_read(A_COEF, 32'h0);
     expect_read(A_LAMBDA, 32'(case_lambda));
+    adp_reset_in_flight();
 
     // The engine starts over and adapts from its reset state
     follow_blocks(1, 70.0);
     report_row_cycles();
     quiet_before_boundary();
+  endtask
+
+  // A LAMBDA write in flight ends with ERROR or OKAY, and a resend in flight
+  // is sent again. Either way adp ends with the value that LAMBDA reads,
+  // which the next block shows.
+  task automatic adp_reset_in_flight();
+    int slot;
+    for (int offset = 0; offset < 8; offset++) begin
+      ahb_write(A_LAMBDA, 32'h0000_8123);
+      slot = ahb_queue(1'b1, A_LAMBDA, 32'(case_lambda), EITHER);
+      while (!(data_slot == slot && !s_ready)) begin
+        @(posedge hclk);
+        #0.35;
+      end
+      #(0.4 * real'(offset) * h_period);
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      read_after_reset(A_STATUS, 32'h0, 1'b0);
+      expect_read(A_LAMBDA, 32'(case_lambda));
+    end
+    for (int delay = 0; delay < 8; delay++) begin
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      #(4.0 + 2.0 * real'(delay));
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      read_after_reset(A_STATUS, 32'h0, 1'b0);
+    end
+    expect_read(A_LAMBDA, 32'(case_lambda));
+    expect_read(A_CTRL, CTRL_ADAPT | CTRL_CORR);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1960,8 +2171,57 @@ module maribor_hdc_tb;
         write_coefs(case_lines[1], 1'b1);
     end
 
+    shift_during_block();
+
     // The coefficients are zero from the last reset, so cor equals x
     capture_pulses();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scan shift during a block
+  // --------------------------------------------------------------------------
+
+  // In shift every domain runs on scan_clk, and the engine goes on with its
+  // rows, fetching one every row time. The wrappers must keep both macro
+  // groups idle throughout.
+  task automatic shift_during_block();
+    longint cap_reads;
+    longint cap_writes;
+    longint cov_reads;
+    longint cov_writes;
+    ahb_write(A_LAMBDA, 32'(case_lambda));
+    start_adaptation();
+    wait_captured(1, 6.0);
+    cap_reads = fakeregfile_128x64_access::reads;
+    wait_us(1.0);
+    if (fakeregfile_128x64_access::reads == cap_reads)
+      miss("the engine fetched no row within 1 us of a block");
+
+    checker_on = 1'b0;
+    stim_mode  = STIM_NONE;
+    clear_of_edges();
+    test_mode  = 1'b1;
+    scan_en    = 1'b1;
+    cap_reads  = fakeregfile_128x64_access::reads;
+    cap_writes = fakeregfile_128x64_access::writes;
+    cov_reads  = fakeram7_64x28_access::reads;
+    cov_writes = fakeram7_64x28_access::writes;
+    #(3 * SHIFT_ROW_CYCLES * scan_period);
+    if (fakeregfile_128x64_access::reads != cap_reads || fakeregfile_128x64_access::writes != cap_writes ||
+        fakeram7_64x28_access::reads != cov_reads || fakeram7_64x28_access::writes != cov_writes)
+      miss($sformatf("scan shift during a block: %0d capture reads, %0d capture writes, %0d covariance reads and %0d covariance writes",
+                     fakeregfile_128x64_access::reads - cap_reads, fakeregfile_128x64_access::writes - cap_writes,
+                     fakeram7_64x28_access::reads - cov_reads, fakeram7_64x28_access::writes - cov_writes));
+
+    clear_of_edges();
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    dp_cycles(4);
+    pulse_resets(1'b1, 1'b1, 1'b1);
+    flush_pending();
+    checker_on = 1'b1;
+    h_cycles(2);
+    check_reset_values();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2122,6 +2382,8 @@ module maribor_hdc_tb;
     check_reset_values();
   endtask
 
+  `include "reset_sweep.svh"
+
   // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
@@ -2139,8 +2401,10 @@ module maribor_hdc_tb;
       "reset_adp":  run_reset_adp();
       "reset_h":    run_reset_h();
       "reset_all":  run_reset_all();
+      "reset_sweep": run_reset_sweep();
       default:      miss($sformatf("unknown run %s", test_name));
     endcase
+    sweep_after_run();
     finish_run();
   endtask
 

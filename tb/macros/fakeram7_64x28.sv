@@ -6,6 +6,12 @@
 // address, a write cycle returns the old word, and the output holds while
 // ce_in is low.
 
+// Accesses of every instance, summed, for the testbench's power checks
+package fakeram7_64x28_access;
+  longint reads  = 0;
+  longint writes = 0;
+endpackage
+
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
   input  logic [5:0]  addr_in,
@@ -24,6 +30,13 @@ module fakeram7_64x28 (
         memory[addr_in] <= wd_in;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1)
+      fakeram7_64x28_access::writes++;
+    else if (ce_in === 1'b1)
+      fakeram7_64x28_access::reads++;
   end
 
 endmodule

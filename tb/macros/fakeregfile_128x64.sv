@@ -6,6 +6,12 @@
 // read on rclk returns the word on the edge after the address. The output
 // holds while ren_in is low.
 
+// Accesses of every instance, summed, for the testbench's power checks
+package fakeregfile_128x64_access;
+  longint reads  = 0;
+  longint writes = 0;
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        wclk,
   input  logic        wen_in,
@@ -30,6 +36,16 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
     end
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1)
+      fakeregfile_128x64_access::writes++;
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1)
+      fakeregfile_128x64_access::reads++;
   end
 
 endmodule
