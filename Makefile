@@ -84,7 +84,7 @@ $(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/route.tcl
 
 $(BUILD)/stamps/eco: $(BUILD)/stamps/route FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl flow/eco.sh
 
 $(BUILD)/stamps/final: $(BUILD)/stamps/eco FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/final.tcl
@@ -147,16 +147,11 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 
 # ---- ECO, fill and GDS ----
-# The ECO runs one session a mode on the routed database: functional
-# clock trim and hold, then shift-mode hold, then a reroute of the touched
-# nets, then the shift and capture timing of the result.
+# Each ECO round repairs the routed database in func, shift and capture,
+# reroutes the touched nets and checks every mode at three corners on the
+# new extraction. A second round runs only where the first left a miss.
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco $(BUILD)/7_route.odb
-	ECO_STEP=func ECO_IN=7_route.odb ECO_OUT=8_1_eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_func.log
-	ECO_STEP=shift ECO_IN=8_1_eco.odb ECO_OUT=8_2_eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_shift.log
-	ECO_STEP=route ECO_IN=8_2_eco.odb ECO_OUT=8_eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_route.log
-	for mode in shift capture; do \
-	  ECO_STEP=check ECO_MODE=$$mode ECO_IN=8_eco.odb ECO_OUT=8_eco.odb $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/8_eco_$$mode.log; \
-	done
+	bash flow/eco.sh
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final $(BUILD)/8_eco.odb
 	FINAL_DEF=$(ORFS_RESULTS)/6_final.def $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
@@ -184,10 +179,11 @@ $(BUILD)/reports/place.png: $(BUILD)/4_place.odb scripts/place_picture.tcl scrip
 	PICTURE_ODB=$< PICTURE_BOXES=$(BUILD)/place_boxes.txt PICTURE_PNG=$@ \
 	  $(OPENROAD) scripts/place_picture.tcl 2>&1 | tee $(BUILD)/logs/place_picture.log
 
-# The final GDS, routing layers only, drawn by KLayout's Python module
+# Final cells by unit, macros and supply straps, drawn by KLayout from the
+# database
 layout-picture: $(BUILD)/reports/layout.png
 
-$(BUILD)/reports/layout.png: $(BUILD)/final.gds scripts/layout_picture.py
+$(BUILD)/reports/layout.png: $(BUILD)/final.odb scripts/layout_picture.py scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 2>&1 | tee $(BUILD)/logs/layout_picture.log
 
 # ---- Checks ----
@@ -234,18 +230,19 @@ ci-flow: place check-floorplan check-faults
 
 # ---- Continuous integration ----
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_JOBS        ?= 8
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/bench
 
 ci-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage -j 8 --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_JOBS) --out build/signoff/coverage
 
 ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j 8 --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_JOBS) --out build/signoff/mutants
 
 ci-early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j 8 --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(CI_JOBS) --out build/signoff/early
 
 ci-floorplan: check-floorplan
 
@@ -277,3 +274,5 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include flow/reset_sweep.mk

@@ -1,21 +1,64 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed database
+# eco.tcl : timing and design-rule ECO on the routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# One session holds one mode. ECO_STEP func trims the clock controllers'
-# padding and repairs functional hold, shift repairs hold in scan shift mode,
-# and route routes the block again. The first two record the touched nets
-# in a list beside the database.
+# One session holds one mode. ECO_STEP repair edits the database in the mode
+# ECO_MODE on the parasitics ECO_SPEF and adds the touched nets and moved
+# cells to the round's lists; route reroutes those nets and extracts; check
+# times one mode on the new extraction at the slow, typical and fast corners
+# and says whether another round is needed (flow/eco.sh runs the rounds).
 set step      $::env(ECO_STEP)
 set eco_in    [file join $::env(BUILD_DIR) $::env(ECO_IN)]
 set eco_out   [file join $::env(BUILD_DIR) $::env(ECO_OUT)]
-set net_list  [file join $::env(BUILD_DIR) 8_eco_nets.txt]
-set spef      [file join $::env(BUILD_DIR) 7_route.spef]
+set round     $::env(ECO_ROUND)
+set net_list  [file join $::env(BUILD_DIR) eco_r${round}_nets.txt]
+set cell_list [file join $::env(BUILD_DIR) eco_r${round}_cells.txt]
+set reports   [file join $::env(BUILD_DIR) reports]
 
-load_corner_stage $eco_in
+# ---- Margins ----
+# The repair aims inside the limits, so that the reroute of the touched nets
+# and the change from the flow's extraction to the final one stay within
+# them. The check asks for another round below the final margins.
+set slew_margin_pct   10
+set setup_margin_ps   30
+set hold_margin_ps    [dict create func 5 capture 5 shift 10]
+set final_setup_ps    3
+set final_hold_ps     2
+set final_slew_pct    2
+
+# ---- Views ----
+# The typical corner joins the flow's two for the check, since sign-off
+# also judges slew and capacitance there.
+proc load_eco_views {odb with_typical} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  if {$with_typical} {
+    define_corners slow typical fast
+    foreach path [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner typical [mended_liberty $path]
+    }
+  } else {
+    define_corners slow fast
+  }
+  foreach path $::env(LIB_FILES) {
+    read_liberty -corner slow [mended_liberty $path]
+  }
+  foreach path [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty -corner fast [mended_liberty $path]
+  }
+  read_db $odb
+}
+
+proc read_eco_spef {spef corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  set ::parasitics "extraction [file tail $spef]"
+}
+
+load_eco_views $eco_in [expr {$step eq "check"}]
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 source $::env(SET_RC_TCL)
@@ -60,15 +103,28 @@ proc touched_nets {before} {
   return $touched
 }
 
-# New and resized cells are legalized around the others, which stay put.
+# New and resized cells are legalized around the others, which stay put. A
+# new cell that abuts a routed pin can leave that pin without an access
+# point for the kept wires (DRT-1231 in run R09), so each new or resized
+# cell keeps one site free on either side.
 proc legalize_new_cells {} {
   set locked {}
+  set changed {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::placed_before [$inst getName]]
-        && [dict get $::placed_before [$inst getName]] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $::placed_before $name]
+        && [dict get $::placed_before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      lappend changed $inst
     }
+  }
+  foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
   }
   detailed_placement
   foreach inst $locked {
@@ -76,6 +132,22 @@ proc legalize_new_cells {} {
   }
   check_placement -verbose
   global_connect
+}
+
+# Cells whose master, place or orientation changed, for the route step
+proc record_changed_cells {} {
+  set handle [open $::cell_list a]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne $now} {
+      puts $handle $name
+      incr count
+    }
+  }
+  close $handle
+  return $count
 }
 
 proc record_touched {before} {
@@ -88,16 +160,19 @@ proc record_touched {before} {
   return [llength $names]
 }
 
-if {$step ne "route"} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set parasitics extraction
+if {$step eq "repair"} {
+  set mode $::env(ECO_MODE)
+  read_eco_spef [file join $::env(BUILD_DIR) $::env(ECO_SPEF)] {slow fast}
   set before [snapshot]
   set placed_before [dict create]
+  set cells_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed_before [$inst getName] [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  read_flow_constraints constraints/maribor_hdc_$mode.sdc
+  report_corner_timing [file join $reports eco_r${round}_${mode}_before.txt] $mode
 }
 
 # ---- Functional step ----
@@ -201,106 +276,231 @@ proc size_scan_clk_buffer {} {
   return $sized
 }
 
-if {$step eq "func"} {
-  file delete $net_list
-  read_flow_constraints $::env(SDC_FUNC)
-  report_corner_timing [file join $::env(BUILD_DIR) reports eco_func_timing_before.txt] func
-  report_clock_tree [file join $::env(BUILD_DIR) reports eco_tree_before.txt] {dp_clk adp_clk hclk}
-  lappend ::trims "scan_clk port buffer sized to BUFx12_ASAP7_75t_SL: [size_scan_clk_buffer]"
-  foreach clock {dp_clk adp_clk} {
-    trim_controller_padding $clock
+# ---- Repair step ----
+# The first functional round also trims the controllers' padding and sizes
+# the scan_clk port buffer. Slew and capacitance are repaired in func only,
+# because every mode has the same nets and limits.
+if {$step eq "repair"} {
+  set notes {}
+  if {$mode eq "func" && $round == 1} {
+    report_clock_tree [file join $reports eco_tree_before.txt] {dp_clk adp_clk hclk}
+    lappend notes "scan_clk port buffer sized to BUFx12_ASAP7_75t_SL: [size_scan_clk_buffer]"
+    foreach clock {dp_clk adp_clk} {
+      trim_controller_padding $clock
+    }
+    set notes [concat $notes $::trims]
+    report_clock_tree [file join $reports eco_tree_trimmed.txt] {dp_clk adp_clk hclk}
   }
-  report_clock_tree [file join $::env(BUILD_DIR) reports eco_tree_trimmed.txt] {dp_clk adp_clk hclk}
-
-  # On extracted wires a few signal pins came out just over the 320 ps
-  # slew limit in run R08 (329 ps at the slow corner, 337 ps at the fast).
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -hold -hold_margin 5 -max_utilization 62
+  if {$mode eq "func"} {
+    repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+    repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
+  }
+  repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
   legalize_new_cells
-  set report [open [file join $::env(BUILD_DIR) reports eco_trim.txt] w]
-  puts $report [join $::trims \n]
-  puts $report "nets touched by the functional step: [record_touched $before]"
+  report_corner_timing [file join $reports eco_r${round}_${mode}_after.txt] $mode
+  set report [open [file join $reports eco_r${round}.txt] a]
+  foreach note $notes {
+    puts $report $note
+  }
+  puts $report [format "%-8s nets touched %5d, cells added, resized or moved %5d" \
+                  $mode [record_touched $before] [record_changed_cells]]
   close $report
-}
-
-# ---- Shift step ----
-if {$step eq "shift"} {
-  read_flow_constraints $::env(SDC_SHIFT)
-  report_corner_timing [file join $::env(BUILD_DIR) reports eco_shift_timing_before.txt] shift
-  repair_timing -hold -hold_margin 10 -max_utilization 62
-  legalize_new_cells
-  set report [open [file join $::env(BUILD_DIR) reports eco_trim.txt] a]
-  puts $report "nets touched by the shift step: [record_touched $before]"
-  close $report
+  save_stage $eco_out
 }
 
 # ---- Route step ----
-# Every signal wire goes, and the whole block is routed again. Keeping the
-# untouched nets' wires left a pin with no access point in run R09
-# (DRT-1231 on an SE pin whose net the ECO had not touched), and a full
-# detailed route takes no longer than the incremental one did.
-if {$step eq "route"} {
-  set handle [open $net_list]
+# Only the touched nets and the nets on pins beside a changed cell lose
+# their wires, and the detailed router keeps every other wire. ECO_EXTRA
+# names nets whose wires must also go, after a pin lost its access point.
+proc row_neighbours {names} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict lappend rows [lindex [$inst getLocation] 1] $inst
+  }
+  set found [dict create]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left  [expr {[$box xMin] - 200}]
+    set right [expr {[$box xMax] + 200}]
+    set row   [lindex [$inst getLocation] 1]
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
+        dict set found [$other getName] $other
+      }
+    }
+  }
+  dict values $found
+}
+
+proc read_list {path} {
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
   set names [lsort -unique [split [string trim [read $handle]] \n]]
   close $handle
+  lsearch -all -inline -not -exact $names ""
+}
+
+if {$step eq "route"} {
+  set block [ord::get_db_block]
+  set touched [read_list $net_list]
+  set changed [read_list $cell_list]
+  set extra   [expr {[info exists ::env(ECO_EXTRA)] ? [read_list $::env(ECO_EXTRA)] : {}}]
+
+  set rerouted [dict create]
+  foreach name [concat $touched $extra] {
+    dict set rerouted $name 1
+  }
+  foreach inst [row_neighbours $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
   set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  puts "wires removed from $destroyed nets, [llength $names] of them touched by the ECO"
+  puts "wires removed from $destroyed nets: [llength $touched] touched, [llength $extra] named after a pin access\
+        failure, the rest beside [llength $changed] changed cells"
 
   set_global_routing_layer_adjustment M2 0.35
   set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
-  pin_access
   global_route -allow_congestion -verbose
 
   tee -variable route_log [list detailed_route \
-    -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt] \
+    -output_drc [file join $reports eco_r${round}_drc.rpt] \
     -drc_report_iter_step 5 \
     -verbose 1]
   set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
-  set drc_count [expr {[llength $violations] ? [lindex $violations end] : 0}]
+  if {![llength $violations]} {
+    error "the router reported no violation count"
+  }
+  set drc_count [lindex $violations end]
 
   # Extraction drops the router's patches, so the database is written first.
   save_stage $eco_out
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set eco_spef [file join $::env(BUILD_DIR) 8_eco.spef]
-  write_spef $eco_spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
-  }
-  set parasitics extraction
-  read_flow_constraints $::env(SDC_FUNC)
+  write_spef [file join $::env(BUILD_DIR) [file rootname $::env(ECO_OUT)].spef]
 
-  set report [open [file join $::env(BUILD_DIR) reports eco_drc.txt] w]
-  puts $report [format "%-22s %d" touched_nets [llength $names]]
+  set report [open [file join $reports eco_r${round}_route.txt] w]
+  puts $report [format "%-22s %d" touched_nets [llength $touched]]
+  puts $report [format "%-22s %d" changed_cells [llength $changed]]
+  puts $report [format "%-22s %d" extra_nets [llength $extra]]
+  puts $report [format "%-22s %d" rerouted_nets $destroyed]
   puts $report [format "%-22s %d" drc_violations $drc_count]
   puts $report [format "%-22s %s" unrouted_nets [expr {[design_is_routed] ? 0 : "some"}]]
   close $report
-  report_corner_timing [file join $::env(BUILD_DIR) reports eco_timing.txt] func
-  report_clock_tree [file join $::env(BUILD_DIR) reports eco_tree.txt] {dp_clk adp_clk hclk}
-  report_timing_summary [file join $::env(BUILD_DIR) reports eco_paths.txt]
-  report_cell_summary [file join $::env(BUILD_DIR) reports eco_cells.txt]
 }
 
 # ---- Check step ----
-# Timing of one mode on the rerouted database's parasitics
-if {$step eq "check"} {
-  set eco_spef [file join $::env(BUILD_DIR) 8_eco.spef]
-  foreach corner {slow fast} {
-    read_spef -corner $corner $eco_spef
+# One mode on the round's extraction, at the slow, typical and fast corners:
+# setup and hold by clock, and the worst slew and capacitance against their
+# limits. A miss of the final margins asks for another round.
+# Worst pins of one limit at one corner, as value, limit and pin
+proc limit_worst {kind corner} {
+  set flag [dict get {slew -max_slew capacitance -max_capacitance} $kind]
+  tee -quiet -variable text [list report_check_types $flag -corner $corner -max_count 20]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit value slack]} {
+      lappend found [list $value $limit $pin]
+    }
   }
-  set parasitics extraction
-  set mode $::env(ECO_MODE)
-  read_flow_constraints constraints/maribor_hdc_$mode.sdc
-  report_corner_timing [file join $::env(BUILD_DIR) reports eco_${mode}_timing.txt] $mode
-  report_timing_summary [file join $::env(BUILD_DIR) reports eco_${mode}_paths.txt]
+  if {![llength $found]} {
+    error "no $kind check read at the $corner corner"
+  }
+  lindex [lsort -real -decreasing -index 0 [lmap entry $found {
+    linsert $entry 0 [expr {[lindex $entry 0] / [lindex $entry 1]}]
+  }]] 0
 }
 
-if {$step in {func shift}} {
-  save_stage $eco_out
+if {$step eq "check"} {
+  set mode $::env(ECO_MODE)
+  read_eco_spef [file join $::env(BUILD_DIR) $::env(ECO_SPEF)] {slow typical fast}
+  read_constraints constraints/maribor_hdc_$mode.sdc
+  set table [file join $reports eco_r${round}_check_${mode}.txt]
+  set report [open $table w]
+  puts $report "mode $mode, round $round, parasitics from $::parasitics (ps)"
+  puts $report [format "%-8s %-9s %10s %10s" corner clock setup_wns hold_wns]
+  set misses {}
+  foreach corner {slow typical fast} {
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      lassign [corner_slack $name $corner max] setup
+      lassign [corner_slack $name $corner min] hold
+      puts $report [format "%-8s %-9s %10s %10s" $corner $name $setup $hold]
+      if {$setup ne "-" && $setup < $final_setup_ps} {
+        lappend misses "setup $name $corner $setup"
+      }
+      if {$hold ne "-" && $hold < $final_hold_ps} {
+        lappend misses "hold $name $corner $hold"
+      }
+    }
+  }
+  puts $report ""
+  puts $report [format "%-8s %-12s %9s %9s  %s" corner limit worst limit pin]
+  foreach corner {slow typical fast} {
+    foreach kind {slew capacitance} {
+      lassign [limit_worst $kind $corner] ratio value limit pin
+      puts $report [format "%-8s %-12s %9.1f %9.1f  %s" $corner $kind $value $limit $pin]
+      if {$ratio > 1.0 - $final_slew_pct / 100.0} {
+        lappend misses "$kind $corner $value of $limit at $pin"
+      }
+    }
+  }
+  puts $report ""
+  puts $report "misses of the final margins: [llength $misses]"
+  foreach miss $misses {
+    puts $report "  $miss"
+  }
+  close $report
+  set handle [open [file join $::env(BUILD_DIR) eco_r${round}_misses_${mode}.txt] w]
+  puts -nonewline $handle [join $misses \n]
+  close $handle
+}
+
+# ---- Pin access step ----
+# The nets of the instance whose pin had no access point, and of the cells
+# beside it, join the route step's list.
+if {$step eq "pin_nets"} {
+  set block [ord::get_db_block]
+  set inst_name [file dirname $::env(ECO_PIN)]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  set handle [open $::env(ECO_EXTRA) a]
+  foreach neighbour [row_neighbours [list [$inst getName]]] {
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        puts $handle [$net getName]
+      }
+    }
+  }
+  close $handle
 }

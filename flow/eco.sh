@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# ============================================================================
+# eco.sh : rounds of the routed ECO, from 7_route to 8_eco
+# ============================================================================
+
+set -eu -o pipefail
+build=$BUILD_DIR
+openroad="openroad -no_init -exit"
+rounds=2
+
+run() {
+  local log=$1
+  shift
+  env "$@" $openroad flow/eco.tcl 2>&1 | tee "$build/logs/$log.log"
+}
+
+odb=7_route.odb
+spef=7_route.spef
+rm -f "$build"/eco_r*_nets.txt "$build"/eco_r*_cells.txt "$build"/eco_r*_misses_*.txt "$build"/reports/eco_r*.txt
+
+for round in $(seq 1 $rounds); do
+
+  # ---- Repairs, one mode a session ----
+  run 8_eco_r${round}_func    ECO_STEP=repair ECO_ROUND=$round ECO_MODE=func    ECO_SPEF=$spef \
+    ECO_IN=$odb                ECO_OUT=8_r${round}_1.odb
+  run 8_eco_r${round}_shift   ECO_STEP=repair ECO_ROUND=$round ECO_MODE=shift   ECO_SPEF=$spef \
+    ECO_IN=8_r${round}_1.odb   ECO_OUT=8_r${round}_2.odb
+  run 8_eco_r${round}_capture ECO_STEP=repair ECO_ROUND=$round ECO_MODE=capture ECO_SPEF=$spef \
+    ECO_IN=8_r${round}_2.odb   ECO_OUT=8_r${round}_3.odb
+
+  # ---- Route ----
+  # A pin left without an access point names its nets for one more try.
+  extra=$build/eco_r${round}_extra.txt
+  : > "$extra"
+  for attempt in 1 2 3; do
+    if run 8_eco_r${round}_route ECO_STEP=route ECO_ROUND=$round ECO_EXTRA=$extra \
+         ECO_IN=8_r${round}_3.odb ECO_OUT=8_r${round}.odb; then
+      break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+            "$build/logs/8_eco_r${round}_route.log" | head -1)
+    if [ -z "$pin" ] || [ "$attempt" -eq 3 ]; then
+      echo "eco: round $round routing failed"
+      exit 1
+    fi
+    echo "eco: $pin had no access point, its nets are rerouted too"
+    echo "$pin" >> "$build/eco_r${round}_access_pins.txt"
+    ECO_STEP=pin_nets ECO_ROUND=$round ECO_PIN="$pin" ECO_EXTRA=$extra \
+      ECO_IN=8_r${round}_3.odb ECO_OUT=8_r${round}_3.odb $openroad flow/eco.tcl
+  done
+
+  # ---- Check in every mode ----
+  for mode in func shift capture; do
+    run 8_eco_r${round}_check_$mode ECO_STEP=check ECO_ROUND=$round ECO_MODE=$mode \
+      ECO_SPEF=8_r${round}.spef ECO_IN=8_r${round}.odb ECO_OUT=8_r${round}.odb
+  done
+  odb=8_r${round}.odb
+  spef=8_r${round}.spef
+  if ! cat "$build"/eco_r${round}_misses_*.txt | grep -q .; then
+    break
+  fi
+  echo "eco: round $round left misses of the final margins:"
+  cat "$build"/eco_r${round}_misses_*.txt
+done
+
+cp "$build/$odb" "$build/8_eco.odb"
+cp "$build/$spef" "$build/8_eco.spef"
+echo "eco: $odb is the ECO's result"
