@@ -36,8 +36,8 @@ switch $::env(FAULT) {
   }
   floorplan {
     # A capture macro turned, a covariance macro pulled off the east edge,
-    # the blockages between the covariance macros removed, and a west pin
-    # moved to the north edge
+    # the blockages between the covariance macros removed, a west pin
+    # moved to the north edge and the outline grown
     set turned [lindex [macros_of fakeregfile_128x64] 1]
     $turned setPlacementStatus PLACED
     $turned setOrient R0
@@ -58,6 +58,11 @@ switch $::env(FAULT) {
     set width  [expr {round(0.024 * $dbu)}]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] \
       $x [expr {[$die yMax] - $length}] [expr {$x + $width}] [$die yMax]
+
+    # The outline grown by one site to the east
+    set grown [odb::Rect]
+    $grown init 0 0 [expr {[$die xMax] + round(0.054 * $dbu)}] [$die yMax]
+    $block setDieArea $grown
   }
 }
 

@@ -20,6 +20,7 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
+DIE_UM = (168.48, 112.32)
 CHANNEL_UM = 8.0
 FLUSH_UM = 0.05
 CHAIN_LIMIT = 350
@@ -148,6 +149,9 @@ def check_outline(design, rows, findings, figures):
     die, core = design["die"], design["core"]
     width, height = um(design, die[2] - die[0]), um(design, die[3] - die[1])
     figures["die_um"] = f"{width:.3f} x {height:.3f}"
+    if abs(width - DIE_UM[0]) > 0.0005 or abs(height - DIE_UM[1]) > 0.0005:
+        findings.append(f"outline: the die is {width:.3f} x {height:.3f} um, not the frozen "
+                        f"{DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         findings.append(f"outline: the die is {width / height:.3f}:1, not {ASPECT}:1")
 
@@ -293,7 +297,7 @@ def check_settings(findings, figures):
         if values.get(key) not in SIGNAL_LAYERS:
             findings.append(f"settings: {key} is {values.get(key, 'unset')}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
     floorplan = (ROOT / "flow/floorplan.tcl").read_text()
-    for name, wanted in (("utilization", UTILIZATION_PCT / 100), ("aspect", ASPECT)):
+    for name, wanted in (("die_w", DIE_UM[0]), ("die_h", DIE_UM[1])):
         found = re.search(rf"^set {name}\s+([\d.]+)", floorplan, re.M)
         if not found or float(found[1]) != wanted:
             findings.append(f"settings: floorplan.tcl sets {name} to {found[1] if found else 'nothing'}, not {wanted:g}")
@@ -315,7 +319,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("odb")
     parser.add_argument("--selftest", action="store_true",
-                        help="plant a turned macro, a moved macro, open macro gaps and a misplaced pin in a copy, and expect failures")
+                        help="plant a turned macro, a moved macro, open macro gaps, a misplaced pin and a grown outline in a copy, and expect failures")
     arguments = parser.parse_args()
 
     if arguments.selftest:
@@ -327,7 +331,7 @@ def main():
             if run.returncode or not broken.exists():
                 sys.exit(f"check_floorplan: could not plant the faults:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
             findings, _ = check(broken)
-        expected = ["orientation:", "keep-out:", "channel:", "pin side: adc_valid"]
+        expected = ["orientation:", "keep-out:", "channel:", "pin side: adc_valid", "outline:"]
         missed = [word for word in expected if not any(finding.startswith(word) for finding in findings)]
         for finding in findings:
             print(f"planted  {finding}")
