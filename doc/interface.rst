@@ -297,6 +297,17 @@ The test pins select the mode as follows.
      - the selected domain gets two pulses of its own clock, starting 16
        cycles after scan_en is seen low, and the rest capture on scan_clk
 
+The block has 36 scan_in and scan_out pairs. Pairs 0 to 22 carry the 23
+chains of the frozen RTL (11 on dp_clk, 11 on adp_clk and one on hclk, each
+of at most 350 flops). Pairs 23 to 35 are spare, so scan_in[23] to
+scan_in[35] are not read and scan_out[23] to scan_out[35] are tied low. The
+count was fixed with the port list before the first synthesis, for up to
+11,550 scan flops in chains of at most 350, and is kept in this release, so
+that the south pin placement and the abstract stay as they were frozen with
+the RTL. The spare pairs cost 26 pins and 13 tie cells in each instance.
+Sizing the ports to the 23 chains is an RTL change, and it is not made in
+this release.
+
 4 Registers
 ===========
 

@@ -39,60 +39,107 @@ proc read_model {path} {
   return $model
 }
 
-set slow [read_model $::env(VIEW_LIB_SLOW)]
-set fast [read_model $::env(VIEW_LIB_FAST)]
+set models [dict create]
+foreach {name variable} {slow VIEW_LIB_SLOW fast VIEW_LIB_FAST slow_early VIEW_LIB_SLOW_EARLY fast_early VIEW_LIB_FAST_EARLY} {
+  dict set models $name [read_model $::env($variable)]
+}
+set slow [dict get $models slow]
+set fast [dict get $models fast]
 set failures {}
 
-if {[dict get $slow area] eq "" || [dict get $slow area] != [dict get $fast area]} {
-  lappend failures "cell area [dict get $slow area] slow against [dict get $fast area] fast"
+dict for {name model} $models {
+  if {[dict get $model area] eq "" || [dict get $model area] != [dict get $slow area]} {
+    lappend failures "cell area [dict get $model area] in the $name model, [dict get $slow area] in the slow one"
+  }
 }
 if {![dict size [dict get $slow arcs]]} {
   lappend failures "no delay arc in the slow model"
 }
 
 # ---- Delays ----
-# Every delay of the fast model must lie below the slow model's.
-set slower 0
+# Every delay of a fast model must lie below the slow model's.
 set values 0
-dict for {arc delays} [dict get $slow arcs] {
-  if {![dict exists $fast arcs $arc]} {
-    lappend failures "arc $arc missing from the fast model"
-    continue
+foreach {slow_model fast_model} {slow fast slow_early fast_early} {
+  set slower 0
+  set count 0
+  dict for {arc delays} [dict get $models $slow_model arcs] {
+    if {![dict exists $models $fast_model arcs $arc]} {
+      lappend failures "arc $arc missing from the $fast_model model"
+      continue
+    }
+    foreach slow_delay $delays fast_delay [dict get $models $fast_model arcs $arc] {
+      incr count
+      if {$fast_delay eq "" || $slow_delay eq "" || $fast_delay >= $slow_delay} {
+        incr slower
+      }
+    }
   }
-  foreach slow_delay $delays fast_delay [dict get $fast arcs $arc] {
-    incr values
-    if {$fast_delay eq "" || $slow_delay eq "" || $fast_delay >= $slow_delay} {
-      incr slower
+  if {[dict size [dict get $models $fast_model arcs]] != [dict size [dict get $models $slow_model arcs]]} {
+    lappend failures "[dict size [dict get $models $fast_model arcs]] delay tables in the $fast_model model, [dict size [dict get $models $slow_model arcs]] in the $slow_model one"
+  }
+  if {$slower} {
+    lappend failures "$slower of $count $fast_model delays not below the $slow_model ones"
+  }
+  incr values $count
+}
+
+# ---- Early models ----
+# An early model has its late model's arcs and checks. Its output tables
+# lie at or below the late ones, and every other value is the same.
+set output_kinds {rising_edge combinational}
+set later 0
+set outputs 0
+foreach corner {slow fast} {
+  set late  [dict get $models $corner]
+  set early [dict get $models ${corner}_early]
+  foreach group {arcs checks} {
+    if {[lsort [dict keys [dict get $late $group]]] ne [lsort [dict keys [dict get $early $group]]]} {
+      lappend failures "the ${corner}_early model's $group differ in their pins or arcs from the $corner model's"
+      continue
+    }
+    dict for {key late_values} [dict get $late $group] {
+      set early_values [dict get $early $group $key]
+      if {$group eq "arcs" && [lindex $key 2] in $output_kinds} {
+        foreach late_value $late_values early_value $early_values {
+          incr outputs
+          if {$early_value > $late_value} {
+            incr later
+          }
+        }
+      } elseif {$early_values ne $late_values} {
+        lappend failures "${corner}_early: $group $key is $early_values, $late_values in the $corner model"
+      }
     }
   }
 }
-if {[dict size [dict get $fast arcs]] != [dict size [dict get $slow arcs]]} {
-  lappend failures "[dict size [dict get $fast arcs]] delay tables in the fast model, [dict size [dict get $slow arcs]] in the slow one"
-}
-if {$slower} {
-  lappend failures "$slower of $values fast delays not below the slow ones"
+if {$later} {
+  lappend failures "$later of $outputs early output delays above the late ones"
 }
 
 # ---- Record ----
-puts [format "%-26s %12s %12s" "" slow fast]
-puts [format "%-26s %12s %12s" "cell area (um2)" [dict get $slow area] [dict get $fast area]]
-puts [format "%-26s %12d %12d" "delay tables" [dict size [dict get $slow arcs]] [dict size [dict get $fast arcs]]]
+puts [format "%-32s %12s %12s %12s %12s" "" slow fast slow_early fast_early]
+puts [format "%-32s %12s %12s %12s %12s" "cell area (um2)" {*}[lmap name [dict keys $models] { dict get $models $name area }]]
+puts [format "%-32s %12d %12d %12d %12d" "delay tables" {*}[lmap name [dict keys $models] { dict size [dict get $models $name arcs] }]]
 set sample [split $::env(VIEW_SAMPLE_ARC) /]
 foreach table {cell_rise cell_fall} {
   set arc [list {*}$sample rising_edge $table]
-  if {![dict exists $slow arcs $arc] || ![dict exists $fast arcs $arc]} {
-    lappend failures "no $table arc from [lindex $sample 1] to [lindex $sample 0]"
-    continue
+  set row {}
+  dict for {name model} $models {
+    if {![dict exists $model arcs $arc]} {
+      lappend failures "no $table arc from [lindex $sample 1] to [lindex $sample 0] in the $name model"
+      lappend row -
+      continue
+    }
+    lappend row [format %.1f [lindex [dict get $model arcs $arc] 0]]
   }
-  puts [format "%-26s %12.1f %12.1f" "[lindex $sample 1] to [lindex $sample 0] $table" \
-          [lindex [dict get $slow arcs $arc] 0] [lindex [dict get $fast arcs $arc] 0]]
+  puts [format "%-32s %12s %12s %12s %12s" "[lindex $sample 1] to [lindex $sample 0] $table" {*}$row]
 }
 puts "Delays in ps at the least load of each table."
 
 # ---- Port arcs against the block ----
-# Each corner's model must give the port timing that the routed block shows
-# in a session of its own, within the tolerance. The model has one clock to
-# output arc, the late one, so the early arrival is only recorded.
+# Each corner's models must give the port timing that the routed block shows
+# in a session of its own, within the tolerance: the late model the latest
+# arrival at each output and the early model the earliest.
 set tolerance $::env(VIEW_TOLERANCE)
 
 proc at_load {index values load} {
@@ -109,16 +156,32 @@ proc at_load {index values load} {
   expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
 }
 
-set kinds [dict create setup setup_rising hold hold_rising clock_to_output rising_edge clock_to_output_min rising_edge]
-set tables [dict create \
-  setup,rise rise_constraint setup,fall fall_constraint \
-  hold,rise rise_constraint hold,fall fall_constraint \
-  clock_to_output,rise cell_rise clock_to_output,fall cell_fall \
-  clock_to_output_min,rise cell_rise clock_to_output_min,fall cell_fall]
+# Block arc: model, timing type, table of each edge, and the name in the record
+set arcs {
+  setup               late  setup_rising  rise_constraint fall_constraint "setup"
+  hold                early hold_rising   rise_constraint fall_constraint "hold"
+  clock_to_output     late  rising_edge   cell_rise       cell_fall       "late clock to output"
+  clock_to_output_min early rising_edge   cell_rise       cell_fall       "early clock to output"
+  combinational       late  combinational cell_rise       cell_fall       "late reset arc"
+  combinational_min   early combinational cell_rise       cell_fall       "early reset arc"
+}
+set kinds [dict create]
+foreach {arc timing kind rise fall label} $arcs {
+  dict set kinds $arc [list $timing $kind $rise $fall $label]
+}
 set worst    [dict create]
 set compared [dict create]
+set unmatched [dict create]
 
-foreach {corner model ports} [list slow $slow $::env(VIEW_PORTS_SLOW) fast $fast $::env(VIEW_PORTS_FAST)] {
+foreach {corner ports} [list slow $::env(VIEW_PORTS_SLOW) fast $::env(VIEW_PORTS_FAST)] {
+  foreach timing {late early} {
+    set name [expr {$timing eq "late" ? $corner : "${corner}_early"}]
+    dict for {key table} [dict get $models $name arcs] {
+      if {[lindex $key 2] in $output_kinds} {
+        dict set unmatched [list $name {*}$key] 1
+      }
+    }
+  }
   set handle [open $ports]
   set header [gets $handle]
   if {![regexp {^# corner (\S+) load_ff (\S+)} $header -> measured load] || $measured ne $corner} {
@@ -131,47 +194,55 @@ foreach {corner model ports} [list slow $slow $::env(VIEW_PORTS_SLOW) fast $fast
     if {$port eq "port" || $port eq ""} {
       continue
     }
-    set key [list $port $clock [dict get $kinds $arc] [dict get $tables $arc,$edge]]
+    if {![dict exists $kinds $arc]} {
+      lappend failures "$ports: unknown arc $arc"
+      continue
+    }
+    lassign [dict get $kinds $arc] timing kind rise fall label
+    set name  [expr {$timing eq "late" ? $corner : "${corner}_early"}]
+    set model [dict get $models $name]
+    set key   [list $port $clock $kind [expr {$edge eq "rise" ? $rise : $fall}]]
     set group [expr {[string match *_constraint [lindex $key 3]] ? "checks" : "arcs"}]
     set found [dict exists $model $group $key]
     if {$value eq "none"} {
       if {$found} {
-        lappend failures "$corner: the model has $arc $edge at $port on $clock, the block has no such path"
+        lappend failures "$corner: the $name model has $arc $edge at $port on $clock, the block has no such path"
       }
       continue
     }
     if {!$found} {
-      lappend failures "$corner: no $arc $edge arc at $port on $clock in the model"
+      lappend failures "$corner: no $arc $edge arc at $port on $clock in the $name model"
       continue
     }
-    set table  [dict get $model $group $key]
-    set index  [expr {$group eq "arcs" ? [dict get $model index $key] : {}}]
+    dict unset unmatched [list $name {*}$key]
+    set table [dict get $model $group $key]
+    set index [expr {$group eq "arcs" ? [dict get $model index $key] : {}}]
     set difference [expr {[at_load $index $table $load] - $value}]
-    set entry [list $corner $arc]
-    if {$arc eq "clock_to_output_min"} {
-      set entry [list $corner "early output [expr {[string match cor_* $port] ? "east" : "north"}]"]
-    }
+    set entry [list $corner $label]
     dict incr compared $entry
     if {![dict exists $worst $entry] || abs($difference) > abs([lindex [dict get $worst $entry] 0])} {
       dict set worst $entry [list $difference "$port $edge"]
     }
-    if {$arc ne "clock_to_output_min" && abs($difference) > $tolerance} {
-      lappend failures [format "%s: %s %s at %s on %s is %.2f ps in the model, %.2f ps in the block" \
-                          $corner $arc $edge $port $clock [expr {$value + $difference}] $value]
+    if {abs($difference) > $tolerance} {
+      lappend failures [format "%s: %s %s at %s on %s is %.2f ps in the %s model, %.2f ps in the block" \
+                          $corner $arc $edge $port $clock [expr {$value + $difference}] $name $value]
     }
   }
   close $handle
 }
+dict for {key unused} $unmatched {
+  lassign $key name pin related kind table
+  lappend failures "$name: the $kind $table arc from $related to $pin has no value from the block"
+}
 
 puts ""
-puts [format "%-6s %-20s %6s %12s  %s" corner arc values worst_ps port]
+puts [format "%-6s %-22s %6s %12s  %s" corner arc values worst_ps port]
 dict for {entry record} $worst {
-  lassign $entry corner arc
+  lassign $entry corner label
   lassign $record difference where
-  puts [format "%-6s %-20s %6d %12.2f  %s" $corner $arc [dict get $compared $entry] $difference $where]
+  puts [format "%-6s %-22s %6d %12.2f  %s" $corner $label [dict get $compared $entry] $difference $where]
 }
-puts "Model less block in ps, outputs at $load fF. The tolerance of $tolerance ps holds for every arc but the"
-puts "early outputs, where the model's late clock to output stands against the block's earliest arrival."
+puts "Model less block in ps, outputs at $load fF, tolerance $tolerance ps."
 
 if {[llength $failures]} {
   foreach failure $failures {
@@ -179,4 +250,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "PASS $values fast delays below the slow ones, every port arc within $tolerance ps of the block"
+puts "PASS $values fast delays below the slow ones, early outputs at or below the late ones, every port arc within $tolerance ps of the block"

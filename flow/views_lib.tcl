@@ -57,16 +57,20 @@ suppress_message STA 1010
 report_worst_slack -max
 
 # ---- Model ----
-set lib $::env(VIEW_LIB)
+# ---- Model ----
+set lib   $::env(VIEW_LIB)
+set early $::env(VIEW_LIB_EARLY)
 write_timing_model -scene $corner -library_name maribor_hdc_$corner -cell_name maribor_hdc $lib.tmp
 
-# ---- Clock to output ----
+# ---- Output arcs ----
 # write_timing_model builds each clock-to-output table from the output
 # driver's own table and leaves out the wire to the port, whose delay grows
 # with the load. In run R09 an output with a long wire came out 14 ps early
-# at the slow corner. Every such table is therefore measured on the routed
-# block at each load of its axis, the delay as the latest arrival from the
-# related clock and the transition as the slew at the port.
+# at the slow corner. It also writes one table for both analyses, so a top
+# would check hold at the outputs against the latest arrival.
+# Every clock-to-output and combinational table is therefore measured on
+# the routed block at each load of its axis. The model takes the latest
+# arrival and the early model, which a top reads for hold, the earliest.
 set handle [open $lib.tmp]
 set lines [split [read $handle] \n]
 close $handle
@@ -81,66 +85,60 @@ foreach line $lines {
   regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
   regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
-  if {$kind eq "rising_edge" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-    dict set tables [list $pin $related $table] [split [string map {" " ""} $index] ,]
+  if {$kind in {rising_edge combinational} && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    dict set tables [list $pin $related $kind $table] [split [string map {" " ""} $index] ,]
   }
 }
 
-set outputs [dict create]
-set loads   {}
+set arcs  [dict create]
+set loads {}
 dict for {key index} $tables {
-  lassign $key pin related
-  dict set outputs $pin $related
+  lassign $key pin related kind
+  dict set arcs [list $pin $related $kind] {}
   lappend loads {*}$index
 }
-dict for {pin related} $outputs {
-  set_output_delay 0 -add_delay -clock [get_clocks $related] [get_ports $pin]
+
+# Every path from hresetn is false for hold in the functional constraints,
+# so the exception is lifted to find the earliest reset arc.
+set inputs {}
+dict for {arc unused} $arcs {
+  lassign $arc pin related kind
+  if {$kind eq "rising_edge"} {
+    set_output_delay 0 -add_delay -clock [get_clocks $related] [get_ports $pin]
+  } elseif {$related ni $inputs} {
+    unset_path_exceptions -hold -from [get_ports $related]
+    lappend inputs $related
+  }
 }
 
+proc arrival {pin related kind edge delay} {
+  if {$kind eq "rising_edge"} {
+    set start [list -from [get_clocks $related] -path_group $related]
+  } else {
+    set start [list -from [get_ports $related] -unconstrained]
+  }
+  set ends [find_timing_paths {*}$start -${edge}_to [get_ports $pin] -path_delay $delay \
+              -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "no $delay path from $related to $edge at $pin"
+  }
+  expr {[[lindex $ends 0] data_arrival_time] * 1e12}
+}
+
+set outputs [lsort -unique [lmap arc [dict keys $arcs] { lindex $arc 0 }]]
 set measured [dict create]
 foreach load [lsort -real -unique $loads] {
-  set_load $load [get_ports [dict keys $outputs]]
-  dict for {pin related} $outputs {
+  set_load $load [get_ports $outputs]
+  dict for {arc unused} $arcs {
+    lassign $arc pin related kind
     foreach edge {rise fall} {
-      set ends [find_timing_paths -from [get_clocks $related] -${edge}_to [get_ports $pin] -path_delay max \
-                  -path_group $related -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $ends]} {
-        error "no path from $related to $edge at $pin"
+      foreach delay {max min} {
+        dict set measured [list {*}$arc cell_$edge $load $delay] [arrival $pin $related $kind $edge $delay]
+        dict set measured [list {*}$arc ${edge}_transition $load $delay] [get_property [get_ports $pin] slew_${delay}_$edge]
       }
-      dict set measured [list $pin $related cell_$edge $load] [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
-      dict set measured [list $pin $related ${edge}_transition $load] [get_property [get_ports $pin] slew_max_$edge]
     }
   }
 }
-
-set pin ""
-set related ""
-set kind ""
-set table ""
-set replaced 0
-set edited {}
-foreach line $lines {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-  regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
-  regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind
-  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
-  if {$kind eq "rising_edge" && [dict exists $tables [list $pin $related $table]]
-      && [regexp {^(\s*values\(")[^"]+("\);.*)$} $line -> head tail]} {
-    set values [lmap load [dict get $tables [list $pin $related $table]] {
-      format %.5f [dict get $measured [list $pin $related $table $load]]
-    }]
-    set line "$head[join $values {,}]$tail"
-    incr replaced
-  }
-  lappend edited $line
-}
-if {$replaced != [dict size $tables]} {
-  error "$lib.tmp: $replaced of [dict size $tables] clock-to-output tables replaced"
-}
-set handle [open $lib.tmp w]
-puts -nonewline $handle [join $edited \n]
-close $handle
-puts "clock-to-output tables measured on the block: $replaced"
 
 # ---- Area and supplies ----
 # The model gives the sum of the instance areas. The top's area reports count
@@ -149,30 +147,75 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set area  [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
-set handle [open $lib.tmp]
-set text [read $handle]
-close $handle
-if {[regsub -all -line {^(\s*area\s*:\s*)[0-9.]+\s*;?\s*$} $text "\\1$area;" text] != 1} {
-  error "$lib.tmp: not exactly one area line"
-}
-puts "model area set to the die's $area um2"
 
-# The model writes VDD and VSS as plain inputs. They become supply pins, as
-# in the kit's cells, so that they pair with the abstract's supply pins.
-if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
-  error "$lib.tmp: no nominal voltage"
-}
-regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);" text
-foreach {pin type} {VDD primary_power VSS primary_ground} {
-  set plain "pin\\(\"$pin\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
-  set supply "pg_pin(\"$pin\") {\n      pg_type : $type;\n      voltage_name : \"$pin\";\n    }"
-  if {[regsub $plain $text $supply text] != 1} {
-    error "$lib.tmp: no plain input pin $pin"
+# ---- Late and early models ----
+# Both carry the same pins, arcs and checks, and differ only in the name of
+# the library and in the measured tables.
+# Output pins get no capacitance. The tool gives each the wire capacitance
+# of its port net (up to 18 fF at cor_sample0 and cor_sample1), which a top
+# adds to the load of the pin's own arcs, and the measured tables already
+# hold that wire.
+foreach {path delay library} [list $lib max maribor_hdc_$corner $early min maribor_hdc_${corner}_early] {
+  set pin ""
+  set direction ""
+  set related ""
+  set kind ""
+  set table ""
+  set replaced 0
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+    }
+    regexp {^\s*direction\s*:\s*(\w+)} $line -> direction
+    if {$direction eq "output"} {
+      regsub {^(\s*capacitance\s*:\s*)[0-9.]+} $line {\10.0000} line
+    }
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+    regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
+    set key [list $pin $related $kind $table]
+    if {[dict exists $tables $key] && [regexp {^(\s*values\(")[^"]+("\);.*)$} $line -> head tail]} {
+      set values [lmap load [dict get $tables $key] {
+        format %.5f [dict get $measured [list {*}$key $load $delay]]
+      }]
+      set line "$head[join $values {,}]$tail"
+      incr replaced
+    }
+    lappend edited $line
   }
-}
-puts "VDD and VSS written as supply pins at $voltage V"
+  if {$replaced != [dict size $tables]} {
+    error "$path: $replaced of [dict size $tables] output tables replaced"
+  }
+  puts "$library: [dict size $arcs] output arcs, $replaced tables measured on the block ($delay)"
+  set text [join $edited \n]
 
-set handle [open $lib.tmp w]
-puts -nonewline $handle $text
-close $handle
+  if {[regsub -line "^library \\(maribor_hdc_$corner\\)" $text "library ($library)" text] != 1} {
+    error "$path: no library maribor_hdc_$corner"
+  }
+  if {[regsub -all -line {^(\s*area\s*:\s*)[0-9.]+\s*;?\s*$} $text "\\1$area;" text] != 1} {
+    error "$path: not exactly one area line"
+  }
+
+  # The model writes VDD and VSS as plain inputs. They become supply pins, as
+  # in the kit's cells, so that they pair with the abstract's supply pins.
+  if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage]} {
+    error "$path: no nominal voltage"
+  }
+  regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);" text
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set plain "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set pg "pg_pin(\"$supply\") {\n      pg_type : $type;\n      voltage_name : \"$supply\";\n    }"
+    if {[regsub $plain $text $pg text] != 1} {
+      error "$path: no plain input pin $supply"
+    }
+  }
+
+  set handle [open $path.tmp w]
+  puts -nonewline $handle $text
+  close $handle
+}
+puts "model area set to the die's $area um2, VDD and VSS written as supply pins at $voltage V"
+
 file rename -force $lib.tmp $lib
+file rename -force $early.tmp $early

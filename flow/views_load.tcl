@@ -13,8 +13,8 @@ foreach path $::env(ADDITIONAL_LEFS) {
 read_lef $::env(VIEW_LEF)
 
 # ---- Timing views ----
-# One corner a session, the kit's cells with the block's model of that
-# corner
+# One corner a session, the kit's cells with the block's late model for
+# setup and early model for hold
 set corner $::env(VIEW_CORNER)
 set files [dict create \
   slow $::env(LIB_FILES) \
@@ -27,17 +27,15 @@ define_corners $corner
 foreach path [dict get $files $corner] {
   read_liberty -corner $corner [mended_liberty $path]
 }
-read_liberty -corner $corner $::env(VIEW_LIB)
+read_liberty -corner $corner -max $::env(VIEW_LIB)
+read_liberty -corner $corner -min $::env(VIEW_LIB_EARLY)
 
-# ---- Netlist and constraints ----
+# ---- Netlist ----
 read_verilog $::env(VIEW_NETLIST)
 link_design maribor_hdc
 
-set ::clock_tree_built 1
-read_constraints $::env(VIEW_MODE_SDC)
-
-# ---- Ports of the three views ----
-# The abstract, the timing model and the netlist must name the same
+# ---- Ports of the views ----
+# The abstract, the timing models and the netlist must name the same
 # signal ports with the same directions. The supply pins are the abstract's
 # alone.
 set failures {}
@@ -57,20 +55,23 @@ foreach port [get_ports *] {
   dict set netlist [get_full_name $port] [get_property $port direction]
 }
 
-set model [dict create]
-foreach pin [get_lib_pins -of_objects [get_lib_cells maribor_hdc_$corner/maribor_hdc]] {
-  if {[get_property $pin direction] ni {power ground}} {
-    dict set model [get_name $pin] [get_property $pin direction]
+set views [dict create abstract $abstract]
+foreach {view library} [list "$corner model" maribor_hdc_$corner "$corner early model" maribor_hdc_${corner}_early] {
+  set model [dict create]
+  foreach pin [get_lib_pins -of_objects [get_lib_cells $library/maribor_hdc]] {
+    if {[get_property $pin direction] ni {power ground}} {
+      dict set model [get_name $pin] [get_property $pin direction]
+    }
   }
-}
 
-# The model lists each bus as well as its bits.
-foreach name [dict keys $model] {
-  if {[llength [lsearch -all -glob [dict keys $model] "${name}\\\[*"]]} {
-    dict unset model $name
+  # The model lists each bus as well as its bits.
+  foreach name [dict keys $model] {
+    if {[llength [lsearch -all -glob [dict keys $model] "${name}\\\[*"]]} {
+      dict unset model $name
+    }
   }
+  dict set views $view $model
 }
-set views [dict create abstract $abstract "$corner model" $model]
 
 dict for {view ports} $views {
   dict for {name direction} $netlist {
@@ -87,16 +88,24 @@ dict for {view ports} $views {
   }
 }
 
-# ---- Record ----
-puts [format "%-10s %s" mode $::env(VIEW_MODE_SDC)]
-puts [format "%-10s %s" model $::env(VIEW_LIB)]
-puts [format "%-10s %d signal ports in each view" ports [dict size $netlist]]
-puts [format "%-10s %s" clocks [lmap clock [all_clocks] { get_full_name $clock }]]
-puts [format "%-10s %d instances" netlist [llength [get_cells *]]]
+# ---- Constraints ----
+# A port in the wrong direction would stop the constraints with another
+# message, so the ports are judged first.
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
   }
   exit 1
 }
-puts "PASS the abstract, the $corner model, the netlist and the constraints load together"
+
+set ::clock_tree_built 1
+read_constraints $::env(VIEW_MODE_SDC)
+
+# ---- Record ----
+puts [format "%-10s %s" mode $::env(VIEW_MODE_SDC)]
+puts [format "%-10s %s" model $::env(VIEW_LIB)]
+puts [format "%-10s %s" early $::env(VIEW_LIB_EARLY)]
+puts [format "%-10s %d signal ports in each view" ports [dict size $netlist]]
+puts [format "%-10s %s" clocks [lmap clock [all_clocks] { get_full_name $clock }]]
+puts [format "%-10s %d instances" netlist [llength [get_cells *]]]
+puts "PASS the abstract, the $corner models, the netlist and the constraints load together"

@@ -103,5 +103,27 @@ foreach {direction clock ports} $interfaces {
     }
   }
 }
+
+# ---- Reset arcs ----
+# hresetn reaches hreadyout and hresp through gates alone. Its paths are
+# false for hold in the functional constraints, so that exception is lifted
+# to find the earliest arrival.
+unset_path_exceptions -hold -from [get_ports hresetn]
+foreach port [get_ports {hreadyout hresp}] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach {arc delay} {combinational max combinational_min min} {
+      set ends [find_timing_paths -from [get_ports hresetn] -${edge}_to $port -path_delay $delay -unconstrained \
+                  -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        puts $report [format "%-20s %-8s %-5s %-20s %10s" $name hresetn $edge $arc none]
+        continue
+      }
+      set value [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+      puts $report [format "%-20s %-8s %-5s %-20s %10.2f  %s" $name hresetn $edge $arc $value hresetn]
+    }
+  }
+}
+
 close $report
 file rename -force $::env(VIEW_PORTS).tmp $::env(VIEW_PORTS)
