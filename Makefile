@@ -36,7 +36,7 @@ OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
-.PHONY: synth floorplan scan place cts-trial stitch cts grt route eco final gds signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan place cts-trial stitch cts grt route eco final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
 .PHONY: ci-bench ci-coverage ci-mutants ci-early ci-floorplan ci-selftest
 
 synth:      $(BUILD)/1_synth.v
@@ -258,7 +258,13 @@ OWN_CHECKS   := check-floorplan scan-sim-final pulse-sim reset-sim check-scan-en
 scan-sim-final: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$<
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.odb
+# Clock tree, cells and functional timing of the final database
+final-reports: $(BUILD)/reports/final_tree.txt
+
+$(BUILD)/reports/final_tree.txt: $(BUILD)/final.odb flow/final_report.tcl
+	$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/final_report.log
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/reports/final_tree.txt
 	mkdir -p $(BUILD)/checks
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/checks/$$check.log 2>&1; then status=pass; else status=FAIL; fi; \

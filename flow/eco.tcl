@@ -28,6 +28,7 @@ set hold_margin_ps    [dict create func 5 capture 5 shift 10]
 set final_setup_ps    3
 set final_hold_ps     2
 set final_slew_pct    2
+set clock_pin_slew_ps 60
 
 # ---- Views ----
 # The typical corner joins the flow's two for the check, since sign-off
@@ -276,6 +277,42 @@ proc size_scan_clk_buffer {} {
   return $sized
 }
 
+# A clock net whose route detours leaves its far sinks with a slow edge
+# (160 ps at one flop of run R10's first ECO, against 20 to 40 ps at the
+# other sinks of its buffer), which the tree builder never sees. A clock pin
+# over the limit whose edge is more than 20 ps slower than its driver's is
+# such a sink, and its net joins the touched list, so the route step routes
+# it again.
+proc slow_clock_nets {} {
+  set nets [dict create]
+  foreach clock {dp_clk adp_clk hclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew <= $::clock_pin_slew_ps} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      if {$driver ne "" && $slew - [get_property $driver slew_max] > 20.0} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  set handle [open $::net_list a]
+  foreach name [dict keys $nets] {
+    puts $handle $name
+  }
+  close $handle
+  dict keys $nets
+}
+
+# Slew of a pin at one corner, the slower of its two edges
+proc corner_slew {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [sta::find_scene $corner]
+  expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}
+}
+
 # ---- Repair step ----
 # The first functional round also trims the controllers' padding and sizes
 # the scan_clk port buffer. Slew and capacitance are repaired in func only,
@@ -292,6 +329,9 @@ if {$step eq "repair"} {
     report_clock_tree [file join $reports eco_tree_trimmed.txt] {dp_clk adp_clk hclk}
   }
   if {$mode eq "func"} {
+    foreach name [slow_clock_nets] {
+      lappend notes "clock net $name rerouted for its sink slew"
+    }
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
   }
@@ -468,6 +508,22 @@ if {$step eq "check"} {
         lappend misses "$kind $corner $value of $limit at $pin"
       }
     }
+  }
+  # The clock pins' slew is held to its limit at the typical corner.
+  set worst 0.0
+  set worst_pin ""
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set slew [corner_slew $pin typical]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  puts $report [format "%-8s %-12s %9.1f %9.1f  %s" typical clock_slew $worst $clock_pin_slew_ps $worst_pin]
+  if {$worst > (1.0 - $final_slew_pct / 100.0) * $clock_pin_slew_ps} {
+    lappend misses "clock_slew typical $worst of $clock_pin_slew_ps at $worst_pin"
   }
   puts $report ""
   puts $report "misses of the final margins: [llength $misses]"
