@@ -1544,6 +1544,12 @@ Total    7,265   23
 The pairs without a chain are spare, and their scan_out pins are tied low.
 Every other scan_out is gated by test_mode, so it is quiet in func mode.
 
+The functional outputs are not gated. From the first shift edge on, the
+hclk flops hold scan data, so hreadyout, hresp and hrdata carry no transfer
+until hresetn falls, and cor_* carry no sample until dp_rst_n has acted.
+After a scan test all three resets must be asserted before functional
+operation, as after power-up.
+
 9 Resets
 ========
 

@@ -184,6 +184,11 @@ module = "hdc_rls_seq"
 text   = ["default: begin"]
 reason = "state_t has seven codes in three bits, and neither the reset nor any transition gives state the eighth"
 
+[[coverage.exclude]]
+module = "hdc_rls"
+text   = ["if (fix < 0) begin", "end else if (fix > 12'sd63) begin"]
+reason = "fix = 12 - (W_p - E_p) stays in [11, 38], because n_p lies in [-1, 26] and the start values and every row keep E12 >= floor((E11 + E22 + 1) / 2), so W_p - E_p lies in [-26, 1] for every partition"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

@@ -157,6 +157,7 @@ module maribor_hdc_tb;
   real h_offset    = 0.0;
   bit  clocks_on   = 1'b0;
   bit  scan_clk_on = 1'b0;
+  bit  dp_clk_held = 1'b0;
 
   real last_dp_edge  = -10.0;
   real last_adp_edge = -10.0;
@@ -180,6 +181,8 @@ module maribor_hdc_tb;
     low  = dp_period - high;
     #(dp_offset);
     forever begin
+      if (dp_clk_held)
+        wait (!dp_clk_held);
       dp_clk = 1'b1;
       dp_rst_at_edge = dp_rst_n;
       last_dp_edge = $realtime;
@@ -249,7 +252,7 @@ module maribor_hdc_tb;
     forever begin
       real now;
       now = $realtime;
-      if (now - last_dp_edge > 0.12 && now - last_dp_edge < dp_period - 0.02 &&
+      if ((dp_clk_held || (now - last_dp_edge > 0.12 && now - last_dp_edge < dp_period - 0.02)) &&
           now - last_adp_edge > 0.02 && now - last_adp_edge < adp_period - 0.02 &&
           now - last_h_edge > 0.32 && now - last_h_edge < h_period - 0.07)
         break;
@@ -1503,7 +1506,7 @@ module maribor_hdc_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_lambda_min();
-    watchdog_us = 150.0;
+    watchdog_us = 200.0;
     load_stimulus("tone");
     load_case("lmin");
     power_up();
@@ -1512,6 +1515,22 @@ module maribor_hdc_tb;
     start_adaptation();
     follow_blocks(case_blocks, 55.0 * case_blocks);
     report_row_cycles();
+    first_row_carry();
+  endtask
+
+  // In the carry case the first row after an adp reset forms x just below a
+  // power of two, where the rounded mantissa must saturate at 2^27 - 1.
+  task automatic first_row_carry();
+    write_ctrl(CTRL_CORR);
+    settle_engine();
+    load_stimulus("carry");
+    load_case("carry");
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    read_after_reset(A_STATUS, 32'h0, 1'b0);
+    write_lambda_burst(case_lambda);
+    dp_cycles(BLOCK_CYCLES);
+    start_adaptation();
+    follow_blocks(case_blocks, 55.0 * case_blocks);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1895,6 +1914,7 @@ module maribor_hdc_tb;
     load_stimulus("tone");
     load_case("zero");
     power_up();
+    adp_reset_with_dp_stopped();
     ahb_write(A_LAMBDA, 32'(case_lambda));
     stim_mode = STIM_FILE;
     start_adaptation();
@@ -1913,6 +1933,29 @@ module maribor_hdc_tb;
     follow_blocks(1, 70.0);
     report_row_cycles();
     quiet_before_boundary();
+  endtask
+
+  // With dp_clk stopped, dp never sees the adp reset and keeps the
+  // acknowledge of the power-up load, so the resend waits for dp_clk. A
+  // second adp reset, seen by both sides, then restores the block handshake.
+  task automatic adp_reset_with_dp_stopped();
+    settle_engine();
+    dp_clk_held = 1'b1;
+    #(2.0 * dp_period);
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    read_after_reset(A_STATUS, 32'h0, 1'b0);
+    wait_us(1.0);
+    expect_read(A_STATUS, 32'h0000_0005, 32'hFFFF_0007);
+
+    clear_of_edges();
+    dp_clk_held = 1'b0;
+    settle_engine();
+    expect_read(A_STATUS, 32'h0, 32'hFFFF_0007);
+    if (shadow_now !== '0)
+      miss($sformatf("COEF reads%s after the adp reset that dp missed", coef_text(shadow_now)));
+
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    read_after_reset(A_STATUS, 32'h0, 1'b0);
   endtask
 
   // A LAMBDA write in flight ends with ERROR or OKAY, and a resend in flight
@@ -2197,7 +2240,10 @@ module maribor_hdc_tb;
     if (fakeregfile_128x64_access::reads == cap_reads)
       miss("the engine fetched no row within 1 us of a block");
 
+    // The AHB checks pause from the shift until hresetn falls, because the
+    // responder's flops hold scan data over that time and drive the bus.
     checker_on = 1'b0;
+    ahb_checks = 1'b0;
     stim_mode  = STIM_NONE;
     clear_of_edges();
     test_mode  = 1'b1;
@@ -2217,7 +2263,13 @@ module maribor_hdc_tb;
     test_mode = 1'b0;
     scan_en   = 1'b0;
     dp_cycles(4);
-    pulse_resets(1'b1, 1'b1, 1'b1);
+    fork
+      pulse_resets(1'b1, 1'b1, 1'b1);
+      begin
+        wait (!hresetn);
+        ahb_checks = 1'b1;
+      end
+    join
     flush_pending();
     checker_on = 1'b1;
     h_cycles(2);

@@ -128,6 +128,23 @@ def full_scale_stream(seed):
     return sample0, sample1
 
 
+def carry_stream(sample0, sample1):
+    """The tone stimulus with two alternating codes on each lane in window 0.
+
+    At TAPS = 3 the first row after reset then gives x = lambda^n + phi^T v
+    an accumulator of 0xFFFFFFF00000 at LAMBDA 0xE2FB, just below 2^48, so
+    the rounding of its mantissa carries past 2^27 - 1 and saturates there.
+    The codes were found by a search over the first row, and another TAPS
+    needs another search.
+    """
+    first = list(sample0)
+    second = list(sample1)
+    for pair in range(WINDOW):
+        first[pair] = -139 if pair % 2 == 0 else -410
+        second[pair] = 1805 if pair % 2 == 0 else -1964
+    return first, second
+
+
 # ---- Coefficient sets -------------------------------------------------------
 
 def random_set(seed, span):
@@ -214,6 +231,8 @@ def main():
     gaps = (tone0, tone1, gap_pattern())
     full0, full1 = full_scale_stream(23)
     full = (full0, full1, [True] * PAIRS)
+    carry0, carry1 = carry_stream(tone0, tone1)
+    carry = (carry0, carry1, [True] * PAIRS)
 
     tone_set = [value // 2 for value in target]
     gaps_set = random_set(7, 120)
@@ -222,12 +241,15 @@ def main():
     write_stimulus("tone", tone, tone_set, "three tones with memory distortion, every pair valid")
     write_stimulus("gaps", gaps, gaps_set, "the tone stimulus with gaps in adc_valid")
     write_stimulus("full", full, full_set, "full-scale codes on both lanes")
+    write_lines("carry_stim.hex", 7, stim_words(*carry),
+                "the tone stimulus with alternating codes in window 0")
 
     write_case("zero", tone, 0xFD71, None, 2)
     write_case("tone", tone, 0xFD71, tone_set, 5, init_after=2)
     write_case("lmin", tone, 0x1234, None, 2)
     write_case("gaps", gaps, 0xFD71, gaps_set, 2)
     write_case("full", full, 0xFD71, full_set, 1)
+    write_case("carry", carry, 0xE2FB, None, 1)
 
 
 if __name__ == "__main__":
