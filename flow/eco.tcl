@@ -509,21 +509,27 @@ if {$step eq "check"} {
       }
     }
   }
-  # The clock pins' slew is held to its limit at the typical corner.
-  set worst 0.0
-  set worst_pin ""
+  # The flops' clock pins are held to the limit at the typical corner, as
+  # sign-off holds them. The macros' clock pins are reported beside them,
+  # since their edges are judged against their own Liberty limits.
+  set worst [dict create flop {0.0 ""} macro {0.0 ""}]
   foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] {
+      set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "flop"}]
       set slew [corner_slew $pin typical]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+      if {$slew > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slew [get_full_name $pin]]
       }
     }
   }
-  puts $report [format "%-8s %-12s %9.1f %9.1f  %s" typical clock_slew $worst $clock_pin_slew_ps $worst_pin]
-  if {$worst > (1.0 - $final_slew_pct / 100.0) * $clock_pin_slew_ps} {
-    lappend misses "clock_slew typical $worst of $clock_pin_slew_ps at $worst_pin"
+  foreach kind {flop macro} {
+    lassign [dict get $worst $kind] slew pin
+    puts $report [format "%-8s %-12s %9.1f %9s  %s" typical ${kind}_clock $slew \
+                    [expr {$kind eq "flop" ? [format %.1f $clock_pin_slew_ps] : "-"}] $pin]
+  }
+  lassign [dict get $worst flop] slew pin
+  if {$slew > (1.0 - $final_slew_pct / 100.0) * $clock_pin_slew_ps} {
+    lappend misses "clock_slew typical $slew of $clock_pin_slew_ps at $pin"
   }
   puts $report ""
   puts $report "misses of the final margins: [llength $misses]"
