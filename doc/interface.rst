@@ -297,6 +297,11 @@ The test pins select the mode as follows.
      - the selected domain gets two pulses of its own clock, starting 16
        cycles after scan_en is seen low, and the rest capture on scan_clk
 
+The functional outputs are not gated in test mode. After a scan shift,
+hreadyout, hresp and hrdata carry no transfer until hresetn falls, and the
+cor outputs carry no sample until dp_rst_n has acted, so all three resets
+must be asserted after a scan test, as after power-up.
+
 The block has 36 scan_in and scan_out pairs. Pairs 0 to 22 carry the 23
 chains of the frozen RTL (11 on dp_clk, 11 on adp_clk and one on hclk, each
 of at most 350 flops). Pairs 23 to 35 are spare, so scan_in[23] to
