@@ -6,11 +6,16 @@
 // address, a write cycle returns the old word, and the output holds while
 // ce_in is low.
 
-// Accesses of every instance, summed, for the testbench's power checks
+// Accesses of every instance, summed, for the testbench's power checks.
+// Icarus, which runs the netlist simulations, cannot write a package
+// variable, and those simulations read no count, so the counts are built
+// under Verilator only.
+`ifdef VERILATOR
 package fakeram7_64x28_access;
   longint reads  = 0;
   longint writes = 0;
 endpackage
+`endif
 
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
@@ -32,11 +37,13 @@ module fakeram7_64x28 (
     end
   end
 
+`ifdef VERILATOR
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1)
       fakeram7_64x28_access::writes++;
     else if (ce_in === 1'b1)
       fakeram7_64x28_access::reads++;
   end
+`endif
 
 endmodule

@@ -6,11 +6,16 @@
 // read on rclk returns the word on the edge after the address. The output
 // holds while ren_in is low.
 
-// Accesses of every instance, summed, for the testbench's power checks
+// Accesses of every instance, summed, for the testbench's power checks.
+// Icarus, which runs the netlist simulations, cannot write a package
+// variable, and those simulations read no count, so the counts are built
+// under Verilator only.
+`ifdef VERILATOR
 package fakeregfile_128x64_access;
   longint reads  = 0;
   longint writes = 0;
 endpackage
+`endif
 
 module fakeregfile_128x64 (
   input  logic        wclk,
@@ -38,6 +43,7 @@ module fakeregfile_128x64 (
     end
   end
 
+`ifdef VERILATOR
   always @(posedge wclk) begin
     if (wen_in === 1'b1)
       fakeregfile_128x64_access::writes++;
@@ -47,5 +53,6 @@ module fakeregfile_128x64 (
     if (ren_in === 1'b1)
       fakeregfile_128x64_access::reads++;
   end
+`endif
 
 endmodule
