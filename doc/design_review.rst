@@ -202,3 +202,134 @@ The table below lists them.
        routed netlist. make check-scan-en times scan_en's fall to all 7,265
        SE pins and 14 macro enables at the slow corner against the wait: on
        run R09 the margins are 15.2 ns on dp_clk and 19.2 ns on adp_clk.
+
+2 Closure and Hand-off Cases
+============================
+
+The first whole run from a clean checkout (R09) and its records were read
+against the requirements, which gave the cases below. Each has a fix, or a
+stated reason where none was made, and the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 13 signal pins are over the 320 ps slew limit at SS in R09 (397.3 ps
+       at u_basis.prev14[0][39] D) and 9 at TT and FF. They lie on two nets:
+       basis14[277], driven by an INVx1 from synthesis over 380 um of M2 to
+       M5, and net2428, driven by a BUFx3 from the placement repair, with 19
+       loads over 1,952 um, 1,231 um of it on M2. The ECO judged slew on the
+       route stage's extraction and then routed every net again, so the
+       final wires were never judged.
+     - serious
+     - The ECO keeps the routed wires, repairs slew and capacitance with a
+       10% margin on the extraction it is given, and checks every mode at
+       SS, TT and FF on its own extraction, with a second round where a pin
+       is within 2% of the limit.
+     - Runs R10 and R11: sign-off's electrical check passes in every mode
+       and corner, and the ECO's check on R11 reads at most 286.7 ps at SS,
+       264.7 ps at TT and 277.7 ps at FF.
+   * - C2
+     - The ECO's route step removes every signal wire, because an
+       incremental route of R09 left an SE pin beside a new cell without an
+       access point (DRT-1231). The ECO's own repair then meets other
+       wires, and no later metal-only change is possible.
+     - moderate
+     - New and resized cells keep one free site on either side, only the
+       touched nets and the nets on pins beside a changed cell are routed
+       again, and a pin left without access names its nets for another try.
+       Clock nets whose far sink is over 60 ps and 20 ps slower than its
+       driver are routed again too.
+     - Run R11: 253 touched nets and 351 nets routed again, no access
+       failure, no router violation, and the flop clock pins at most
+       29.4 ps at TT. The run record gives the counts by mode.
+   * - C3
+     - The ECO aims at 5 ps of hold (10 ps in shift), yet sign-off read
+       +0.4 ps in capture at FF and +7.2 ps in func and shift in R09.
+     - moderate
+     - The flow's extraction of the final wires equals sign-off's, and its
+       slack on R09's database was within 0.1 ps of sign-off's. The misses
+       came from capture mode, which the ECO did not repair, and from the
+       whole reroute after the repair. Capture hold is now repaired with
+       5 ps, and the check reads all three modes at three corners on the
+       final extraction.
+     - Runs R10 and R11: the flow-against-sign-off tables in the run
+       record, which agree within 0.1 ps at SS and FF and 1.7 ps at TT.
+   * - C4
+     - 13 of the 36 scan pairs carry no chain, so 26 pins and 13 tie cells
+       of each instance have no function.
+     - minor
+     - Not changed in this release. The count was fixed with the port list
+       and is kept with the frozen RTL and pin placement. Sizing the ports to
+       the 23 chains is an RTL change and stays open.
+     - Maribor-HDC Interface Description, section 3, and the structure
+       entries of the sign-off configuration.
+   * - C5
+     - The 2% drop holds only with each bump modelled as 16 um of pad over
+       its strap (2.13% with one point a bump), and the grid takes about
+       three quarters of M6 and M7.
+     - moderate
+     - The integration notes state the feed model that the SoC must give.
+       The specification, section 11.6, gives the reason for the M6 and M7
+       straps (M8 and M9 at the kit's largest width) and the signal wire on
+       M6 and M7.
+     - Run R11: sign-off ir (1.84% at most), and the wire by layer in the
+       run record (M6 1,107 um of 280,526 um, M7 none).
+   * - C6
+     - The worst setup paths of R09 have +19.9 ps (adp_clk,
+       u_rls.stage_a to u_rls.u_dw_a) and +46.7 ps (dp_clk, into the
+       u_basis b14 registers).
+     - minor
+     - The run record gives what limits each path. The ECO repairs setup to
+       a 30 ps margin, which split the loads of the adp_clk path's driver
+       and swapped one cell's threshold.
+     - Runs R10 and R11: worst setup +35.0 ps at SS (adp_clk), from
+       +19.9 ps in R09.
+   * - C7
+     - Four mutants survive the bench (mutant_13, mutant_24, mutant_108,
+       mutant_109), each breaking a behaviour the block needs.
+     - moderate
+     - The specification states the g_dp_pipe enable after the last valid
+       pair, the covariance read cycles, no macro access in shift, and when
+       the adp_clk copy of LAMBDA may change. The macro models count their
+       accesses, and the bench checks the reads and writes of each block and
+       none in shift. mutant_24 and mutant_109 are killed. mutant_13 and
+       mutant_108 stay listed, because the bench may not read inside the
+       design and no port or macro access shows them.
+     - Sign-off mutants, in CI.
+   * - C8
+     - Each reset was tested at one phase of one transfer.
+     - moderate
+     - The reset sweep asserts each reset alone and all together across
+       every cycle of the register write and read to adp_clk and dp_clk,
+       the coefficient load and the capture toggles, from three random start
+       states, with an access in the first hclk cycle after each reset.
+     - make reset-sweep (84 runs, 9,108 cases, none missed). A stride of it
+       runs in the four reset runs of the bench, in CI.
+   * - C9
+     - Coverage missed 26 lines and 13 branches, among them the RLS
+       engine's saturation clamps.
+     - minor
+     - Directed phases reach the hdc_regs, hdc_rls_seq and hdc_filter_lane
+       branches, the x mantissa carry of hdc_rls_mac and the coefficient
+       wait with dp_clk stopped. The unreachable default of hdc_rls_seq and
+       the fix clamps of hdc_rls have exclusions with their range argument.
+       The three exponent clamps of hdc_rls_mac and hdc_rls_recip stay
+       uncovered, since no range argument holds for them.
+     - Sign-off coverage, in CI: 99.70% of lines and 99.47% of branches in
+       run R11.
+   * - C10
+     - The abstract blocked M1 to M9 over the whole die, covering the supply
+       pins, and the timing models carried only late arcs, with clock to
+       output tables up to 36 ps off.
+     - serious
+     - make views builds GDS, abstract LEF with the M9 straps as supply
+       pins, late and early Liberty at the slow and fast corners, netlists,
+       SPEF and SDC per mode, and checks each against the routed database.
+     - make views and make views-selftest on run R11's database.

@@ -129,3 +129,25 @@ the detailed router's violation count.
      - 0
      - 0
      - r05_eco_and_signoff.rst, r09_excerpts.txt, r09_layout.png
+   * - R10
+     - 770e5cd
+     - whole flow from a fresh checkout, ECO keeping the routed wires, sign-off
+     - 56,407
+     - 7,296
+     - +45.7 / 0 (after ECO)
+     - +34.9 / 0 (after ECO)
+     - met in every mode and corner (sign-off); one clock pin at 159.8 ps
+     - 0
+     - 0
+     - r10_closure.rst
+   * - R11
+     - 770e5cd
+     - ECO, GDS and release sign-off on R10's routed database
+     - 56,407
+     - 7,296
+     - +45.7 / 0 (after ECO)
+     - +35.0 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +8.6 ps
+     - 0
+     - 0
+     - r10_closure.rst, r11_excerpts.txt, r11_layout.png
