@@ -18,10 +18,10 @@ and hclk inputs are on the north edge, and the scan and test pins on the
 south edge. The outline has been fixed since the RTL freeze. The pins, the
 power grid and the figures below assume the block placed in R0.
 
-The block is not signed off. Its last sign-off run, on the layout of run R09
-of the Maribor-HDC Implementation Runs, reads SIGNOFF OPEN with signal slew
-as the one open target (section 9). The figures in these notes come from
-run R09 unless another run is named.
+The block is signed off. Its sign-off run, on the layout of run R11 of the
+Maribor-HDC Implementation Runs, reads SIGNOFF PASS with 28 checks passed
+and the others not applicable. The figures in these notes come from
+run R11 unless another run is named.
 
 2 Pins
 ======
@@ -31,7 +31,7 @@ east edges and on M5 on the north and south edges. Each M4 pin is a
 0.240 x 0.024 um rectangle and each M5 pin a 0.024 x 0.240 um rectangle,
 reaching into the die from its edge. Pins of one group lie 0.192 um apart
 (four M4 or M5 tracks). The groups are listed below with their pin centres
-in the database of run R09, measured from the block's origin.
+in the database of run R11, measured from the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ widths are given in the Maribor-HDC Interface Description, section 2.1.
 The block's VDD and VSS pins are its M9 straps, 2.0 um wide and running
 north to south over the block. VSS straps start at x = 2.08 um and VDD
 straps at x = 5.68 um (left edges), and each net repeats at a pitch of
-7.2 um, so the two nets alternate at 3.6 um. In the database of run R09
+7.2 um, so the two nets alternate at 3.6 um. In the database of run R11
 the VDD straps run from y = 1.071 um to 111.249 um and the VSS straps to
 112.080 um. The block has no supply ring and no other supply pin. Its grid
 below M9 is described in the Maribor-HDC Block Specification, section 11.6.
@@ -142,7 +142,7 @@ same positions.
 3.3 Static IR Drop
 ------------------
 
-The drop is that of sign-off's static IR check in run R09, at the typical
+The drop is that of sign-off's static IR check in run R11, at the typical
 corner (0.70 V) with the power of the sustained workload window (20 us to
 30 us of the workload run). That power is 79.4 mW: 27.3 mW in the standard
 cells, 24.2 mW in the macros' Liberty views and 28 mW for the macros' arrays
@@ -179,7 +179,7 @@ macros have a typical view only.
 The block takes four clocks, listed below. dp_clk, adp_clk and hclk are
 asynchronous to each other, and the crossings between them are handled
 inside the block. Insertion delay and skew are the flow's figures after the
-ECO of run R09, at the slow corner, from the clock port to every flop and
+ECO of run R11, at the slow corner, from the clock port to every flop and
 macro clock pin of the domain. The specification limits insertion delay to
 350 ps and the skew of each fast domain to 80 ps.
 
@@ -197,24 +197,24 @@ macro clock pin of the domain. The specification limits insertion delay to
    * - dp_clk
      - ADC clock divided by two
      - 1.0625 GHz
-     - 297.2 ps
-     - 269.8 ps
-     - 231.9 ps
-     - 65.3 ps
+     - 296.8 ps
+     - 270.4 ps
+     - 232.8 ps
+     - 64.0 ps
    * - adp_clk
      - system PLL
      - 850 MHz
-     - 297.2 ps
-     - 281.0 ps
-     - 271.7 ps
-     - 25.6 ps
+     - 297.4 ps
+     - 281.2 ps
+     - 271.6 ps
+     - 25.8 ps
    * - hclk
      - fabric clock
      - 400 MHz
-     - 108.3 ps
-     - 106.7 ps
-     - 104.6 ps
-     - 3.7 ps
+     - 108.0 ps
+     - 106.4 ps
+     - 104.2 ps
+     - 3.8 ps
    * - scan_clk
      - test pins
      - 100 MHz
@@ -234,7 +234,7 @@ section 2.2, count from the mean clock arrival at the port registers, not
 from the clock pin. The SoC therefore sees a port's timing shifted by that
 arrival. The clocks that carry the budgets in each mode are listed below,
 with the register clock pin that stands for the mean arrival in the SDC of
-run R09's views (each budget is written there with -reference_pin).
+run R11's views (each budget is written there with -reference_pin).
 
 .. list-table::
    :header-rows: 1
@@ -247,25 +247,25 @@ run R09's views (each budget is written there with -reference_pin).
    * - adc_*, cor_*
      - func, capture
      - dp_clk
-     - u_observe.g_basis[5].end_low[4]$_DFFE_PP_/CLK
+     - u_observe.g_basis[3].end_low[4]$_DFFE_PP_/CLK
    * - AHB-Lite signals
      - func
      - hclk
-     - u_regs.rdata_q[10]$_DFFE_PP_/CLK
+     - u_regs.cmd_addr_q[0]$_SDFFE_PP1P_/CLK
    * - Other ports not held by case analysis
      - shift
      - scan_clk
-     - u_basis.u_lane1.p2_5[5]$_DFF_P_/CLK
+     - u_basis.prev14[0][35]$_DFF_P_/CLK
    * - Other ports not held by case analysis
      - capture
      - scan_clk
-     - u_regs.rdata_q[10]$_DFFE_PP_/CLK
+     - u_regs.cmd_addr_q[0]$_SDFFE_PP1P_/CLK
 
 The minimum input and output delay of each budget is 0 ps. The tightest
-port path of run R09's sign-off is the hold of haddr[7] into the AHB address
-register, with 0.4 ps of slack in capture mode at the fast corner, so the
+port path of run R11's sign-off is the hold of hwdata[7] into the LAMBDA
+register, with 13.0 ps of slack in capture mode at the fast corner, so the
 SoC must keep each AHB input stable until the hclk edge has passed at the
-reference pin. The worst output setup slack is 167.3 ps (cor_sample1[2],
+reference pin. The worst output setup slack is 164.9 ps (cor_sample1[2],
 slow corner).
 
 5 Resets
@@ -318,7 +318,7 @@ sections 3 and 5.2.
 The block has 36 scan_in and scan_out pairs. The count is fixed with the
 port list, so that the pins stay put while flop counts move between
 syntheses (Maribor-HDC Block Specification, section 8.6). Chain i runs from
-scan_in[i] to scan_out[i], and in run R09 the chains occupy the pairs 0 to
+scan_in[i] to scan_out[i], and in run R11 the chains occupy the pairs 0 to
 22, as listed below. The pairs 23 to 35 are spare. Their scan_out pins are
 tied low and their scan_in pins are not connected inside the block, so the
 SoC can leave them open or tie them low.
@@ -387,12 +387,12 @@ gives the times below after scan_en falls at the pin.
    * - Shortest time scan_en stays low
      - 18.8 ns
      - 23.5 ns
-   * - scan_en settled at its sinks before the launch edge (R09)
+   * - scan_en settled at its sinks before the launch edge (R11)
      - 15.2 ns
      - 19.2 ns
 
 The last row is the margin of the check-scan-en check on the final layout of
-run R09, the time by which scan_en has settled at all scan enables, root
+run R11, the time by which scan_en has settled at all scan enables, root
 gates and macro enables before the earliest launch edge, at the slow corner.
 On the same layout the pulse simulation (make pulse-sim) passed over 11
 phases of the final netlist, with exactly two fast pulses per window in the
@@ -404,7 +404,7 @@ simulations use zero-delay cell models.
 =======
 
 The block's power was taken at the typical corner on the final netlist and
-parasitics of run R09 (make idle-power), with the activity of two testbench
+parasitics of run R11 (make idle-power), with the activity of two testbench
 runs. The idle window is 967.3 ns to 12,967.3 ns of the idle run, with the
 clocks running, adc_valid low and adaptation stopped, so the root gates
 g_dp_pipe, g_dp_obs and g_adp_rls are shut. The sustained window is 20 us to
@@ -420,17 +420,17 @@ The results are listed below.
      - Sustained
      - Idle share
    * - Standard cells
-     - 2.642 mW
-     - 27.260 mW
-     - 9.69%
+     - 2.645 mW
+     - 27.266 mW
+     - 9.70%
    * - Macros, Liberty views (estimate)
      - 10.439 mW
      - 24.171 mW
      - 43.19%
    * - Block without macro arrays (estimate)
-     - 13.081 mW
-     - 51.431 mW
-     - 25.43%
+     - 13.084 mW
+     - 51.437 mW
+     - 25.44%
 
 The specification limits the idle share of the standard cells to 15%. The
 macros' power comes from their typical-only Liberty views, so it is an
@@ -446,7 +446,7 @@ analysis, where the block draws 79.4 mW (section 3.3).
 
 The hand-off views are built from the final database of a run by make views
 in build/maribor_hdc/views and are not committed. The figures in this section come from the views of
-run R09. The views are listed below with their corners and the checks that
+run R11. The views are listed below with their corners and the checks that
 make views applies to them (section 8.4).
 
 .. list-table::
@@ -503,14 +503,14 @@ model for hold, as in the OpenSTA commands below.
 
 The arcs count from the clock pins and include the block's clock insertion
 delay. At the least load of the tables (1.44 fF), dp_clk to cor_valid rises
-after 460.0 ps in the late and 441.1 ps in the early slow model, and after
-261.1 ps and 251.7 ps in the fast models. With ideal clocks, OpenSTA takes
+after 465.7 ps in the late and 446.9 ps in the early slow model, and after
+264.5 ps and 254.9 ps in the fast models. With ideal clocks, OpenSTA takes
 the block's clock tree delay off every arc of the model, so the top must
 time the block with propagated clocks.
 
 The gap between the two models is largest where the latest and earliest
 paths to a port start at different registers. It is listed below for run
-R09.
+R11.
 
 .. list-table::
    :header-rows: 1
@@ -520,11 +520,11 @@ R09.
      - Slow, late less early
      - Fast, late less early
    * - cor_sample0, cor_sample1, cor_valid
-     - 30.6 ps (cor_sample0[0])
+     - 30.7 ps (cor_sample0[0])
      - 15.0 ps (cor_sample0[0])
    * - hrdata, hreadyout, hresp
-     - 524.4 ps (hrdata[6])
-     - 258.4 ps (hrdata[24])
+     - 518.2 ps (hrdata[6])
+     - 254.1 ps (hrdata[21])
 
 The late path to hrdata runs from the hclk reset synchronizer, and the
 early path from the read data register.
@@ -578,12 +578,12 @@ above.
 
 The timing models are compared with each other and with the block's own
 timing. Every delay of a fast model must lie below the slow model's (1,788
-delays in run R09), and every output delay of an early model at or below
+delays in run R11), and every output delay of an early model at or below
 its late model's. Each model's port arcs must agree within 3 ps with the
 block's own timing at 10 fF, measured in a session of its own at the same
 corner. The tolerance allows for the linear interpolation between the loads
-of a table, which reads up to 2 ps low at 10 fF. The worst differences of
-run R09 are listed below, as model less block.
+of a table. The worst differences of run R11 are listed below, as model
+less block.
 
 .. list-table::
    :header-rows: 1
@@ -596,23 +596,23 @@ run R09 are listed below, as model less block.
      - Worst port
    * - Setup
      - 112
+     - 0.01 ps
      - -0.01 ps
-     - 0.00 ps
-     - adc_sample0[10], haddr[0]
+     - hwdata[12], hsize[0]
    * - Hold
      - 112
      - 0.00 ps
      - 0.00 ps
-     - adc_sample1[3], adc_sample0[6]
+     - adc_sample1[7], haddr[4]
    * - Clock to output, late model
      - 122
-     - -1.44 ps
-     - -1.99 ps
+     - 2.25 ps
+     - 1.46 ps
      - cor_sample0[5]
    * - Clock to output, early model
      - 122
-     - -1.44 ps
-     - -1.97 ps
+     - 2.25 ps
+     - 1.45 ps
      - cor_sample0[5]
    * - hresetn to hreadyout and hresp, late and early
      - 4
@@ -623,7 +623,7 @@ run R09 are listed below, as model less block.
 The arcs are counted by port and edge at each corner. A top netlist that
 holds one instance of the block and reads both models of a corner, as in
 section 8.2, must also time every one of these port arcs within 3 ps of the
-block. In run R09 its worst differences agreed with those of the table to
+block. In run R11 its worst differences agreed with those of the table to
 0.01 ps.
 
 For each mode and corner, the abstract, both models of the corner, the
@@ -631,7 +631,7 @@ netlist without supplies and the mode's constraints are read into one
 session. The session fails on any warning and on a name in the constraints
 that matches nothing, and the abstract, the models and the netlist must
 name the same 217 signal ports with the same directions. All six sessions
-passed in run R09.
+passed in run R11.
 
 make views-selftest shows that each check fails on a broken input: a pin
 moved off its edge, an M9 strap that is no pin, a setup value 20 ps off, an
@@ -642,11 +642,8 @@ an output declared as an input.
 9 Known Limits
 ==============
 
-The following limits apply to the block as delivered from run R09.
+The following limits apply to the block as delivered from run R11.
 
-- Signal slew is over the specification's 320 ps on 13 pins at the slow
-  corner (up to 397.3 ps) and on 9 pins at the typical and fast corners, so
-  the block is not signed off.
 - Both macros have typical views only. Their timing, the macro power of
   section 7 and their share of the IR drop of section 3.3 are estimates,
   and sign-off derates the macros' timing by 10%.
@@ -654,12 +651,13 @@ The following limits apply to the block as delivered from run R09.
   apply, and the abstract LEF has no antenna data for the block's pins.
 - The IR drop meets 2% only with a 16 um pad over the strap at each bump
   of section 3.2.
-- Hold in capture mode at the fast corner has 0.4 ps of slack (haddr[7]),
-  and setup in func and capture at the slow corner 19.9 ps (adp_clk).
+- Hold at the fast corner has 8.6 ps of slack, and 13.0 ps at the AHB
+  inputs in capture mode (hwdata[7]). Setup in func and capture at the slow
+  corner has 35.0 ps of slack (adp_clk).
 - The slow and fast SPEF of the views are one extraction, not one per
   corner.
 - A top that reads only the late models checks hold at the outputs against
-  the latest arrival, up to 524.4 ps late at hrdata at the slow corner. The
+  the latest arrival, up to 518.2 ps late at hrdata at the slow corner. The
   early models must be read for hold (section 8.2).
 - The models' measured tables and the block timing that they are compared
   with come from the same timer and parasitics. The comparison therefore
@@ -669,6 +667,6 @@ The following limits apply to the block as delivered from run R09.
   models are the tool's own and are not compared with the block. OpenSTA
   applies the clock tree arcs only with ideal clocks.
 - No check of make views reads the netlist with supplies.
-- Four mutants survive the testbench, because no port shows them, and
-  coverage misses 26 lines and 13 branches that the bench's stimuli do not
+- Two mutants survive the testbench, because no port shows them, and
+  coverage misses 4 lines and 3 branches that the bench's stimuli do not
   reach.
