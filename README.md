@@ -108,8 +108,8 @@ Closed in this release:
 - The hand-off views are built and checked against the routed block,
   including early timing models for hold at the top, and the integration
   notes give the SoC team what it must provide.
-- CI runs in two lanes within 20 minutes (16.2 minutes on a clean clone
-  of commit fc8d07a, with the release run's ECO on the same machine).
+- CI runs in two lanes within 20 minutes: 10 of 10 steps passed in 14.2
+  minutes on a clean clone of commit 44cdb56.
 
 ## Open items
 
