@@ -11,6 +11,14 @@ ir_drop_pct = 2.0               # static drop per rail
 top_layer        = "M7"         # signals on M1 to M7
 top_supply_layer = "M9"         # M8 and M9 carry power
 
+# Power is judged on the sustained window of the bench's workload run
+[power]
+mode     = "func"
+corner   = "TT"
+workload = "test=workload"
+from_ns  = 20000
+to_ns    = 30000
+
 [power.macro_mw]
 fakeram7_64x28     = 2.0
 fakeregfile_128x64 = 4.0
@@ -93,3 +101,13 @@ max    = 0
 [[goal]]
 figure = "bench_max_row_cycles"
 max    = 300
+
+# Power recovery after release 1.0 (79.45 mW in all, 27.27 mW of standard cells)
+[[goal]]
+figure = "power_mw"
+max    = 71.5
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 23.2
