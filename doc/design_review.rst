@@ -40,8 +40,10 @@ The table below lists them.
        one-cycle replica load meets a closed gate while the acknowledge
        returns, so the next block is captured on the old coefficients.
      - serious
-     - Coefficient registers and replicas are clocked behind g_dp_base, the
-       replicas copy on every edge, and the acknowledge follows the load.
+     - Coefficient registers and replicas are clocked apart from g_dp_pipe,
+       the replicas copy the load on the next edge, and the acknowledge
+       follows them. From release 1.1 they run on g_dp_coef, which passes
+       those two edges whatever g_dp_pipe does.
      - Bench run ``gaps``: a coefficient update arrives during a long gap in
        adc_valid, and every output after the gap is checked bit-exactly.
    * - R3
@@ -333,3 +335,75 @@ stated reason where none was made, and the run or test that covers it.
        pins, late and early Liberty at the slow and fast corners, netlists,
        SPEF and SDC per mode, and checks each against the routed database.
      - make views and make views-selftest on run R11's database.
+
+3 Clock Gating Review
+=====================
+
+Release 1.1 adds ten root gates for register banks and macros that hold
+their value in most cycles (Maribor-HDC Block Specification, section 8.5).
+Before the RTL changed, the gating plan was reviewed against the requirements
+and the specification alone, by working reset, mode changes, scan shift,
+capture pulses, crossings, the coefficient update and the budgets through it.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The planned bank gates (coefficient registers and replicas, shadow, k
+       rings) cover about 940 of 7,270 flops. At the block's average of
+       2.8 uW of clock and flop power per flop they save at most 2.1 to
+       2.9 mW, against the 4.07 mW needed to bring standard-cell power
+       from 27.27 to 23.2 mW.
+     - serious
+     - The row's scalars get a gate of their own (about 200 flops that load
+       in 0.5% of cycles). The clock tree is built again with larger
+       clusters, and the ECO recovers power on cells that repair upsized.
+     - Sign-off power check of the release run, by class and by root gate
+       branch, in the power record.
+   * - G2
+     - Twelve root gates on the adp_clk controller's OR2x2 load it with
+       about 26 fF in place of 3 fF, which adds about 48 ps at the slow
+       corner to every adp_clk sink and takes insertion to about 350 ps.
+     - serious
+     - The controller's output cell is an OR2x6.
+     - Tree report and sign-off clock checks of the release run.
+   * - G3
+     - An adp reset shortly after the coefficient request toggle clears the
+       shadow at its third adp edge, while dp, which sees the reset flag
+       only 4 to 5 ns later, can still take the load. The filter then holds
+       a mix of old and zero coefficients until the resend. This was
+       already so in release 1.0.
+     - medium
+     - The shadow is cleared at the eighth adp edge of the reset, when dp
+       has seen the flag and takes no load, so a cut load takes the old set
+       whole.
+     - Reset sweep, transfer coef_load with the adp and all resets at every
+       step of its window. No run was shown to land in the window that tore
+       the set in release 1.0, so the fix rests on the timing argument.
+   * - G4
+     - The plan's enable budget took the gate's clock at the root gate
+       output and the ICG's setup at 20 ps, and left out the derate, so it
+       overstated the budget by 95 to 130 ps. Hold at the gate is safe only
+       while nothing is padded ahead of it.
+     - minor
+     - The specification gives the budget as about 600 ps at dp_clk and
+       820 ps at adp_clk, and the enables are timed as register inputs in
+       every mode and corner, where padding ahead of a gate shows as hold.
+     - Flow and sign-off timing of the release run, setup and hold of every
+       ICG enable in func, shift and capture.
+
+Three points of the plan were shown to hold rather than fail, each with the
+test that keeps it. The k rings are open in the regularization rows, which
+run the row schedule, and the shadow loads only inside the send state. The
+bench checks the coefficients bit-exactly against the model after every block,
+regularization included. Each covariance gate takes its macro's own chip
+enable, so a write into one bank while the other is read keeps its edge. The
+bench counts the covariance and capture accesses of every block against the
+specification's figures, and any dropped edge would change a coefficient.
