@@ -303,7 +303,8 @@ stated reason where none was made, and the run or test that covers it.
        accesses, and the bench checks the reads and writes of each block and
        none in shift. mutant_24 and mutant_109 are killed. mutant_13 and
        mutant_108 stay listed, because the bench may not read inside the
-       design and no port or macro access shows them.
+       design and no port or macro access shows them. The RTL of release
+       1.1 numbers the second survivor mutant_109.
      - Sign-off mutants, in CI.
    * - C8
      - Each reset was tested at one phase of one transfer.

@@ -408,7 +408,9 @@ parasitics of run R11 (make idle-power), with the activity of two testbench
 runs. The idle window is 967.3 ns to 12,967.3 ns of the idle run, with the
 clocks running, adc_valid low and adaptation stopped, so the root gates
 g_dp_pipe, g_dp_obs and g_adp_rls are shut. The sustained window is 20 us to
-30 us of the workload run, with capture, filter and RLS engine all running.
+30 us of the workload run, with the data path and the RLS engine running.
+In that window the block's capture has ended, so the capture path is idle,
+and the filter still multiplies by the zero coefficients of reset.
 The results are listed below.
 
 .. list-table::

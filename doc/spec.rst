@@ -277,8 +277,10 @@ edge e + 7 and the CORR_EN value present before edge e + 11.
 The coefficient word of NB x 10 bits crosses from adp_clk as held data with a toggle
 handshake. Coefficient i occupies bits 10i + 9 to 10i. The coefficient
 registers and the two replica registers, one per lane beside that lane's
-multipliers, are clocked on g_dp_base, so a load is never lost while
-g_dp_pipe is shut. The replicas copy the coefficient registers on every edge.
+multipliers, are clocked on g_dp_coef, apart from g_dp_pipe, so a load is
+never lost while g_dp_pipe is shut. g_dp_coef passes every edge of a dp
+reset and, in each load, edge A and edge A + 1 of the table below. The
+replicas copy the coefficient registers on every edge that it passes.
 A load proceeds as follows.
 
 ==========  ===================================================================
@@ -307,7 +309,7 @@ first request after the reset is a toggle to one.
 ----------------
 
 The data path from edge 2 on runs on g_dp_pipe, except the coefficient
-registers and the replicas. Its enable request is a register on g_dp_base
+registers and the replicas, which run on g_dp_coef (section 4.5). Its enable request is a register on g_dp_base
 that takes the OR of adc_valid at the port and the valid bit of every stage
 from edge 0 to edge 12. It drives the enable register of g_dp_pipe, so for a
 pair captured at edge e the gate passes edge e + 2, and after the last valid
@@ -349,8 +351,9 @@ releases the buffer when it has read the block.
 
 The observation unit and the write port of the macros run on g_dp_obs, which
 is open only around a capture. The window counter, the start rule, the status
-counters and the dp half of the block handshake run on g_dp_base. The read
-port and the adp half of the handshake run on g_adp_base.
+counters and the dp half of the block handshake run on g_dp_base. The adp
+half of the handshake runs on g_adp_base, and the macros' read clocks on
+g_adp_cap, which passes only the edge of each row fetch.
 
 5.1 Windows
 -----------
@@ -1021,7 +1024,9 @@ INIT or reset has been written, reads of the covariance return it instead of
 the macro data. INIT restores the start values, clears ROWCYC[31:16] and
 leaves w as it is. It is taken between blocks, after any block in
 progress and any pending send. Reset does the same, and also sets the shadow
-and dw to zero and selects bank A. The dw rings are cleared one entry per
+and dw to zero and selects bank A. The shadow is cleared at the eighth adp_clk
+edge of the reset, once dp has seen the reset flag and takes no more loads,
+so a load that the reset cuts short takes the old set whole. The dw rings are cleared one entry per
 cycle while the reset is held, which the minimum reset length covers.
 
 6.10 Special Rows
@@ -1043,7 +1048,9 @@ per cycle, and a lane's result can be used 7 cycles after its issue. Each
 lane's accumulate loop must close in one adp_clk cycle, so it holds one 64-bit
 adder and its register with at most a 2:1 multiplexer inside. The vectors phi, v, k and dw are held
 in rings of H entries (indices 0 to H - 1 and H to NB - 1) that turn on
-every cycle. Entry i or H + i is at the head of its ring whenever the ring
+every cycle in which their clock runs. Only the k rings have a gate of their
+own (section 8.5), and it runs them on every cycle in which they hold live
+entries. Entry i or H + i is at the head of its ring whenever the ring
 phase, a count of engine cycles modulo H, equals i, and every row starts at
 phase 0, so a row lasts a whole number of ring turns. The schedule takes
 each entry as it passes the head, so the vector registers need no read
@@ -1232,15 +1239,22 @@ ADAPT_EN is 0 is released unprocessed.
 6.13 Clocking and Handshakes
 ----------------------------
 
-The engine, its macros and its registers run behind g_adp_rls. Its enable
+The engine and its registers run behind g_adp_rls, except four groups that
+hold their value in most cycles. Each cov_ram has a gate of its own that
+passes only the edges at which the macro is enabled (section 6.11). The
+coefficient shadow runs on g_adp_shadow, open only in reset and in a send,
+the k rings on g_adp_k, open from the first k = r v issue of a row to
+its end, and the row's scalars on g_adp_scalar, open only at the edges that
+load one of them. The g_adp_rls enable
 request rls_req is a register on g_adp_base that opens the gate while the
 engine is busy or has work waiting (a full block, INIT, a COEF write, a
 resend) and while adp is in reset. The logic that must run while the gate is
 closed is on g_adp_base: the coefficient request toggle coef_req, the
 synchronizer of coef_ack, and the registers that hold INIT and COEF writes
 until the engine takes them. The shadow register only changes in a send,
-which waits until no request is outstanding, so the filter never loads a
-changing shadow. While dp is in reset (peer_rst) coef_req is held at zero, as
+which waits until no request is outstanding, and at the eighth edge of an adp
+reset, after dp has seen the reset flag, so the filter never loads a changing
+shadow. While dp is in reset (peer_rst) coef_req is held at zero, as
 dp clears its acknowledge. After adp's own reset and after dp's reset ends,
 the engine sends the shadow again and then releases the capture buffer, so
 dp's first capture uses a known coefficient set.
@@ -1272,13 +1286,13 @@ testbench. The two macro groups are listed below.
      - cap_ram
      - fakeregfile_128x64, 8.36 x 33.6 um
      - 4
-     - write g_dp_obs, read g_adp_base
+     - write g_dp_obs, read g_adp_cap
      - 128 rows of 256 bits, one 64-bit word of each row per macro
    * - Inverse covariance
      - cov_ram
      - fakeram7_64x28, 14.63 x 6.0 um
      - 6
-     - g_adp_rls
+     - one of g_adp_cov_a0 to b2 each
      - three H x H partitions of 28-bit mantissas in each of two banks
 
 Both macros have a typical view only. Sign-off derates their timing by 10%,
@@ -1322,13 +1336,15 @@ each one reaches its flops. The hold uncertainty of every clock is 8 ps.
      - 1.0625 GHz
      - 0.941 ns
      - 28.3 ps
-     - controller u_dp_ctrl, then one of g_dp_base, g_dp_pipe, g_dp_obs
+     - controller u_dp_ctrl, then one of g_dp_base, g_dp_pipe, g_dp_obs,
+       g_dp_coef
      - func, capture
    * - adp_clk
      - 850 MHz
      - 1.176 ns
      - 35.3 ps
-     - controller u_adp_ctrl, then one of g_adp_base, g_adp_rls
+     - controller u_adp_ctrl, then one of g_adp_base, g_adp_rls, g_adp_cap,
+       g_adp_scalar, g_adp_shadow, g_adp_k and the six g_adp_cov gates
      - func, capture
    * - hclk
      - 400 MHz
@@ -1473,11 +1489,13 @@ protection, and case analysis leaves one of its two arcs live.
 
 Behind its controller every sink of a fast domain sits behind exactly one root
 gate (hdc_icg, an ICGx4_ASAP7_75t_SL), so all branches have the same cell
-structure and balance alike. The root gates are listed below.
+structure and balance alike. The root gates are listed below. The first five
+serve whole units. The other ten, added in release 1.1, serve the register
+banks and macros that hold their value in most cycles of a row or a block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 40 30
+   :widths: 16 12 38 34
 
    * - Gate
      - Domain
@@ -1485,8 +1503,7 @@ structure and balance alike. The root gates are listed below.
      - Enable
    * - g_dp_base
      - dp_clk
-     - input stages, coefficient registers and replicas, handshakes,
-       enable registers
+     - input stages, handshakes, enable registers
      - always
    * - g_dp_pipe
      - dp_clk
@@ -1496,24 +1513,78 @@ structure and balance alike. The root gates are listed below.
      - dp_clk
      - observation unit, capture write port
      - a capture in progress
+   * - g_dp_coef
+     - dp_clk
+     - coefficient registers and both replicas
+     - reset, the load edge and the replica edge after it
    * - g_adp_base
      - adp_clk
-     - capture read port, handshakes, registers, enable registers
+     - capture read control, handshakes, registers, enable registers
      - always
    * - g_adp_rls
      - adp_clk
-     - RLS engine and cov_ram
+     - RLS engine, except the banks below
      - adaptation running
+   * - g_adp_cap
+     - adp_clk
+     - read clocks of the four cap_ram
+     - the engine's row fetch
+   * - g_adp_cov_a0 to a2, g_adp_cov_b0 to b2
+     - adp_clk
+     - one cov_ram each (bank A or B, Q11, Q12, Q22)
+     - that macro's chip enable
+   * - g_adp_shadow
+     - adp_clk
+     - coefficient shadow
+     - reset, or a send in progress
+   * - g_adp_k
+     - adp_clk
+     - both k rings
+     - reset, or a row from its first k = r v issue to its end
+   * - g_adp_scalar
+     - adp_clk
+     - the row's scalars: L and L', the partition exponents and shifts, x,
+       e, the reciprocal iterate and r
+     - reset, INIT, the row end, or a scalar result leaving its lane
 
-Each enable is driven by one register on the always-on branch of its domain,
-with no logic between them. The register is a leaf of that branch and is
-placed by the timing-driven placer (section 11.5). Its path arrives near the
-port's clock edge from a flop at full insertion delay, and its fan-in is one
-register. Every enable register resets to the open state, so the synchronous
-reset reaches every gated flop. The test enable pin of every root gate is
-shift_en, so all root gates pass scan_clk in shift mode. In idle, with the
-clocks running, adc_valid low and adaptation stopped, g_dp_pipe, g_dp_obs and
-g_adp_rls are shut, which sets the idle power given in section 12.
+The enables of the first five gates are each driven by one register on the
+always-on branch of its domain, with no logic between them. The register is
+a leaf of that branch and is placed by the timing-driven placer (section
+11.5). Every such enable register resets to the open state, so the
+synchronous reset reaches every gated flop.
+
+The enables of the ten bank gates come straight from the control logic of
+their unit and select the edge that closes their own cycle, as a register's
+load enable would. The macro chip enables, the row fetch and the send state
+are decoded from the engine state in that same cycle, so a registered
+look-ahead would need a copy of the next-state logic. Such an enable is
+launched at the leaf insertion delay (about 280 ps at the slow corner) and
+must reach the gate's clock pin a setup time before the next edge there. An
+unpadded gate sees the clock about 50 ps after the port, so the launch costs
+about 230 ps of the period. With the ICG's setup at the slow corner (36 to
+48 ps) and the 5% derate on both clock paths, the path from the launching
+flop through the decode and the wire to the gate has about 600 ps at dp_clk
+and about 820 ps at adp_clk. Where the tree pads ahead of a gate, the gate's
+clock arrives later, which adds to this budget and takes from the hold
+margin at the gate. Both checks are timed like any other register input, in
+every mode and corner. Each gate with resettable sinks opens in reset. The
+macro gates need no edge in reset, because the engine's state and pipeline
+reset to idle and no macro holds state that a reset clears.
+
+Every edge at which a gated register loads or a macro is accessed is passed,
+and only edges at which nothing changes are dropped. The k rings hold live
+entries only from the first k = r v write of a row to the end of the
+covariance update. Every k entry is written again in each row and the rings
+turn on every edge from the first write to the end of the row, so each entry
+reaches the ring head on its own phase, as if the rings had turned
+throughout. A macro keeps its read data while it is not clocked, exactly as
+it does at an edge without its enable.
+
+The test enable pin of every root gate is shift_en, so all root gates pass
+scan_clk in shift mode. In capture mode each gate follows its functional
+enable, which the chains have set. In idle, with the clocks running,
+adc_valid low and adaptation stopped, every gate except g_dp_base and
+g_adp_base is shut, which sets the idle power given in section 12.
 
 8.6 Scan
 --------
@@ -1997,14 +2068,14 @@ as listed below.
    * - Port
      - Cells and rows
    * - dp_clk (west)
-     - The controller's fast-clock gate and OR2, then the three root gates,
+     - The controller's fast-clock gate and OR2, then the four root gates,
        west to east from the core edge in the row of the port. The rest of
        the controller (its scan-clock gate, flops and logic) fills the rows
        above and below.
    * - adp_clk (north)
      - The controller's fast-clock gate and OR2 in the top row, centred
-       under the port. The root gates g_adp_base and g_adp_rls in the row
-       below, and the rest of the controller in the two rows below that.
+       under the port. The twelve root gates in the row below, and the
+       rest of the controller in the two rows below that.
    * - hclk (north)
      - The hclk test multiplexer in the top row, centred under the port.
 

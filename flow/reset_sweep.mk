@@ -37,7 +37,7 @@ $(SWEEP_BUILD)/cells.v:
 	yosys -q -p "read_liberty -ignore_miss_func $(SWEEP_LIB)/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz; \
 	  read_liberty -ignore_miss_func $(SWEEP_LIB)/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz; \
 	  read_liberty -ignore_miss_func $(SWEEP_LIB)/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz; \
-	  select AO22x2_ASAP7_75t_SL INVx1_ASAP7_75t_SL OR2x2_ASAP7_75t_SL; \
+	  select AO22x2_ASAP7_75t_SL INVx1_ASAP7_75t_SL OR2x6_ASAP7_75t_SL; \
 	  write_verilog -selected -noattr $@.tmp"
 	printf '%s\n' "$$SWEEP_ICG_MODEL" >> $@.tmp
 	mv $@.tmp $@

@@ -22,6 +22,7 @@ module hdc_capture
 
   // adp_clk side
   input  logic                    clk_adp,
+  input  logic                    clk_rd,
   input  logic                    rst_adp,
   input  logic                    adp_peer_rst,
   output logic                    block_ready,
@@ -253,7 +254,7 @@ module hdc_capture
       .wen      (write_en),
       .waddr    (write_addr),
       .wdata    (row_data[j*CAP_WORD_W +: CAP_WORD_W]),
-      .rclk     (clk_adp),
+      .rclk     (clk_rd),
       .ren      (rd_en),
       .raddr    (rd_addr),
       .rdata    (rd_data[j*CAP_WORD_W +: CAP_WORD_W]),

@@ -66,7 +66,8 @@ module hdc_clock_ctrl (
     .gclk    (scan_gclk)
   );
 
-  OR2x2_ASAP7_75t_SL u_clock_or (
+  // The output drives every root gate of the domain, twelve on adp_clk.
+  OR2x6_ASAP7_75t_SL u_clock_or (
     .A (fast_gclk),
     .B (scan_gclk),
     .Y (clk_out)

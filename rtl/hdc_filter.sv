@@ -7,6 +7,7 @@ module hdc_filter
 (
   input  logic                        clk_base,
   input  logic                        clk_pipe,
+  input  logic                        clk_coef,
   input  logic                        rst,
 
   input  logic                        adc_valid,
@@ -26,7 +27,8 @@ module hdc_filter
   output logic [COR_W-1:0]            cor_sample0,
   output logic [COR_W-1:0]            cor_sample1,
   output logic                        cor_valid,
-  output logic                        pipe_req
+  output logic                        pipe_req,
+  output logic                        coef_gate_en
 );
 
   // --------------------------------------------------------------------------
@@ -51,7 +53,7 @@ module hdc_filter
 
   assign load = (req_sync ^ req_seen) & ~peer_rst;
 
-  always_ff @(posedge clk_base) begin
+  always_ff @(posedge clk_coef) begin
     if (rst) begin
       coef <= '0;
     end else if (load) begin
@@ -74,6 +76,10 @@ module hdc_filter
       coef_ack     <= (coef_ack ^ loaded) & ~peer_rst;
     end
   end
+
+  // g_dp_coef passes the load edge and the replicas' copy edge after it,
+  // and every edge of a reset.
+  assign coef_gate_en = rst | load | loaded;
 
   // --------------------------------------------------------------------------
   // Valid bits and clock enable request
@@ -116,6 +122,7 @@ module hdc_filter
   hdc_filter_lane u_lane0 (
     .clk_base (clk_base),
     .clk_pipe (clk_pipe),
+    .clk_coef (clk_coef),
     .coef     (coef),
     .x        (x0),
     .basis10  (basis10[0 +: NB*BASIS_F_W]),
@@ -127,6 +134,7 @@ module hdc_filter
   hdc_filter_lane u_lane1 (
     .clk_base (clk_base),
     .clk_pipe (clk_pipe),
+    .clk_coef (clk_coef),
     .coef     (coef),
     .x        (x1),
     .basis10  (basis10[NB*BASIS_F_W +: NB*BASIS_F_W]),

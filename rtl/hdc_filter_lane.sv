@@ -7,6 +7,7 @@ module hdc_filter_lane
 (
   input  logic                        clk_base,
   input  logic                        clk_pipe,
+  input  logic                        clk_coef,
   input  logic [NB*COEF_W-1:0]        coef,
   input  logic [SAMPLE_W-1:0]         x,
   input  logic [NB*BASIS_F_W-1:0]     basis10,
@@ -33,7 +34,7 @@ module hdc_filter_lane
   logic [NB*COEF_W-1:0] replica;
 
   (* keep *)
-  always_ff @(posedge clk_base) begin
+  always_ff @(posedge clk_coef) begin
     replica <= coef;
   end
 

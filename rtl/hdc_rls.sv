@@ -7,6 +7,10 @@ module hdc_rls
 (
   input  logic                    clk,
   input  logic                    clk_base,
+  input  logic                    clk_k,
+  input  logic                    clk_scalar,
+  input  logic                    clk_shadow,
+  input  logic [5:0]              clk_cov,
   input  logic                    rst,
   input  logic                    peer_rst,
 
@@ -34,6 +38,10 @@ module hdc_rls
   output logic [31:0]             status,
   output logic [31:0]             row_cycles,
   output logic                    rls_req,
+  output logic                    k_gate_en,
+  output logic                    scalar_gate_en,
+  output logic                    shadow_gate_en,
+  output logic [5:0]              cov_gate_en,
   input  logic                    shift_en
 );
 
@@ -438,7 +446,7 @@ module hdc_rls
 
   assign row_shift = ~l_next[26];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_scalar) begin
     if (rst || init_apply) begin
       l_mant  <= L_START;
       q_start <= 1'b1;
@@ -1076,6 +1084,14 @@ module hdc_rls
 
   // The seed follows x, which holds from the combining step to the next row's,
   // so it needs no register of its own.
+  // g_adp_scalar passes only the edges at which one of the row's scalars
+  // loads: L and the partition exponents at the row end, and L', x, e, the
+  // reciprocal iterate and r as their results leave the lanes.
+  assign scalar_gate_en = rst | init_apply | row_end
+                        | (stage_a[5].kind == K_R2) | (stage_a[5].kind == K_R3)
+                        | (stage_a[6].kind == K_LPROD) | (stage_a[6].kind == K_COMB)
+                        | ((stage_b[6].kind == K_EDOT) & stage_b[6].last);
+
   hdc_rls_recip u_recip (
     .x_mant   (x_mant),
     .x_exp    (x_exp),
@@ -1087,7 +1103,7 @@ module hdc_rls
     .r_exp    (r_exp_new)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_scalar) begin
     if (stage_a[5].kind == K_R2) begin
       y1_q <= recip_estimate;
     end
@@ -1097,7 +1113,7 @@ module hdc_rls
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_scalar) begin
     if (stage_a[6].kind == K_LPROD) begin
       l_next <= result_a;
     end
@@ -1174,8 +1190,14 @@ module hdc_rls
     .slots       (vb_slots)
   );
 
+  // g_adp_k runs the k rings from the first k = r v issue of a row to its
+  // end. Every k entry is written again in each row before it is read, and
+  // the rings turn on every edge in between, so the entries reach the head
+  // on their own phase as if the rings had turned throughout.
+  assign k_gate_en = rst | (row_active & (slot >= SLOT_KPROD));
+
   hdc_rls_ring #(.N(HALF), .W(VW), .RESULT_POS(RESULT_POS)) u_k_a (
-    .clk         (clk),
+    .clk         (clk_k),
     .clear       (1'b0),
     .insert      (1'b0),
     .load        (1'b0),
@@ -1190,7 +1212,7 @@ module hdc_rls
   );
 
   hdc_rls_ring #(.N(HALF), .W(VW), .RESULT_POS(RESULT_POS)) u_k_b (
-    .clk         (clk),
+    .clk         (clk_k),
     .clear       (1'b0),
     .insert      (1'b0),
     .load        (1'b0),
@@ -1268,10 +1290,25 @@ module hdc_rls
   assign coef_diff = 11'(signed'(pending_data)) - 11'(signed'(pending_coef));
   assign coef_dw   = 28'(coef_diff) <<< FRAC_W;
 
-  always_ff @(posedge clk) begin
+  // An adp reset clears the shadow only at its eighth edge. dp has seen the
+  // reset flag by then and takes no load, so a load that the reset cuts
+  // never meets a half-cleared shadow.
+  localparam int SHADOW_CLEAR_EDGE = 8;
+
+  logic [SHADOW_CLEAR_EDGE-2:0] shadow_reset_age;
+
+  always_ff @(posedge clk_base) begin
+    shadow_reset_age <= {shadow_reset_age[SHADOW_CLEAR_EDGE-3:0], rst};
+  end
+
+  assign shadow_gate_en = rst | rebase;
+
+  always_ff @(posedge clk_shadow) begin
     for (int i = 0; i < NB; i++) begin
       if (rst) begin
-        coef[i] <= '0;
+        if (shadow_reset_age[SHADOW_CLEAR_EDGE-2]) begin
+          coef[i] <= '0;
+        end
       end else if (rebase && 4'(i) == rebase_entry) begin
         coef[i] <= rebase_new;
       end
@@ -1481,15 +1518,19 @@ module hdc_rls
   end
 
   // Bank A or B is read when bank equals its number; the other is written.
+  // Each macro's clock gate opens in exactly the cycles of its chip enable.
   for (genvar g = 0; g < 2; g++) begin : g_bank
     for (genvar p = 0; p < 3; p++) begin : g_part
       logic reading;
+      logic ce;
 
-      assign reading = (bank == 1'(g));
+      assign reading            = (bank == 1'(g));
+      assign ce                 = reading ? read_en[p] : write_en[p];
+      assign cov_gate_en[3*g+p] = ce;
 
       cov_ram u_ram (
-        .clk      (clk),
-        .ce       (reading ? read_en[p] : write_en[p]),
+        .clk      (clk_cov[3*g+p]),
+        .ce       (ce),
         .we       (~reading & write_en[p]),
         .addr     (reading ? read_addr[p] : write_addr[p]),
         .wdata    (write_data[p]),

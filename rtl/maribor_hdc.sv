@@ -129,6 +129,104 @@ module maribor_hdc
   );
 
   // --------------------------------------------------------------------------
+  // Bank and macro gates
+  // --------------------------------------------------------------------------
+
+  // These enables come straight from the units' control logic and select
+  // the edge that closes their own cycle, so they carry no look-ahead.
+  logic       clk_dp_coef;
+  logic       clk_adp_cap;
+  logic       clk_adp_k;
+  logic       clk_adp_scalar;
+  logic       clk_adp_shadow;
+  logic [5:0] clk_adp_cov;
+
+  logic       dp_coef_gate_en;
+  logic       rls_rd_en;
+  logic       rls_k_gate_en;
+  logic       rls_scalar_gate_en;
+  logic       rls_shadow_gate_en;
+  logic [5:0] rls_cov_gate_en;
+
+  hdc_icg u_g_dp_coef (
+    .clk     (dp_clk_root),
+    .en      (dp_coef_gate_en),
+    .test_en (shift_en),
+    .gclk    (clk_dp_coef)
+  );
+
+  hdc_icg u_g_adp_cap (
+    .clk     (adp_clk_root),
+    .en      (rls_rd_en),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cap)
+  );
+
+  hdc_icg u_g_adp_k (
+    .clk     (adp_clk_root),
+    .en      (rls_k_gate_en),
+    .test_en (shift_en),
+    .gclk    (clk_adp_k)
+  );
+
+  hdc_icg u_g_adp_scalar (
+    .clk     (adp_clk_root),
+    .en      (rls_scalar_gate_en),
+    .test_en (shift_en),
+    .gclk    (clk_adp_scalar)
+  );
+
+  hdc_icg u_g_adp_shadow (
+    .clk     (adp_clk_root),
+    .en      (rls_shadow_gate_en),
+    .test_en (shift_en),
+    .gclk    (clk_adp_shadow)
+  );
+
+  // Covariance macros: bank A Q11, Q12, Q22, then bank B
+  hdc_icg u_g_adp_cov_a0 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[0]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[0])
+  );
+
+  hdc_icg u_g_adp_cov_a1 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[1]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[1])
+  );
+
+  hdc_icg u_g_adp_cov_a2 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[2]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[2])
+  );
+
+  hdc_icg u_g_adp_cov_b0 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[3]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[3])
+  );
+
+  hdc_icg u_g_adp_cov_b1 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[4]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[4])
+  );
+
+  hdc_icg u_g_adp_cov_b2 (
+    .clk     (adp_clk_root),
+    .en      (rls_cov_gate_en[5]),
+    .test_en (shift_en),
+    .gclk    (clk_adp_cov[5])
+  );
+
+  // --------------------------------------------------------------------------
   // Reset synchronizers and peer reset flags
   // --------------------------------------------------------------------------
 
@@ -233,6 +331,7 @@ module maribor_hdc
   hdc_filter u_filter (
     .clk_base     (clk_dp_base),
     .clk_pipe     (clk_dp_pipe),
+    .clk_coef     (clk_dp_coef),
     .rst          (dp_rst),
     .adc_valid    (adc_valid),
     .x0           (in_x0),
@@ -249,7 +348,8 @@ module maribor_hdc
     .cor_sample0  (cor_sample0),
     .cor_sample1  (cor_sample1),
     .cor_valid    (cor_valid),
-    .pipe_req     (dp_pipe_req)
+    .pipe_req     (dp_pipe_req),
+    .coef_gate_en (dp_coef_gate_en)
   );
 
   // --------------------------------------------------------------------------
@@ -265,7 +365,6 @@ module maribor_hdc
   logic [31:0]             dp_cap_status;
 
   logic                    adp_block_ready;
-  logic                    rls_rd_en;
   logic [ROW_ADDR_W-1:0]   rls_rd_addr;
   logic [ROW_W-1:0]        cap_rd_data;
   logic                    rls_release;
@@ -300,6 +399,7 @@ module maribor_hdc
     .win_discard   (obs_win_discard),
     .status        (dp_cap_status),
     .clk_adp       (clk_adp_base),
+    .clk_rd        (clk_adp_cap),
     .rst_adp       (adp_rst),
     .adp_peer_rst  (adp_sees_dp_rst),
     .block_ready   (adp_block_ready),
@@ -324,28 +424,36 @@ module maribor_hdc
   logic [31:0]             rls_row_cycles;
 
   hdc_rls u_rls (
-    .clk           (clk_adp_rls),
-    .clk_base      (clk_adp_base),
-    .rst           (adp_rst),
-    .peer_rst      (adp_sees_dp_rst),
-    .adapt_en      (adp_adapt_en),
-    .lambda        (adp_lambda),
-    .init          (adp_init),
-    .coef_we       (adp_coef_we),
-    .coef_index    (adp_coef_index),
-    .coef_wdata    (adp_coef_wdata),
-    .block_ready   (adp_block_ready),
-    .rd_en         (rls_rd_en),
-    .rd_addr       (rls_rd_addr),
-    .rd_data       (cap_rd_data),
-    .release_block (rls_release),
-    .shadow        (rls_shadow),
-    .coef_req      (rls_coef_req),
-    .coef_ack      (dp_coef_ack),
-    .status        (rls_status),
-    .row_cycles    (rls_row_cycles),
-    .rls_req       (adp_rls_req),
-    .shift_en      (shift_en)
+    .clk            (clk_adp_rls),
+    .clk_base       (clk_adp_base),
+    .clk_k          (clk_adp_k),
+    .clk_scalar     (clk_adp_scalar),
+    .clk_shadow     (clk_adp_shadow),
+    .clk_cov        (clk_adp_cov),
+    .rst            (adp_rst),
+    .peer_rst       (adp_sees_dp_rst),
+    .adapt_en       (adp_adapt_en),
+    .lambda         (adp_lambda),
+    .init           (adp_init),
+    .coef_we        (adp_coef_we),
+    .coef_index     (adp_coef_index),
+    .coef_wdata     (adp_coef_wdata),
+    .block_ready    (adp_block_ready),
+    .rd_en          (rls_rd_en),
+    .rd_addr        (rls_rd_addr),
+    .rd_data        (cap_rd_data),
+    .release_block  (rls_release),
+    .shadow         (rls_shadow),
+    .coef_req       (rls_coef_req),
+    .coef_ack       (dp_coef_ack),
+    .status         (rls_status),
+    .row_cycles     (rls_row_cycles),
+    .rls_req        (adp_rls_req),
+    .k_gate_en      (rls_k_gate_en),
+    .scalar_gate_en (rls_scalar_gate_en),
+    .shadow_gate_en (rls_shadow_gate_en),
+    .cov_gate_en    (rls_cov_gate_en),
+    .shift_en       (shift_en)
   );
 
   // --------------------------------------------------------------------------

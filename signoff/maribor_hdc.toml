@@ -194,7 +194,8 @@ reason = "fix = 12 - (W_p - E_p) stays in [11, 38], because n_p lies in [-1, 26]
 # ----------------------------------------------------------------------------
 
 # Sustained window inside the workload run's first adaptation block, which
-# ends near 35 us, with capture, filters and the RLS engine all running.
+# ends near 35 us, with the data path and the RLS engine running. The block's
+# capture has ended and the filter still holds the zero coefficients of reset.
 # Each bump has a 16 um pad over one M9 strap of its rail, given as eight
 # points 2 um apart along that strap. Pads of the top and bottom rows are cut
 # at the strap ends. Each rail's bumps are 43.2 um apart across and 50 um
