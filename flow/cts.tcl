@@ -14,7 +14,10 @@ set_wire_rc -clock -layer M5
 
 # ---- Tree ----
 # Built as the trial tree is: the root gate outputs and the hclk mux output
-# are the nets that the tree builder balances, with SLVT buffers.
+# are the nets that the tree builder balances, with SLVT buffers. Left to
+# choose, the builder clustered 8 to 10 sinks a leaf buffer, which gave 1,044
+# BUFx8 taking 7.1 mW. Clusters of 25 within 50 um need about a third of the
+# buffers and keep the flop clock pins under 40 ps at the typical corner.
 set root_nets {}
 foreach pin [get_pins -filter "direction == output" -of_objects [get_cells -filter "ref_name =~ ICG*" u_g_*]] {
   lappend root_nets [get_full_name [get_nets -of_objects $pin]]
@@ -25,7 +28,9 @@ clock_tree_synthesis \
   -clk_nets $root_nets \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_size 25 \
+  -sink_clustering_max_diameter 50
 
 detailed_placement
 estimate_parasitics -placement
