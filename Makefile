@@ -37,7 +37,7 @@ FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
 .PHONY: synth floorplan scan place cts-trial stitch cts grt route eco final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
-.PHONY: ci-bench ci-coverage ci-mutants ci-early ci-floorplan ci-selftest
+.PHONY: ci-bench ci-coverage ci-mutants ci-early ci-floorplan ci-selftest ir-one-point
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -275,6 +275,12 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/reports/final_tree.txt
 	  | tee $(BUILD)/logs/signoff.log || status=$$?; \
 	if grep -q FAIL $(BUILD)/checks/summary.txt; then echo "own checks failed: $$(grep FAIL $(BUILD)/checks/summary.txt | cut -d' ' -f1 | xargs)"; exit 1; fi; \
 	exit $$status
+
+# Static drop of the same layout with one feed point a bump in place of a
+# pad, for the integration notes. Its verdict judges that plainer feed only.
+ir-one-point: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN)_bumps.toml --only power,ir -j $(NUM_CORES) --out build/signoff/one_point 2>&1 \
+	  | tee $(BUILD)/logs/ir_one_point.log
 
 -include flow/views.mk flow/checks.mk flow/netsim.mk flow/power.mk
 
