@@ -217,6 +217,19 @@ foreach clock {dp_clk adp_clk} {
       lappend padding [format "%-8s %-22s %-7s %7.1f ps %4d" $clock $root $kind $lag $added]
     }
   }
+
+  # A flop whose leaf lies close to its root gate can still arrive far ahead
+  # of its branch. The enable flop of g_dp_coef, pulled to the west edge by
+  # the gate, came 35 ps ahead of every other dp_clk sink and set the skew.
+  # Such a flop gets buffers of its own.
+  set floor [expr {[mean_arrival $gated] - 30.0}]
+  foreach pin $gated {
+    set lag [expr {$floor + 20.0 - [mean_arrival [list $pin]]}]
+    if {$lag > 20.0} {
+      set added [pad_ahead [list $pin] [expr {$floor + 20.0}] 4]
+      lappend padding [format "%-8s %-22s %-7s %7.1f ps %4d" $clock [get_full_name $pin] flop $lag $added]
+    }
+  }
 }
 
 detailed_placement
