@@ -32,11 +32,12 @@ VIEW_TOLERANCE := 3
 # of extraction rules, so the slow and fast corners share that SPEF.
 $(BUILD)/final.spef: $(BUILD)/final.odb
 
-.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-load views-selftest
+.PHONY: views views-gds views-lef views-pins views-lib views-netlist views-spef views-sdc views-load views-selftest
 
-views:         views-gds views-lef views-lib views-netlist views-spef views-sdc views-load
+views:         views-gds views-lef views-pins views-lib views-netlist views-spef views-sdc views-load
 views-gds:     $(VIEW_GDS_OUT)
 views-lef:     $(VIEW_LEF)
+views-pins:    $(VIEW_DIR)/lef_pins.txt
 views-lib:     $(VIEW_DIR)/lib_compare.txt
 views-netlist: $(VIEW_NETLIST) $(VIEW_PG)
 views-spef:    $(VIEW_SPEFS)
@@ -55,6 +56,14 @@ $(VIEW_GDS_OUT): $(VIEW_GDS)
 $(VIEW_LEF): $(VIEW_ODB) flow/views_lef.tcl $(STAGE_TCL)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_ODB=$< VIEW_LEF=$@ $(OPENROAD) flow/views_lef.tcl 2>&1 | tee $(VIEW_LOGS)/lef.log
+
+# The SoC floorplans with release 1.0's abstract, so every pin keeps its
+# edge, layer, shape and order (pin table of run R11 in runs/).
+VIEW_PIN_REFERENCE := runs/r11_lef_pins.txt
+
+$(VIEW_DIR)/lef_pins.txt: $(VIEW_LEF) $(VIEW_PIN_REFERENCE) scripts/lef_pins
+	python3 scripts/lef_pins $(VIEW_LEF) --against $(VIEW_PIN_REFERENCE) 2>&1 | tee $@.log
+	python3 scripts/lef_pins $(VIEW_LEF) --source $(VIEW_LEF) > $@
 
 # ---- Timing models ----
 # Each corner is written in a session of its own, and the block's own port
@@ -165,3 +174,9 @@ views-selftest: $(VIEW_LIBS) $(VIEW_EARLY) $(VIEW_PORTS) $(VIEW_LEF) $(VIEW_NETL
 	  grep -q -F "$$expected" $$log || { echo "views-selftest: the $$check check failed without '$$expected'"; tail -5 $$log; exit 1; }; \
 	  echo "views-selftest: the $$check check rejects its broken input: $$(grep -m1 -F "$$expected" $$log)"; \
 	done
+	sed '0,/RECT  0 /s/RECT  0 \([0-9.]*\) /RECT  0 1\1 /' $(VIEW_LEF) > $(VIEW_FAULTS)/shifted_pin.lef
+	if python3 scripts/lef_pins $(VIEW_FAULTS)/shifted_pin.lef --against $(VIEW_PIN_REFERENCE) > $(VIEW_FAULTS)/pins.log 2>&1; then \
+	  echo "views-selftest: the pins check passed a broken input"; exit 1; \
+	fi
+	grep -q "only in shifted_pin.lef" $(VIEW_FAULTS)/pins.log
+	echo "views-selftest: the pins check rejects its broken input: $$(grep -m1 'only in shifted_pin.lef' $(VIEW_FAULTS)/pins.log)"
