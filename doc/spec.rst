@@ -2371,3 +2371,11 @@ Every layout from run R06 on was synthesized from it. A later change to
 rtl/ needs a reason from a report, a review finding or a failing test, and
 the run record that carries the change names that reason. The testbench,
 constraints and flow scripts are not frozen.
+
+Release 1.1 changes the RTL once, at commit c18d734, for power. Sign-off's
+power check of release 1.0 gave 79.45 mW against the goal of 71.5 mW and
+27.27 mW of standard cells against 23.2 mW, with the capture read clocks
+and the covariance macro clocks running on every edge. The change adds the
+bank and macro gates of section 8.5 and the two fixes of the gating review,
+and the power record of run R12 carries it. The testbench is locked at
+release 1.0's and was not changed.

@@ -67,13 +67,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ---- Snapshot ----
+# Masters that differ only in Vt have the same outline and pins, so a swap
+# between them keeps its place and its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {_ASAP7_75t}
+}
+
 # Connections and places before the edits, so that the nets whose pins
 # changed or moved can be listed afterwards.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+    lappend pins [list [$inst getName] [footprint [[$inst getMaster] getName]] [[$iterm getMTerm] getName] \
                     [$inst getLocation] [$inst getOrient]]
   }
   lsort $pins
@@ -117,7 +123,7 @@ proc legalize_new_cells {} {
     }
     set name [$inst getName]
     if {[dict exists $::placed_before $name]
-        && [dict get $::placed_before $name] eq [[$inst getMaster] getName]} {
+        && [footprint [dict get $::placed_before $name]] eq [footprint [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
@@ -141,7 +147,7 @@ proc record_changed_cells {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne $now} {
       puts $handle $name
       incr count
@@ -170,7 +176,7 @@ if {$step eq "repair"} {
   foreach inst [[ord::get_db_block] getInsts] {
     dict set placed_before [$inst getName] [[$inst getMaster] getName]
     dict set cells_before [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   }
   read_flow_constraints constraints/maribor_hdc_$mode.sdc
   report_corner_timing [file join $reports eco_r${round}_${mode}_before.txt] $mode
@@ -313,6 +319,237 @@ proc corner_slew {pin corner} {
   expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}
 }
 
+# ---- Power recovery ----
+# Repair leaves fast cells on paths that no longer need them. Each cell with
+# setup slack is tried on a higher Vt, and buffers and inverters also on a
+# lower drive, from the cell with the most slack down. A try stays only if every path through
+# the cell keeps the setup margin, and every pin on its output net and
+# every output of the cells there keeps the slew margin. repair_timing -recover_power is not used, because it takes no
+# setup margin and keeps a move while the worst slack stays above half its
+# value. The clock network, the clock gates and the macros are left alone.
+proc clock_network_cells {} {
+  set cells [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      dict set cells [$inst getName] 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] || [string match ICG* [$master getName]]} {
+      dict set cells [$inst getName] 1
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set cells [$inst getName] 1
+      }
+    }
+  }
+  return $cells
+}
+
+# Masters to try for one cell, most saving first. Vt order is R, L, SL.
+# The scan flops keep their type and change Vt only.
+proc recovery_masters {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive suffix flavour]} {
+    return {}
+  }
+  set flavours [lrange {R L SL} 0 [expr {[lsearch {R L SL} $flavour] - 1}]]
+  set drives [list $drive$suffix]
+  if {$family in {BUF INV}} {
+    set smallest [expr {$family eq "BUF" ? 2 : 1}]
+    set drives {}
+    foreach size {1 2 3 4 4f 5 6 6f 8 10 11 12 12f 13 16f 24} {
+      if {[string trimright $size f] >= $smallest && [string trimright $size f] <= $drive} {
+        lappend drives $size
+      }
+    }
+  }
+  set found {}
+  foreach size $drives {
+    foreach candidate [concat $flavours $flavour] {
+      set name ${family}x${size}_ASAP7_75t_$candidate
+      if {$name eq $master || [get_lib_cells -quiet */$name] eq ""} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name] && ![string match SDF* $family]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc worst_setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Pins whose edge follows a cell's drive: its output net, and the outputs
+# of the cells on that net
+proc driven_pins {cell} {
+  set pins {}
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $net] {
+      lappend pins $pin
+      if {[get_property $pin direction] eq "input"} {
+        lappend pins {*}[get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+      }
+    }
+  }
+  return $pins
+}
+
+# A pin that was already inside the slew margin may not get slower.
+proc slew_ok {cell limit} {
+  foreach pin [driven_pins $cell] {
+    set name [get_full_name $pin]
+    set allowed [expr {[dict exists $::slew_before $name] ? max($limit, [dict get $::slew_before $name] + 0.5) : $limit}]
+    if {[get_property $pin slew_max] > $allowed} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Swaps whose cell or output net lost its margin go back to their masters,
+# all of a round at once, until a round finds none.
+proc keep_margins {swaps limit} {
+  while {[llength $swaps]} {
+    set kept {}
+    set missed {}
+    foreach swap $swaps {
+      lassign $swap cell master
+      if {[worst_setup_slack $cell] >= $::setup_margin_ps && [slew_ok $cell $limit]} {
+        lappend kept $swap
+      } else {
+        lappend missed $swap
+      }
+    }
+    foreach swap $missed {
+      replace_cell {*}$swap
+    }
+    set swaps $kept
+    if {![llength $missed]} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Nets split by the repairs above keep no extracted parasitics in the
+# session, and a path through one read 20 ps faster than on the saved
+# database in run R11's data. The extraction is therefore read again first.
+# Every candidate then takes its most saving master at once, and the
+# misses are undone. Timing after a register's master change is slow to
+# update, so registers are not tried one by one. The other cells that were
+# undone are then tried one by one on their remaining masters, and a last
+# round undoes any swap that a later one pushed under the margin.
+proc recover_power {spef} {
+  read_eco_spef $spef {slow fast}
+  set held [clock_network_cells]
+  set limit [expr {(1.0 - $::slew_margin_pct / 100.0) * [sta::time_sta_ui [rsz::default_max_slew]]}]
+  set floor [expr {$::setup_margin_ps + 5.0}]
+  set tries {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $held [$inst getName]] || ![llength [set masters [recovery_masters $master]]]} {
+      continue
+    }
+    set slack [worst_setup_slack $cell]
+    if {$slack >= $floor && $slack < 1e29} {
+      lappend tries [list $cell $master $masters]
+    }
+  }
+  set ::slew_before [dict create]
+  foreach try $tries {
+    foreach pin [driven_pins [lindex $try 0]] {
+      dict set ::slew_before [get_full_name $pin] [get_property $pin slew_max]
+    }
+  }
+
+  puts "power recovery: [llength $tries] cells to try"
+  set swaps {}
+  foreach try $tries {
+    lassign $try cell master masters
+    replace_cell $cell [lindex $masters 0]
+    lappend swaps [list $cell $master]
+  }
+  set kept [dict create]
+  foreach swap [keep_margins $swaps $limit] {
+    dict set kept [get_full_name [lindex $swap 0]] 1
+  }
+
+  puts "power recovery: [dict size $kept] kept at once"
+  set single 0
+  foreach try $tries {
+    lassign $try cell master masters
+    if {[dict exists $kept [get_full_name $cell]] || [[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      continue
+    }
+    foreach candidate [lrange $masters 1 end] {
+      replace_cell $cell $candidate
+      if {[worst_setup_slack $cell] >= $::setup_margin_ps && [slew_ok $cell $limit]} {
+        dict set kept [get_full_name $cell] 1
+        incr single
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+
+  set swaps {}
+  foreach try $tries {
+    lassign $try cell master
+    if {[get_property $cell ref_name] ne $master} {
+      lappend swaps [list $cell $master]
+    }
+  }
+  keep_margins $swaps $limit
+  repair_timing -setup -setup_margin $::setup_margin_ps -max_utilization 62
+
+  set registers 0
+  set flavour 0
+  set smaller 0
+  foreach try $tries {
+    lassign $try cell master
+    set now [get_property $cell ref_name]
+    if {$now eq $master} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      incr registers
+    } elseif {[footprint $now] eq [footprint $master]} {
+      incr flavour
+    } else {
+      incr smaller
+    }
+  }
+  format "func     power recovery: %d cells tried, %d registers and %d other cells on a higher Vt only, %d cells on a lower drive, %d on a second choice" \
+    [llength $tries] $registers $flavour $smaller $single
+}
+
 # ---- Repair step ----
 # The first functional round also trims the controllers' padding and sizes
 # the scan_clk port buffer. Slew and capacitance are repaired in func only,
@@ -334,6 +571,7 @@ if {$step eq "repair"} {
     }
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
+    lappend notes [recover_power [file join $::env(BUILD_DIR) $::env(ECO_SPEF)]]
   }
   repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
   legalize_new_cells
