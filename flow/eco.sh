@@ -6,7 +6,7 @@
 set -eu -o pipefail
 build=$BUILD_DIR
 openroad="openroad -no_init -exit"
-rounds=2
+rounds=3
 
 run() {
   local log=$1

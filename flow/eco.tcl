@@ -312,6 +312,45 @@ proc slow_clock_nets {} {
   dict keys $nets
 }
 
+# A leaf net of the tree built with clusters of 25 within 50 um can end in
+# a group of sinks far from its buffer. In run R12 a reroute left such a
+# group at 79 ps at SS and 72.8 ps at TT against the 60 ps limit, and a
+# second reroute at 85 ps at SS. The sinks over 55 ps at SS get a buffer of
+# their own at their centre, which adds about 15 ps to them and stays within
+# the skew target.
+set split_slew_ps 55
+set ::splits 0
+
+proc split_clock_leaves {} {
+  set groups [dict create]
+  foreach clock {dp_clk adp_clk hclk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
+          && [get_property $pin slew_max] > $::split_slew_ps} {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  set notes {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set count [llength $pins]
+    set name eco_clock_split_[incr ::splits]
+    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    lappend notes "clock net $net: $count sinks over $::split_slew_ps ps at SS moved behind $name"
+  }
+  return $notes
+}
+
 # Slew of a pin at one corner, the slower of its two edges
 proc corner_slew {pin corner} {
   set vertex [lindex [$pin vertices] 0]
@@ -320,13 +359,18 @@ proc corner_slew {pin corner} {
 }
 
 # ---- Power recovery ----
-# Repair leaves fast cells on paths that no longer need them. Each cell with
-# setup slack is tried on a higher Vt, and buffers and inverters also on a
-# lower drive, from the cell with the most slack down. A try stays only if every path through
-# the cell keeps the setup margin, and every pin on its output net and
-# every output of the cells there keeps the slew margin. repair_timing -recover_power is not used, because it takes no
-# setup margin and keeps a move while the worst slack stays above half its
-# value. The clock network, the clock gates and the macros are left alone.
+# Repair leaves fast cells on paths that no longer need them. Each logic
+# cell with setup slack is tried on a higher Vt, from the cell with the most
+# slack down. A try stays only if every path through the cell keeps the
+# setup margin, and every pin on its output net and every output of the
+# cells there keeps the slew margin. A Vt swap keeps outline, pins and
+# wires. In run R12 lower drives and registers were tried too: 616 resized
+# cells took the rerouted nets from 253 (R11) to 1,325, and two rounds still
+# left a signal at 325 ps at SS, so only Vt swaps of logic cells remain.
+# repair_timing -recover_power is not used, because it takes no setup margin
+# and keeps a move while the worst slack stays above half its value. The
+# clock network, the clock gates, the macros and the test pin cones are left
+# alone.
 proc clock_network_cells {} {
   set cells [dict create]
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
@@ -351,6 +395,40 @@ proc clock_network_cells {} {
   return $cells
 }
 
+# Functional timing holds scan_en at 0, so the scan enable tree carries no
+# slew there, and in run R12 a recovered buffer left a scan enable pin at
+# 325 ps at SS in shift. The cells that scan_en and test_mode reach through
+# logic are left alone too.
+proc test_pin_cells {} {
+  set cells [dict create]
+  set pending {}
+  foreach port {scan_en test_mode} {
+    lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set cells [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 # Masters to try for one cell, most saving first. Vt order is R, L, SL.
 # The scan flops keep their type and change Vt only.
 proc recovery_masters {master} {
@@ -359,15 +437,6 @@ proc recovery_masters {master} {
   }
   set flavours [lrange {R L SL} 0 [expr {[lsearch {R L SL} $flavour] - 1}]]
   set drives [list $drive$suffix]
-  if {$family in {BUF INV}} {
-    set smallest [expr {$family eq "BUF" ? 2 : 1}]
-    set drives {}
-    foreach size {1 2 3 4 4f 5 6 6f 8 10 11 12 12f 13 16f 24} {
-      if {[string trimright $size f] >= $smallest && [string trimright $size f] <= $drive} {
-        lappend drives $size
-      }
-    }
-  }
   set found {}
   foreach size $drives {
     foreach candidate [concat $flavours $flavour] {
@@ -467,14 +536,15 @@ proc keep_margins {swaps limit} {
 # round undoes any swap that a later one pushed under the margin.
 proc recover_power {spef} {
   read_eco_spef $spef {slow fast}
-  set held [clock_network_cells]
+  set held [dict merge [clock_network_cells] [test_pin_cells]]
   set limit [expr {(1.0 - $::slew_margin_pct / 100.0) * [sta::time_sta_ui [rsz::default_max_slew]]}]
   set floor [expr {$::setup_margin_ps + 5.0}]
   set tries {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
-    if {[dict exists $held [$inst getName]] || ![llength [set masters [recovery_masters $master]]]} {
+    if {[dict exists $held [$inst getName]] || [[$inst getMaster] isSequential]
+        || ![llength [set masters [recovery_masters $master]]]} {
       continue
     }
     set slack [worst_setup_slack $cell]
@@ -569,6 +639,7 @@ if {$step eq "repair"} {
     foreach name [slow_clock_nets] {
       lappend notes "clock net $name rerouted for its sink slew"
     }
+    set notes [concat $notes [split_clock_leaves]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
     lappend notes [recover_power [file join $::env(BUILD_DIR) $::env(ECO_SPEF)]]
