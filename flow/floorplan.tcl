@@ -244,19 +244,27 @@ proc bus {name width} {
 
 set pin_pitch 0.192
 
+# The SoC floorplans with release 1.0's abstract, so the west and east pins
+# stay centred on the data path band of release 1.0 (41.018 um), whatever
+# the band of a later netlist. Run R12's band of 40.721 um moved them by one
+# pitch.
+set pin_band_h 41.018
+
 # West: ADC samples and dp_clk, centred on the data path band
 set west [concat [bus adc_sample1 12] adc_valid dp_clk dp_rst_n [bus adc_sample0 12]]
-set west_y [expr {$core_lly + $south_h / 2 - ([llength $west] - 1) * $pin_pitch / 2}]
+set west_y [expr {$core_lly + $pin_band_h / 2 - ([llength $west] - 1) * $pin_pitch / 2}]
 place_edge_pins $west west $west_y $pin_pitch
 
 # East: corrected samples, centred on the data path band
 set east [concat [bus cor_sample1 13] cor_valid [bus cor_sample0 13]]
-set east_y [expr {$core_lly + $south_h / 2 - ([llength $east] - 1) * $pin_pitch / 2}]
+set east_y [expr {$core_lly + $pin_band_h / 2 - ([llength $east] - 1) * $pin_pitch / 2}]
 place_edge_pins $east east $east_y $pin_pitch
 
-# North: adp_clk over the RLS engine, AHB-Lite over the north-east corner
+# North: adp_clk over the RLS engine, AHB-Lite over the north-east corner.
+# adp_clk stays where release 1.0's capture row put it (108.576 um), for the
+# same reason as the west and east pins.
 set north_adp [list adp_clk adp_rst_n]
-set engine_x  [expr {($row_x + $row_w + $cov_x) / 2}]
+set engine_x  108.576
 place_edge_pins $north_adp north $engine_x $pin_pitch
 
 set north_ahb [concat hclk hresetn hsel [bus haddr 8] [bus htrans 2] hwrite [bus hsize 3] hready \
