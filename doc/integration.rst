@@ -440,6 +440,34 @@ estimate. The power of the macro arrays (2 mW for each fakeram7_64x28 and
 4 mW for each fakeregfile_128x64, 28 mW in all) is counted only in the IR
 analysis, where the block draws 79.4 mW (section 3.3).
 
+The power of one instance, as sign-off's power check gives it on the same
+window, is listed below for release 1.0 (run R11) and for the gated design
+of release 1.1 (run R12), which is not yet released. An SoC with eight
+instances draws eight times these figures. Every figure includes the macro
+arrays' 28 mW and rests on the macros' typical-only views, so it is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Per instance
+     - R11 (release 1.0)
+     - R12 (release 1.1)
+     - Eight instances, R12
+   * - Total
+     - 79.45 mW
+     - 52.73 mW
+     - 421.8 mW
+   * - Standard cells
+     - 27.27 mW
+     - 19.68 mW
+     - 157.5 mW
+   * - Macros, Liberty views and arrays
+     - 52.18 mW
+     - 33.04 mW
+     - 264.4 mW
+
 8 Views
 =======
 

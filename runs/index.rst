@@ -151,3 +151,15 @@ the detailed router's violation count.
      - 0
      - 0
      - r10_closure.rst, r11_excerpts.txt, r11_layout.png
+   * - R12
+     - c18d734
+     - whole flow from a fresh checkout with bank and macro gates, the tree
+       built for power and the ECO's power recovery, sign-off
+     - 56,306
+     - 7,294
+     - +30.1 / 0 (after ECO)
+     - +12.6 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +9.0 ps
+     - 0
+     - 0
+     - r12_power.rst, r12_excerpts.txt, r12_layout.png

@@ -20,38 +20,42 @@ of each supply.
 ## Targets
 
 The table below holds the specification's targets against the figures of
-run R11, the release run (flow of commit 5d1aaed, sign-off and own checks
-on commit e55ca15). Timing is sign-off's, on
+run R11, the release 1.0 run (flow of commit 5d1aaed, sign-off and own
+checks on commit e55ca15), and of run R12, the power run of release 1.1 (RTL
+of commit c18d734, flow of commit 3a205d4). Timing is sign-off's, on
 extracted parasitics with 5% OCV, unless the source says the flow. The
 macros have typical views only, so every figure that rests on their timing
 or power is an estimate.
 
-| Target | Limit | Measured in R11 | Source |
-|---|---|---|---|
-| Cells, first synthesis | about 53,000 | 56,407 at TAPS = 3 | synthesis |
-| Corrected samples per dp_clk cycle | at least 2 | 2.0 | bench run workload |
-| Latency, ADC port to corrected output | at most 14 cycles, fixed | 12 in every run | bench, all runs |
-| RLS row time | at most 300 adp_clk cycles | 186 | bench (ROWCYC) |
-| Setup, every mode at SS, TT and FF | no negative slack | worst +35.0 ps (func and capture, SS); shift +1,419.2 ps | sign-off slack |
-| Hold, every mode at SS, TT and FF | no negative slack | worst +8.6 ps (every mode, FF) | sign-off slack |
-| Insertion delay from the port | at most 350 ps | dp_clk 296.8 ps, adp_clk 297.4 ps | flow, final reports |
-| Skew per fast domain | at most 80 ps | dp_clk 64.0 ps, adp_clk 25.8 ps | flow, final reports |
-| Clock-pin slew | at most 60 ps | 29.4 ps | sign-off clocks |
-| Signal slew | at most 320 ps | passed at every corner; flow reads 286.7 ps (SS), 264.7 ps (TT), 277.7 ps (FF) | sign-off electrical, ECO check |
-| SLVT share of cells | at most 35% | 8.8% | flow, final reports |
-| Die area | at most 18,924 um^2 | 18,923.7 um^2 (168.48 x 112.32 um) | sign-off goals |
-| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 52.0% at placement, 54.4% final | check-floorplan, final reports |
-| Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | sign-off routing |
-| DRC and LVS | clean | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | sign-off drc, lvs |
-| Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops; shift simulation passed on the final netlist | scan-sim-final |
-| Capture pulses | exactly two per window, none in shift | passed on the final netlist | pulse-sim |
-| Control outputs after reset | none unknown | passed, four-state | reset-sim |
-| scan_en fall against the controllers' wait | within the wait | margins 15.2 ns (dp_clk), 19.2 ns (adp_clk) | check-scan-en |
-| Idle standard-cell power | at most 15% of full load | 9.70% (2.645 against 27.266 mW) | idle-power |
-| Static IR drop per rail | at most 2% | 1.44% (VDD), 1.84% (VSS) with the bump pads of the interface description | sign-off ir |
-| Line and branch coverage | at least 90% | 99.70%, 99.47% | sign-off coverage, in CI |
-| Mutants caught | at least 85% (70% in control logic) | 96.7% (95.0% in control logic); mutant_13 and mutant_108 survive, listed | sign-off mutants, in CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | release run R11 |
+| Target | Limit | Measured in R11 (release 1.0) | Measured in R12 (release 1.1 candidate) | Source |
+|---|---|---|---|---|
+| Cells, first synthesis | about 53,000 | 56,407 at TAPS = 3 | 56,306 | synthesis |
+| Corrected samples per dp_clk cycle | at least 2 | 2.0 | 2.0 | bench run workload |
+| Latency, ADC port to corrected output | at most 14 cycles, fixed | 12 in every run | 12 in every run | bench, all runs |
+| RLS row time | at most 300 adp_clk cycles | 186 | 186 | bench (ROWCYC) |
+| Setup, every mode at SS, TT and FF | no negative slack | worst +35.0 ps (func and capture, SS); shift +1,419.2 ps | passed (sign-off slack); flow reads +12.6 ps (adp_clk, SS) | sign-off slack |
+| Hold, every mode at SS, TT and FF | no negative slack | worst +8.6 ps (every mode, FF) | passed (sign-off slack); flow reads +9.0 ps (FF) | sign-off slack |
+| Insertion delay from the port | at most 350 ps | dp_clk 296.8 ps, adp_clk 297.4 ps | dp_clk 303.9 ps, adp_clk 268.2 ps | flow, final reports |
+| Skew per fast domain | at most 80 ps | dp_clk 64.0 ps, adp_clk 25.8 ps | **dp_clk 86.1 ps (missed)**, adp_clk 41.3 ps | flow, final reports |
+| Clock-pin slew | at most 60 ps | 29.4 ps | passed; flow reads 43.9 ps | sign-off clocks |
+| Signal slew | at most 320 ps | passed at every corner; flow reads 286.7 ps (SS), 264.7 ps (TT), 277.7 ps (FF) | passed; flow reads 285.6 ps (SS), 271.1 ps (TT), 279.4 ps (FF) | sign-off electrical, ECO check |
+| SLVT share of cells | at most 35% | 8.8% | 1.4% | flow, final reports |
+| Die area | at most 18,924 um^2 | 18,923.7 um^2 (168.48 x 112.32 um) | 18,923.7 um^2 | sign-off goals |
+| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 52.0% at placement, 54.4% final | 1.5:1, 53.7% final | check-floorplan, final reports |
+| Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | 0 router violations | sign-off routing |
+| DRC and LVS | clean | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | passed | sign-off drc, lvs |
+| Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops; shift simulation passed on the final netlist | 23 chains, at most 330 flops; shift simulation passed | scan-sim-final |
+| Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed after the script fix of commit b6be04e | pulse-sim |
+| Control outputs after reset | none unknown | passed, four-state | passed, four-state | reset-sim |
+| scan_en fall against the controllers' wait | within the wait | margins 15.2 ns (dp_clk), 19.2 ns (adp_clk) | margins 15.2 ns, 19.1 ns | check-scan-en |
+| Idle standard-cell power | at most 15% of full load | 9.70% (2.645 against 27.266 mW) | 5.50% (1.082 against 19.681 mW) | idle-power |
+| Static IR drop per rail | at most 2% | 1.44% (VDD), 1.84% (VSS) with the bump pads of the interface description | 1.01% (VDD), 1.16% (VSS) | sign-off ir |
+| Line and branch coverage | at least 90% | 99.70%, 99.47% | 99.70%, 99.48% | sign-off coverage, in CI |
+| Mutants caught | at least 85% (70% in control logic) | 96.7% (95.0% in control logic); mutant_13 and mutant_108 survive, listed | 96.7% (95.0% in control logic); mutant_13 and mutant_109 survive, listed | sign-off mutants, in CI |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | see Release 1.1 | release run R11 |
+| Total power (func, TT, workload window) | at most 71.5 mW | 79.45 mW | 52.73 mW | sign-off power and goals |
+| Standard-cell power | at most 23.2 mW | 27.27 mW | 19.68 mW | sign-off power and goals |
+| Pins against release 1.0's abstract | equal | reference | **54 west and east pins one pitch lower (missed)** | make views |
 
 The worst paths of each mode and corner, the ECO's check tables, the own
 checks' summaries and the sign-off verdict are in runs/r11_excerpts.txt,
@@ -60,20 +64,82 @@ flow's timing beside sign-off's on the same layout.
 
 ## Status
 
-The block is **signed off**: `signoff run` reads SIGNOFF PASS on the layout
-of release run R11, with 28 checks passed and frozen, antenna (the kit has
-no antenna rules), rebuilt, levels, faults and record not applicable, and
-every own check passes on the same layout. Two mutants survive the bench
-(mutant_13 and mutant_108); the mutant score is above its bar, and both
-stand in signoff/pending with the reason no port or macro access shows
-them. No item needs a pending row whose reason starts with 'tool:', so no
-own check stands in for a sign-off check.
+Release 1.0 is **signed off**: `signoff run` reads SIGNOFF PASS on the
+layout of release run R11, with 28 checks passed and frozen, antenna (the
+kit has no antenna rules), rebuilt, levels, faults and record not
+applicable, and every own check passes on the same layout.
 
-The RTL is frozen at commit 770e5cd (declared in the specification, section
-14), and the outline at 168.48 x 112.32 um. A later RTL change needs a
-reason from a report, a review finding or a failing test. The design is one
-flat level, so sign-off's timing is flat timing of the whole block, and no
-timing is split between levels.
+Release 1.1, which lowers the power, is **not released**. Its run R12 meets
+both power goals and passes every sign-off check but goals and record,
+which failed only because the goals' pending rows were still listed (now
+removed) and because runs/signoff.csv held release 1.0's figures. It misses
+three targets outside the sign-off command: 54 pins moved by one pitch
+against release 1.0's abstract, dp_clk skew of 86.1 ps against 80 ps, and
+one timing model arc 3.7 ps off against a 3 ps tolerance (see Release 1.1).
+The fix for the pins is committed but has not been built. Two mutants survive
+the bench (mutant_13 and mutant_109) and stand in signoff/pending. No item
+needs a pending row whose reason starts with 'tool:', so no own check stands
+in for a sign-off check.
+
+The RTL of release 1.0 was frozen at commit 770e5cd. Release 1.1 changes it
+once, at commit c18d734, for power (Maribor-HDC Block Specification,
+section 14). The design is one flat level, so sign-off's timing is flat
+timing of the whole block.
+
+## Release 1.1 (not released)
+
+Release 1.1 gates the clocks of the register banks and macros that hold
+their value in most cycles, builds the clock tree for power and recovers
+power in the ECO. The record is runs/r12_power.rst, with excerpts in
+runs/r12_excerpts.txt and the layout picture in runs/r12_layout.png.
+
+Run R12 started as a fresh checkout at eight threads and ran the RTL of
+commit c18d734 with the flow of commit 3a205d4 to GDS: two ECO rounds, 0
+router and DRC violations. `signoff run --release` on its layout passed 27
+checks and failed goals and record, as the Status section says. In
+sign-off's power check (func, TT, 20 to 30 us of the workload run) it reads
+52.73 mW against 79.45 mW in release 1.0 and the goal of 71.5 mW, and 19.68
+mW of standard cells against 27.27 mW and the goal of 23.2 mW. The macro
+figures rest on typical-only views and are estimates.
+
+| Power (mW) | R11 | R12 |
+|---|---|---|
+| Total (power_mw) | 79.45 | 52.73 |
+| Clock network | 9.81 | 3.63 |
+| Sequential | 10.47 | 9.17 |
+| Combinational | 6.99 | 6.89 |
+| Macros, Liberty (estimate) | 24.18 | 5.05 |
+| Macros, specification's allowance | 28.00 | 28.00 |
+
+What changed:
+
+- Ten root gates for banks and macros (Maribor-HDC Block Specification,
+  section 8.5), reviewed before the RTL changed (Maribor-HDC Design Review
+  Findings, section 3). The capture read clocks and each covariance macro
+  clock now run only in the cycles of an access.
+- Clusters of 25 sinks a leaf buffer: 497 clock cells in place of 1,804.
+- Power recovery in the ECO by Vt swaps of logic cells, and a split of a
+  clock leaf whose far sinks exceed 55 ps of slew at SS.
+- The pulse simulation runs its 17 gates in groups of eight, the size of the
+  locked netlist bench.
+
+Open before release 1.1 can be signed off and released:
+
+- The west and east pins of R12 lie one pitch (0.192 um) below release 1.0's,
+  because they followed the data path band, which follows the synthesized
+  areas. Commit 2fb088a holds them at release 1.0's positions; its floorplan
+  of the same netlist matches all 217 signal pins, but the flow has not been
+  run from it.
+- dp_clk skew is 86.1 ps: the ECO's second round split an already split
+  clock leaf, which put 13 u_observe flops behind two buffers in series.
+  Upsizing the first split buffer instead is the planned fix, not yet made.
+- The slow and fast timing models hold the block within 3 ps except the
+  clock to output of cor_sample0[4], off by 3.1 to 3.7 ps.
+- The ECO's setup margin of 30 ps left +12.6 ps at sign-off (adp_clk, SS),
+  where release 1.0 had +35.0 ps; the Vt swaps were judged on in-session
+  timing, which read optimistic.
+- make signoff, make views-selftest and the record renewal have not been
+  run on a layout that meets every target.
 
 ## Release 1.0
 
@@ -113,10 +179,11 @@ Closed in this release:
 
 ## Open items
 
-The following are known and not changed in this release.
+The following are known in release 1.0 and stay open in release 1.1.
 
-- mutant_13 and mutant_108 survive: the adp_clk copy of LAMBDA taking a
-  held value early, and g_dp_pipe kept open after the last valid pair.
+- mutant_13 and mutant_109 (mutant_108 in release 1.0) survive: the adp_clk
+  copy of LAMBDA taking a held value early, and g_dp_pipe kept open after the
+  last valid pair.
   Only the design's inside or its idle power shows them, and the bench may
   not read inside the design.
 - Three exponent clamps of the RLS engine (hdc_rls_mac and hdc_rls_recip)
@@ -126,13 +193,19 @@ The following are known and not changed in this release.
   Description, section 3). Sizing the ports to the 23 chains is an RTL
   change.
 - The 2% drop rests on each bump feeding 16 um of its M9 strap (Maribor-HDC
-  Integration Notes, section 3); with one point a bump it read 2.13%.
+  Integration Notes, section 3). With one feed point a bump (make
+  ir-one-point) release 1.0's layout read 2.12% on VDD and 2.13% on VSS;
+  run R12's figure is in the power record.
 - The read clock of capture macro 0 switches in 72.3 ps at TT. Sign-off
   judges macro pins against their Liberty limits, which it meets, and holds
   only the flops' clock pins to 60 ps.
 - Setup is limited by logic depth and by 35 to 47 ps of clock skew against
   the two worst paths (run record, section 5). More margin needs useful
   skew or an RTL change.
+- The power window of the specification lies inside the first adaptation
+  block, after its capture and before the first coefficient load, so the
+  capture write path is idle and the filter multiplies by zero coefficients
+  there. The power figures hold for that window only.
 - The macros have typical views only, so their timing, power and IR share
   are estimates. The abstract LEF has no antenna data, since the kit has no
   antenna rules, and the timing models carry no OCV derate.
@@ -167,13 +240,16 @@ fetched.
 |---|---|
 | `make signoff` | the whole flow from synthesis to GDS, the final reports, the project's own checks on the final layout, then `signoff run signoff/maribor_hdc.toml` |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage is rebuilt only when its inputs' content changed |
-| `make views` | GDS, abstract LEF, late and early Liberty at the slow and fast corners, netlists with and without supplies, SPEF and SDC per mode in build/maribor_hdc/views, each checked against the routed block |
+| `make views` | GDS, abstract LEF (its pins held to release 1.0's table in runs/r11_lef_pins.txt), late and early Liberty at the slow and fast corners, netlists with and without supplies, SPEF and SDC per mode in build/maribor_hdc/views, each checked against the routed block |
 | `make views-selftest` | each views check rejects a broken input |
 | `make reset-sweep` | every reset, alone and together, across every cycle of each transfer between clocks (84 runs, 9,108 cases); `reset-sweep-selftest` shows it failing on a wrong expectation |
 | `make scan-sim-final` | shift simulation through every scan chain of the final netlist |
 | `make pulse-sim`, `reset-sim` | netlist simulations: two capture pulses per window and none in shift; no unknown control output after reset |
 | `make check-scan-en` | scan_en's fall to every scan enable against the controllers' wait |
 | `make idle-power` | idle against sustained standard-cell power on the final netlist |
+| `make ir-one-point` | static drop of the final layout with one feed point a bump in place of a pad |
+| `python3 scripts/bank_activity` | share of cycles in which each register bank loads, and how often each gated root gate opens, in the RTL workload window |
+| `python3 scripts/clock_power --power TABLE` | sign-off's instance power split by clock domain, tree level, cell, root gate branch and unit |
 | `make final-reports` | clock tree, cell and functional timing figures of the final database |
 | `make layout-picture` | the picture above, from the final database |
 | `make ci-bench`, `ci-coverage`, `ci-mutants`, `ci-early` | sign-off's bench, coverage and mutant checks, and `--early` on the placed database |
