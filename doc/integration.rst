@@ -134,9 +134,12 @@ rail.
 The SoC must therefore land a pad of at least 16 um along the strap, centred
 on each of these 20 positions. Fewer bumps, another pitch or a shorter pad
 needs a new IR analysis of the block, because the figure below holds only
-for this feed. With one feed point a bump instead of a pad, the present grid
-read 2.13% when it was built on an earlier layout, above the specification's
-limit of 2%. The Maribor-HDC Interface Description, section 7, holds the
+for this feed. With one feed point a bump instead of a pad (make
+ir-one-point), release 1.0's layout reads 2.12% on VDD and 2.13% on VSS,
+above the specification's limit of 2%. The gated design of release 1.1 draws
+less, and its run R12 reads 1.34% on both rails with one point a bump, so
+once release 1.1 is released the SoC may land a plain bump without the
+16 um pad. The Maribor-HDC Interface Description, section 7, holds the
 same positions.
 
 3.3 Static IR Drop

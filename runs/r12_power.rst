@@ -333,7 +333,10 @@ signoff/pending while both were met, and record because runs/signoff.csv
 held release 1.0's power (79.45 mW) and setup slack (+35.0 ps) against
 R12's 52.73 mW and +12.6 ps. The rows are removed, and make signoff with
 --record writes the new figures. The static drop with the 16 um pads is
-1.007% on VDD and 1.160% on VSS, against 1.437% and 1.844% in R11. Coverage
+1.007% on VDD and 1.160% on VSS, against 1.437% and 1.844% in R11. With
+one feed point a bump (make ir-one-point) it is 1.335% on VDD and 1.343% on
+VSS, both at a covariance macro on the east edge, against 2.115% and
+2.134% on R11's layout. Coverage
 is 99.70% of lines and 99.48% of branches, mutants 96.7% (control 95.0%),
 and the idle ratio 5.50% (1.082 against 19.681 mW). The excerpts are in
 runs/r12_excerpts.txt. The items below are outside the sign-off command or

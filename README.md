@@ -138,8 +138,12 @@ Open before release 1.1 can be signed off and released:
 - The ECO's setup margin of 30 ps left +12.6 ps at sign-off (adp_clk, SS),
   where release 1.0 had +35.0 ps; the Vt swaps were judged on in-session
   timing, which read optimistic.
-- make signoff, make views-selftest and the record renewal have not been
-  run on a layout that meets every target.
+- make signoff ran on R12 with --record and renewed runs/signoff.csv with
+  R12's figures. Its pulse simulation stopped on the script fault that
+  commit b6be04e fixes, and passed when run again with the fix; make
+  views-selftest was not run on R12.
+- CI passed 10 of 10 steps in 19.5 minutes on a clean clone of commit
+  b6be04e, while the sign-off of R12 ran on the same machine.
 
 ## Release 1.0
 
@@ -194,8 +198,9 @@ The following are known in release 1.0 and stay open in release 1.1.
   change.
 - The 2% drop rests on each bump feeding 16 um of its M9 strap (Maribor-HDC
   Integration Notes, section 3). With one feed point a bump (make
-  ir-one-point) release 1.0's layout read 2.12% on VDD and 2.13% on VSS;
-  run R12's figure is in the power record.
+  ir-one-point) release 1.0's layout read 2.12% on VDD and 2.13% on VSS,
+  and run R12's 1.34% on both rails, under the limit. Once release 1.1 is
+  released, the SoC may feed it through one point a bump.
 - The read clock of capture macro 0 switches in 72.3 ps at TT. Sign-off
   judges macro pins against their Liberty limits, which it meets, and holds
   only the flops' clock pins to 60 ps.
