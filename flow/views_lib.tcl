@@ -75,6 +75,13 @@ set handle [open $lib.tmp]
 set lines [split [read $handle] \n]
 close $handle
 
+# The tool's delay at a port is not monotonic in its load: in run R12 the
+# slow arrival at cor_sample0[4] was 443.7 ps from 0 to 10 fF and 438.6 ps
+# at 11.52 fF, so a table interpolated between 5.76 and 11.52 fF read 3.7 ps
+# low at the specification's 10 fF. Each measured table therefore carries
+# the specification's load as a point of its own, where the model is the
+# block's own figure.
+set spec_load 10.0
 set tables [dict create]
 set pin ""
 set related ""
@@ -86,7 +93,11 @@ foreach line $lines {
   regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
   if {$kind in {rising_edge combinational} && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-    dict set tables [list $pin $related $kind $table] [split [string map {" " ""} $index] ,]
+    set axis [split [string map {" " ""} $index] ,]
+    if {[lsearch -real $axis $spec_load] < 0} {
+      lappend axis $spec_load
+    }
+    dict set tables [list $pin $related $kind $table] [lsort -real $axis]
   }
 }
 
@@ -175,6 +186,9 @@ foreach {path delay library} [list $lib max maribor_hdc_$corner $early min marib
     regexp {^\s*timing_type\s*:\s*([a-z_]+)} $line -> kind
     regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table
     set key [list $pin $related $kind $table]
+    if {[dict exists $tables $key] && [regexp {^(\s*index_1\(")[^"]+("\);.*)$} $line -> head tail]} {
+      set line "$head[join [lmap load [dict get $tables $key] { format %.5f $load }] {, }]$tail"
+    }
     if {[dict exists $tables $key] && [regexp {^(\s*values\(")[^"]+("\);.*)$} $line -> head tail]} {
       set values [lmap load [dict get $tables $key] {
         format %.5f [dict get $measured [list {*}$key $load $delay]]
