@@ -167,6 +167,14 @@ proc record_touched {before} {
   return [llength $names]
 }
 
+# Nets that the repairs split or make keep no extracted parasitics in the
+# session (EST-0027), so the repairs' own figures are optimistic: in run
+# R12 an adp_clk path through a wire buffer of repair_design read +30.1 ps
+# in the session and -28.7 ps after the reroute. The check after each
+# reroute catches such a path. Estimating every net from placement before
+# reading the extraction, so that such nets would be estimated again,
+# stopped the power recovery's swaps with EST-0104 (inconsistent parasitics
+# state) on R12's routed database, and is not used.
 if {$step eq "repair"} {
   set mode $::env(ECO_MODE)
   read_eco_spef [file join $::env(BUILD_DIR) $::env(ECO_SPEF)] {slow fast}
@@ -314,39 +322,119 @@ proc slow_clock_nets {} {
 
 # A leaf net of the tree built with clusters of 25 within 50 um can end in
 # a group of sinks far from its buffer. In run R12 a reroute left such a
-# group at 79 ps at SS and 72.8 ps at TT against the 60 ps limit, and a
-# second reroute at 85 ps at SS. The sinks over 55 ps at SS get a buffer of
-# their own at their centre, which adds about 15 ps to them and stays within
-# the skew target.
-set split_slew_ps 55
+# group at 79 ps at SS and 72.8 ps at TT against the 60 ps limit. The sinks
+# over 55 ps at SS are grouped by place, each group within 15 um of its
+# first sink, and each group gets a buffer of its own at its centre. In R12
+# one buffer at the centre of 13 sinks spread over 40 um left them slow, and
+# the next round put a second buffer behind the first, which set 86 ps of
+# dp_clk skew. A split buffer whose sinks are slow is therefore taken out
+# again, and all its sinks are grouped anew on the net that fed it, so that
+# no sink ever sits behind two split buffers.
+set split_slew_ps   55
+set split_reach_um  15.0
 set ::splits 0
 
-proc split_clock_leaves {} {
-  set groups [dict create]
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Groups of pins, each within reach of its seed, the seed being the pin
+# farthest from the net's driver among those left
+proc place_groups {pins origin reach} {
+  set left {}
+  foreach pin $pins {
+    lappend left [list $pin {*}[pin_centre $pin]]
+  }
+  lassign $origin ox oy
+  set groups {}
+  while {[llength $left]} {
+    set seed [lindex [lsort -real -decreasing -index 3 [lmap entry $left {
+      lassign $entry pin x y
+      list $pin $x $y [expr {abs($x - $ox) + abs($y - $oy)}]
+    }]] 0]
+    lassign $seed unused sx sy
+    set group {}
+    set rest {}
+    foreach entry $left {
+      lassign $entry pin x y
+      if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+proc split_clock_leaves {round} {
+  set slow [dict create]
   foreach clock {dp_clk adp_clk hclk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
       if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]
           && [get_property $pin slew_max] > $::split_slew_ps} {
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+        dict set slow [get_full_name $pin] $pin
       }
     }
   }
   set notes {}
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {net pins} $groups {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+
+  # Earlier split buffers with a slow sink go, and all their sinks return
+  # to the net that fed them.
+  set undone [dict create]
+  foreach pin [dict values $slow] {
+    set driver [driver_of $pin]
+    if {$driver eq ""} {
+      continue
     }
-    set count [llength $pins]
-    set name eco_clock_split_[incr ::splits]
-    insert_buffer -net $net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
-      -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    lappend notes "clock net $net: $count sinks over $::split_slew_ps ps at SS moved behind $name"
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[string match eco_r*_clock_split_* $cell] && ![dict exists $undone $cell]} {
+      dict set undone $cell [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    }
+  }
+  dict for {cell sinks} $undone {
+    foreach sink $sinks {
+      dict set slow [get_full_name $sink] $sink
+    }
+  }
+  if {[dict size $undone]} {
+    # remove_buffers strips every buffer when a name matches nothing
+    foreach cell [dict keys $undone] {
+      if {[llength [get_cells -quiet $cell]] != 1} {
+        error "split buffer $cell not found"
+      }
+    }
+    remove_buffers {*}[dict keys $undone]
+    lappend notes "split buffers taken out, their sinks grouped again: [join [dict keys $undone] {, }]"
+  }
+
+  set by_net [dict create]
+  foreach pin [dict values $slow] {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $by_net {
+    set driver [driver_of [lindex $pins 0]]
+    set origin [pin_centre [expr {$driver eq "" ? [lindex $pins 0] : $driver}]]
+    foreach group [place_groups $pins $origin $::split_reach_um] {
+      set x 0.0
+      set y 0.0
+      foreach entry $group {
+        set x [expr {$x + [lindex $entry 1]}]
+        set y [expr {$y + [lindex $entry 2]}]
+      }
+      set count [llength $group]
+      set master [expr {$count > 8 ? "BUFx6f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+      set name eco_r${round}_clock_split_[incr ::splits]
+      insert_buffer -net $net -load_pins [lmap entry $group { lindex $entry 0 }] -buffer_cell $master \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name $name -net_name ${name}_net
+      lappend notes [format "clock net %s: %d sinks over %s ps at SS, within %.0f um, moved behind %s (%s)" \
+                       $net $count $::split_slew_ps $::split_reach_um $name $master]
+    }
   }
   return $notes
 }
@@ -526,16 +614,21 @@ proc keep_margins {swaps limit} {
   return $swaps
 }
 
-# Nets split by the repairs above keep no extracted parasitics in the
-# session, and a path through one read 20 ps faster than on the saved
-# database in run R11's data. The extraction is therefore read again first.
-# Every candidate then takes its most saving master at once, and the
-# misses are undone. Timing after a register's master change is slow to
-# update, so registers are not tried one by one. The other cells that were
-# undone are then tried one by one on their remaining masters, and a last
-# round undoes any swap that a later one pushed under the margin.
-proc recover_power {spef} {
-  read_eco_spef $spef {slow fast}
+# Recovery runs first in each functional session, while every net still
+# has the round's extracted parasitics. In run R12 it ran after repair,
+# whose buffers split nets that then kept the parasitics of the whole old
+# net or none (EST-0027): an adp_clk path through a new wire buffer read
+# +30.1 ps in the session and -28.7 ps after the reroute, and the recovery
+# had taken its cells to the margin on the first figure.
+# Every candidate takes its most saving master at once, and the misses are
+# undone. Timing after a register's master change is slow to update, so
+# registers are not tried one by one. The other cells that were undone are
+# then tried one by one on their remaining masters, and a last round undoes
+# any swap that a later one pushed under the margin. The setup repair that
+# follows in the session mends the paths that were under the margin before.
+# A repair_timing call at this point, as the session's first resizer
+# command, stopped on a segmentation fault on run R12's routed database.
+proc recover_power {} {
   set held [dict merge [clock_network_cells] [test_pin_cells]]
   set limit [expr {(1.0 - $::slew_margin_pct / 100.0) * [sta::time_sta_ui [rsz::default_max_slew]]}]
   set floor [expr {$::setup_margin_ps + 5.0}]
@@ -597,7 +690,6 @@ proc recover_power {spef} {
     }
   }
   keep_margins $swaps $limit
-  repair_timing -setup -setup_margin $::setup_margin_ps -max_utilization 62
 
   set registers 0
   set flavour 0
@@ -626,6 +718,9 @@ proc recover_power {spef} {
 # because every mode has the same nets and limits.
 if {$step eq "repair"} {
   set notes {}
+  if {$mode eq "func"} {
+    lappend notes [recover_power]
+  }
   if {$mode eq "func" && $round == 1} {
     report_clock_tree [file join $reports eco_tree_before.txt] {dp_clk adp_clk hclk}
     lappend notes "scan_clk port buffer sized to BUFx12_ASAP7_75t_SL: [size_scan_clk_buffer]"
@@ -639,10 +734,9 @@ if {$step eq "repair"} {
     foreach name [slow_clock_nets] {
       lappend notes "clock net $name rerouted for its sink slew"
     }
-    set notes [concat $notes [split_clock_leaves]]
+    set notes [concat $notes [split_clock_leaves $round]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
-    lappend notes [recover_power [file join $::env(BUILD_DIR) $::env(ECO_SPEF)]]
   }
   repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
   legalize_new_cells
