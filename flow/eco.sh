@@ -14,11 +14,25 @@ run() {
   env "$@" $openroad flow/eco.tcl 2>&1 | tee "$build/logs/$log.log"
 }
 
-odb=7_route.odb
-spef=7_route.spef
-rm -f "$build"/eco_r*_nets.txt "$build"/eco_r*_cells.txt "$build"/eco_r*_misses_*.txt "$build"/reports/eco_r*.txt
+# ECO_FIRST_ROUND resumes from the saved database and extraction of the
+# round before it, whose lists and reports stay.
+first=${ECO_FIRST_ROUND:-1}
+if [ "$first" -eq 1 ]; then
+  odb=7_route.odb
+  spef=7_route.spef
+  rm -f "$build"/eco_r*_nets.txt "$build"/eco_r*_cells.txt "$build"/eco_r*_misses_*.txt "$build"/reports/eco_r*.txt
+else
+  odb=8_r$((first - 1)).odb
+  spef=8_r$((first - 1)).spef
+  for kept in "$odb" "$spef"; do
+    [ -f "$build/$kept" ] || { echo "eco: no $kept to resume from"; exit 1; }
+  done
+  for round in $(seq "$first" $rounds); do
+    rm -f "$build"/eco_r${round}_*.txt "$build"/reports/eco_r${round}*
+  done
+fi
 
-for round in $(seq 1 $rounds); do
+for round in $(seq "$first" $rounds); do
 
   # ---- Repairs, one mode a session ----
   run 8_eco_r${round}_func    ECO_STEP=repair ECO_ROUND=$round ECO_MODE=func    ECO_SPEF=$spef \
