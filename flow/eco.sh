@@ -35,12 +35,31 @@ fi
 for round in $(seq "$first" $rounds); do
 
   # ---- Repairs, one mode a session ----
-  run 8_eco_r${round}_func    ECO_STEP=repair ECO_ROUND=$round ECO_MODE=func    ECO_SPEF=$spef \
-    ECO_IN=$odb                ECO_OUT=8_r${round}_1.odb
-  run 8_eco_r${round}_shift   ECO_STEP=repair ECO_ROUND=$round ECO_MODE=shift   ECO_SPEF=$spef \
-    ECO_IN=8_r${round}_1.odb   ECO_OUT=8_r${round}_2.odb
-  run 8_eco_r${round}_capture ECO_STEP=repair ECO_ROUND=$round ECO_MODE=capture ECO_SPEF=$spef \
-    ECO_IN=8_r${round}_2.odb   ECO_OUT=8_r${round}_3.odb
+  # From the second round on, a mode is repaired again only where the check
+  # of the round before left a miss in it; the database passes through
+  # unchanged otherwise. In run R13 the second round's setup repair stopped
+  # on segmentation faults in grt::GlobalRouter (addDirtyNet, under pin
+  # swaps, cloning, rebuffering and Vt swaps) on a database whose func
+  # check had left no miss; its shift repair ran through.
+  input=$odb
+  step=1
+  for mode in func shift capture; do
+    output=8_r${round}_${step}.odb
+    misses=$build/eco_r$((round - 1))_misses_${mode}.txt
+    if [ "$round" -gt 1 ] && [ ! -f "$misses" ]; then
+      echo "eco: no check of $mode in round $((round - 1))"
+      exit 1
+    fi
+    if [ "$round" -gt 1 ] && ! grep -q . "$misses"; then
+      echo "eco: round $round leaves $mode alone, since round $((round - 1)) left no miss in it"
+      cp "$build/$input" "$build/$output"
+    else
+      run 8_eco_r${round}_${mode} ECO_STEP=repair ECO_ROUND=$round ECO_MODE=$mode ECO_SPEF=$spef \
+        ECO_IN=$input ECO_OUT=$output
+    fi
+    input=$output
+    step=$((step + 1))
+  done
 
   # ---- Route ----
   # A pin left without an access point names its nets for one more try.

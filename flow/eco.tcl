@@ -736,11 +736,7 @@ if {$step eq "repair"} {
     }
     set notes [concat $notes [split_clock_leaves $round]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-    # A pin swap of the setup repair stopped the second round of run R13 on
-    # a segmentation fault (grt::GlobalRouter::addDirtyNet under
-    # SwapPinsMove), where nothing but the recovery's swaps had changed the
-    # database in the session. Pins are therefore not swapped.
-    repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62 -skip_pin_swap
+    repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
   }
   repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
   legalize_new_cells
