@@ -18,10 +18,14 @@ and hclk inputs are on the north edge, and the scan and test pins on the
 south edge. The outline has been fixed since the RTL freeze. The pins, the
 power grid and the figures below assume the block placed in R0.
 
-The block is signed off. Its sign-off run, on the layout of run R11 of the
-Maribor-HDC Implementation Runs, reads SIGNOFF PASS with 28 checks passed
-and the others not applicable. The figures in these notes come from
-run R11 unless another run is named.
+The block is signed off. Release 1.0's sign-off run, on the layout of run
+R11 of the Maribor-HDC Implementation Runs, reads SIGNOFF PASS with 28
+checks passed and the others not applicable. Release 1.1 lowers the power
+with the same outline, pins, pin order and supply grid; its sign-off run,
+on the layout of run R13, reads SIGNOFF PASS with 28 checks passed, and its
+abstract's pins were compared with release 1.0's by script (section 8.4).
+The figures in these notes come from run R11 unless another run is named;
+section 7 gives release 1.1's power.
 
 2 Pins
 ======
@@ -136,10 +140,10 @@ on each of these 20 positions. Fewer bumps, another pitch or a shorter pad
 needs a new IR analysis of the block, because the figure below holds only
 for this feed. With one feed point a bump instead of a pad (make
 ir-one-point), release 1.0's layout reads 2.12% on VDD and 2.13% on VSS,
-above the specification's limit of 2%. The gated design of release 1.1 draws
-less, and its run R12 reads 1.34% on both rails with one point a bump, so
-once release 1.1 is released the SoC may land a plain bump without the
-16 um pad. The Maribor-HDC Interface Description, section 7, holds the
+above the specification's limit of 2%. Release 1.1 draws less: its release
+run R13 reads 1.33% on VDD and 1.34% on VSS with one point a bump (run R12:
+1.34% on both), so for release 1.1 the SoC may land a plain bump at each of
+these positions without the 16 um pad. The Maribor-HDC Interface Description, section 7, holds the
 same positions.
 
 3.3 Static IR Drop
@@ -444,11 +448,12 @@ estimate. The power of the macro arrays (2 mW for each fakeram7_64x28 and
 analysis, where the block draws 79.4 mW (section 3.3).
 
 The power of one instance, as sign-off's power check gives it on the same
-window, is listed below for release 1.0 (run R11) and for the gated design
-of release 1.1 (run R12), which is not yet released. An SoC with eight
-instances draws eight times these figures. Every figure includes the macro
-arrays' 28 mW and rests on the macros' typical-only views, so it is an
-estimate.
+window, is listed below for release 1.0 (run R11) and release 1.1 (run R13).
+An SoC with eight instances draws eight times these figures. Every figure
+includes the macro arrays' 28 mW and rests on the macros' typical-only
+views, so it is an estimate. In release 1.1 the idle share of the standard
+cells is 5.55% (1.089 mW idle against 19.634 mW sustained, make idle-power
+on run R13).
 
 .. list-table::
    :header-rows: 1
@@ -456,16 +461,16 @@ estimate.
 
    * - Per instance
      - R11 (release 1.0)
-     - R12 (release 1.1)
-     - Eight instances, R12
+     - R13 (release 1.1)
+     - Eight instances, R13
    * - Total
      - 79.45 mW
-     - 52.73 mW
-     - 421.8 mW
+     - 52.68 mW
+     - 421.5 mW
    * - Standard cells
      - 27.27 mW
-     - 19.68 mW
-     - 157.5 mW
+     - 19.64 mW
+     - 157.1 mW
    * - Macros, Liberty views and arrays
      - 52.18 mW
      - 33.04 mW
@@ -615,8 +620,12 @@ delays in run R11), and every output delay of an early model at or below
 its late model's. Each model's port arcs must agree within 3 ps with the
 block's own timing at 10 fF, measured in a session of its own at the same
 corner. The tolerance allows for the linear interpolation between the loads
-of a table. The worst differences of run R11 are listed below, as model
-less block.
+of a table. Since release 1.1 each measured table also carries 10 fF as a
+point of its own, because the tool's delay at a port is not monotonic in
+its load (3.7 ps at cor_sample0[4] in run R12), and the models of run R13
+agree with the block within 0.01 ps on every port arc, with 2,040 fast
+delays below the slow ones. The worst differences of run R11 are listed
+below, as model less block.
 
 .. list-table::
    :header-rows: 1

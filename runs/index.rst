@@ -163,3 +163,16 @@ the detailed router's violation count.
      - 0
      - 0
      - r12_power.rst, r12_excerpts.txt, r12_layout.png
+   * - R13
+     - c18d734
+     - whole flow from a fresh checkout: release 1.0's pin positions, power
+       recovery first in the ECO and the split of slow clock leaves by place;
+       ECO, GDS, sign-off and release run of release 1.1
+     - 56,306
+     - 7,294
+     - +11.1 / 0 (after ECO)
+     - +28.0 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +9.4 ps
+     - 1 (M3), resolved by the detailed router
+     - 0
+     - r13_release.rst, r13_excerpts.txt, r13_layout.png

@@ -308,8 +308,8 @@ flops and macros only.
      - 0.01
      - 0.01
    * - Other units' flops
-     - 0.34
-     - 0.34
+     - 0.32
+     - 0.32
    * - Clock network
      - 9.81
      - 3.63

@@ -11,139 +11,167 @@ captured observation rows, and an AHB-Lite responder on hclk (400 MHz)
 controls it. The design holds ten SRAM macros and its sign-off covers the
 modes func, shift and capture at every corner.
 
-![Final layout of run R11: cells by unit, the ten macros and the M8 and M9 supply straps](runs/r11_layout.png)
+![Final layout of run R13: cells by unit, the ten macros and the M8 and M9 supply straps](runs/r13_layout.png)
 
-Final layout of run R11 (flow of commit 5d1aaed): standard cells coloured by
-unit, the four capture and six covariance macros, and the M8 and M9 straps
-of each supply.
+Final layout of run R13, the release run of release 1.1 (final stage of
+commit 5333118): standard cells coloured by unit, the four capture and six
+covariance macros, and the M8 and M9 straps of each supply. Release 1.0's
+layout (run R11) is in runs/r11_layout.png.
 
 ## Targets
 
 The table below holds the specification's targets against the figures of
 run R11, the release 1.0 run (flow of commit 5d1aaed, sign-off and own
-checks on commit e55ca15), and of run R12, the power run of release 1.1 (RTL
-of commit c18d734, flow of commit 3a205d4). Timing is sign-off's, on
+checks on commit e55ca15), and of run R13, the release 1.1 run (RTL of
+commit c18d734; see Release 1.1 for the commits of each stage). Run R12's
+figures are in its record, runs/r12_power.rst. Timing is sign-off's, on
 extracted parasitics with 5% OCV, unless the source says the flow. The
 macros have typical views only, so every figure that rests on their timing
 or power is an estimate.
 
-| Target | Limit | Measured in R11 (release 1.0) | Measured in R12 (release 1.1 candidate) | Source |
+| Target | Limit | Measured in R11 (release 1.0) | Measured in R13 (release 1.1) | Source |
 |---|---|---|---|---|
 | Cells, first synthesis | about 53,000 | 56,407 at TAPS = 3 | 56,306 | synthesis |
 | Corrected samples per dp_clk cycle | at least 2 | 2.0 | 2.0 | bench run workload |
 | Latency, ADC port to corrected output | at most 14 cycles, fixed | 12 in every run | 12 in every run | bench, all runs |
 | RLS row time | at most 300 adp_clk cycles | 186 | 186 | bench (ROWCYC) |
-| Setup, every mode at SS, TT and FF | no negative slack | worst +35.0 ps (func and capture, SS); shift +1,419.2 ps | passed (sign-off slack); flow reads +12.6 ps (adp_clk, SS) | sign-off slack |
-| Hold, every mode at SS, TT and FF | no negative slack | worst +8.6 ps (every mode, FF) | passed (sign-off slack); flow reads +9.0 ps (FF) | sign-off slack |
-| Insertion delay from the port | at most 350 ps | dp_clk 296.8 ps, adp_clk 297.4 ps | dp_clk 303.9 ps, adp_clk 268.2 ps | flow, final reports |
-| Skew per fast domain | at most 80 ps | dp_clk 64.0 ps, adp_clk 25.8 ps | **dp_clk 86.1 ps (missed)**, adp_clk 41.3 ps | flow, final reports |
-| Clock-pin slew | at most 60 ps | 29.4 ps | passed; flow reads 43.9 ps | sign-off clocks |
-| Signal slew | at most 320 ps | passed at every corner; flow reads 286.7 ps (SS), 264.7 ps (TT), 277.7 ps (FF) | passed; flow reads 285.6 ps (SS), 271.1 ps (TT), 279.4 ps (FF) | sign-off electrical, ECO check |
-| SLVT share of cells | at most 35% | 8.8% | 1.4% | flow, final reports |
+| Setup, every mode at SS, TT and FF | no negative slack | worst +35.0 ps (func and capture, SS); shift +1,419.2 ps | worst +11.1 ps (func and capture, SS); shift +1,421.9 ps | sign-off slack |
+| Hold, every mode at SS, TT and FF | no negative slack | worst +8.6 ps (every mode, FF) | worst +9.4 ps (capture, FF); func and shift +9.9 ps (FF) | sign-off slack |
+| Insertion delay from the port | at most 350 ps | dp_clk 296.8 ps, adp_clk 297.4 ps | dp_clk 287.9 ps, adp_clk 267.7 ps | flow, final reports |
+| Skew per fast domain | at most 80 ps | dp_clk 64.0 ps, adp_clk 25.8 ps | dp_clk 66.5 ps, adp_clk 39.1 ps | flow, final reports |
+| Clock-pin slew | at most 60 ps | 29.4 ps | passed; flow reads 36.2 ps | sign-off clocks |
+| Signal slew | at most 320 ps | passed at every corner; flow reads 286.7 ps (SS), 264.7 ps (TT), 277.7 ps (FF) | passed at every corner; flow reads 286.0 ps (SS), 267.4 ps (TT), 267.4 ps (FF) | sign-off electrical, ECO check |
+| SLVT share of cells | at most 35% | 8.8% | 1.5% | flow, final reports |
 | Die area | at most 18,924 um^2 | 18,923.7 um^2 (168.48 x 112.32 um) | 18,923.7 um^2 | sign-off goals |
-| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 52.0% at placement, 54.4% final | 1.5:1, 53.7% final | check-floorplan, final reports |
-| Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | 0 router violations | sign-off routing |
-| DRC and LVS | clean | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | passed | sign-off drc, lvs |
-| Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops; shift simulation passed on the final netlist | 23 chains, at most 330 flops; shift simulation passed | scan-sim-final |
-| Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed after the script fix of commit b6be04e | pulse-sim |
+| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 52.0% at placement, 54.4% final | 1.5:1, 53.6% final | check-floorplan, final reports |
+| Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | signals on M2-M6, 0 router violations | sign-off routing |
+| DRC and LVS | clean | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | 0 violations; LVS passed | sign-off drc, lvs |
+| Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops; shift simulation passed on the final netlist | 23 chains, at most 330 flops; shift simulation passed on the final netlist | scan-sim-final |
+| Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist, 17 root gates | pulse-sim |
 | Control outputs after reset | none unknown | passed, four-state | passed, four-state | reset-sim |
-| scan_en fall against the controllers' wait | within the wait | margins 15.2 ns (dp_clk), 19.2 ns (adp_clk) | margins 15.2 ns, 19.1 ns | check-scan-en |
-| Idle standard-cell power | at most 15% of full load | 9.70% (2.645 against 27.266 mW) | 5.50% (1.082 against 19.681 mW) | idle-power |
-| Static IR drop per rail | at most 2% | 1.44% (VDD), 1.84% (VSS) with the bump pads of the interface description | 1.01% (VDD), 1.16% (VSS) | sign-off ir |
+| scan_en fall against the controllers' wait | within the wait | margins 15.2 ns (dp_clk), 19.2 ns (adp_clk) | margins 15.3 ns (dp_clk), 19.0 ns (adp_clk) | check-scan-en |
+| Idle standard-cell power | at most 15% of full load | 9.70% (2.645 against 27.266 mW) | 5.55% (1.089 against 19.634 mW) | idle-power |
+| Static IR drop per rail | at most 2% | 1.44% (VDD), 1.84% (VSS) with the bump pads of the interface description | 1.03% (VDD), 1.16% (VSS) with the same pads; 1.33% and 1.34% with one feed point a bump | sign-off ir |
 | Line and branch coverage | at least 90% | 99.70%, 99.47% | 99.70%, 99.48% | sign-off coverage, in CI |
 | Mutants caught | at least 85% (70% in control logic) | 96.7% (95.0% in control logic); mutant_13 and mutant_108 survive, listed | 96.7% (95.0% in control logic); mutant_13 and mutant_109 survive, listed | sign-off mutants, in CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | see Release 1.1 | release run R11 |
-| Total power (func, TT, workload window) | at most 71.5 mW | 79.45 mW | 52.73 mW | sign-off power and goals |
-| Standard-cell power | at most 23.2 mW | 27.27 mW | 19.68 mW | sign-off power and goals |
-| Pins against release 1.0's abstract | equal | reference | **54 west and east pins one pitch lower (missed)** | make views |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (make signoff, 28 checks; --release, 29 checks) | release runs R11 and R13 |
+| Total power (func, TT, workload window) | at most 71.5 mW | 79.45 mW | 52.68 mW | sign-off power and goals |
+| Standard-cell power | at most 23.2 mW | 27.27 mW | 19.64 mW | sign-off power and goals |
+| Pins against release 1.0's abstract | equal | reference | equal: 217 signal pins and 2 supply pins, shapes and edge order as in R11's table (scripts/lef_pins) | make views |
 
 The worst paths of each mode and corner, the ECO's check tables, the own
-checks' summaries and the sign-off verdict are in runs/r11_excerpts.txt,
-and the run record is runs/r10_closure.rst, with the tables that set the
-flow's timing beside sign-off's on the same layout.
+checks' summaries and the sign-off verdicts of release 1.1 are in
+runs/r13_excerpts.txt, and its run record is runs/r13_release.rst. Release
+1.0's are in runs/r11_excerpts.txt and runs/r10_closure.rst.
 
 ## Status
 
-Release 1.0 is **signed off**: `signoff run` reads SIGNOFF PASS on the
-layout of release run R11, with 28 checks passed and frozen, antenna (the
-kit has no antenna rules), rebuilt, levels, faults and record not
-applicable, and every own check passes on the same layout.
+Release 1.1 is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the
+layout of run R13 reads SIGNOFF PASS with 28 checks passed and frozen,
+antenna (the kit has no antenna rules), rebuilt, levels, faults and record
+(written, not compared) not applicable, and every own check passes on the
+same layout. `signoff run --release` on the same layout
+reads SIGNOFF PASS with 29 checks passed, the record check among them, and
+`make views` and `make views-selftest` pass. Release 1.1 is **released**
+from run R13 (Release 1.1 names its commits).
 
-Release 1.1, which lowers the power, is **not released**. Its run R12 meets
-both power goals and passes every sign-off check but goals and record,
-which failed only because the goals' pending rows were still listed (now
-removed) and because runs/signoff.csv held release 1.0's figures. It misses
-three targets outside the sign-off command: 54 pins moved by one pitch
-against release 1.0's abstract, dp_clk skew of 86.1 ps against 80 ps, and
-one timing model arc 3.7 ps off against a 3 ps tolerance (see Release 1.1).
-The fix for the pins is committed but has not been built. Two mutants survive
-the bench (mutant_13 and mutant_109) and stand in signoff/pending. No item
-needs a pending row whose reason starts with 'tool:', so no own check stands
-in for a sign-off check.
+Release 1.0 (run R11) is signed off as before and stays described below.
+Two mutants survive the bench (mutant_13 and mutant_109) and stand in
+signoff/pending. No item needs a pending row whose reason starts with
+'tool:', so no own check stands in for a sign-off check.
 
 The RTL of release 1.0 was frozen at commit 770e5cd. Release 1.1 changes it
 once, at commit c18d734, for power (Maribor-HDC Block Specification,
 section 14). The design is one flat level, so sign-off's timing is flat
 timing of the whole block.
 
-## Release 1.1 (not released)
+## Release 1.1
 
 Release 1.1 gates the clocks of the register banks and macros that hold
 their value in most cycles, builds the clock tree for power and recovers
-power in the ECO. The record is runs/r12_power.rst, with excerpts in
-runs/r12_excerpts.txt and the layout picture in runs/r12_layout.png.
+power in the ECO, with release 1.0's outline, pins and pin order. Its
+release run is R13. The power record is runs/r12_power.rst (cause tables,
+gating plan and run R12), the release run's record runs/r13_release.rst,
+with excerpts in runs/r13_excerpts.txt and the layout picture in
+runs/r13_layout.png.
 
-Run R12 started as a fresh checkout at eight threads and ran the RTL of
-commit c18d734 with the flow of commit 3a205d4 to GDS: two ECO rounds, 0
-router and DRC violations. `signoff run --release` on its layout passed 27
-checks and failed goals and record, as the Status section says. In
-sign-off's power check (func, TT, 20 to 30 us of the workload run) it reads
-52.73 mW against 79.45 mW in release 1.0 and the goal of 71.5 mW, and 19.68
-mW of standard cells against 27.27 mW and the goal of 23.2 mW. The macro
-figures rest on typical-only views and are estimates.
+Release 1.1 is built from commit 5333118, whose RTL, bench, constraints,
+flow and sign-off configuration run R13 ran. The commits after it change
+only this README, the run records and runs/signoff.csv, the integration
+notes and the design review findings.
 
-| Power (mW) | R11 | R12 |
+Run R13 started as a fresh checkout at eight threads. It ran the RTL of
+commit c18d734 and the flow of commit 46c4c2a to routing, the first ECO
+round with commit 4d0fb3a, and the second round, fill, GDS, the final
+reports, `make signoff SIGNOFF_FLAGS=--record` (which wrote
+runs/signoff.csv), `signoff run --release`, `make views`, `make
+views-selftest` and `make ir-one-point` with commit 5333118. The second
+round was resumed from the first round's database (ECO_FIRST_ROUND=2) after
+it had stopped on a fault of the tool (run record, section 4). Commit
+5333118 runs the first round with the same script as commit 4d0fb3a. The
+ECO took two rounds and left 0 router violations. `signoff run --release`
+read SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels
+and faults not applicable). The abstract's
+217 signal pins and 2 supply pins equal release 1.0's pin table, and the
+timing models agree with the block within 0.01 ps on every port arc at both
+corners. Skew is 66.5 ps (dp_clk) and 39.1 ps (adp_clk), insertion 287.9 and
+267.7 ps. The flow's figures are R13's final reports.
+
+In sign-off's power check (func, TT, 20 to 30 us of the workload run) the
+block reads 52.68 mW against 79.45 mW in release 1.0 and the goal of
+71.5 mW, and 19.64 mW of standard cells against 27.27 mW and the goal of
+23.2 mW. The macro figures rest on typical-only views and are estimates.
+
+| Power (mW) | R11 (release 1.0) | R13 (release 1.1) |
 |---|---|---|
-| Total (power_mw) | 79.45 | 52.73 |
-| Clock network | 9.81 | 3.63 |
-| Sequential | 10.47 | 9.17 |
-| Combinational | 6.99 | 6.89 |
+| Total (power_mw) | 79.45 | 52.68 |
+| Clock network | 9.81 | 3.62 |
+| Flops | 10.47 | 9.16 |
+| Other cells | 6.99 | 6.86 |
 | Macros, Liberty (estimate) | 24.18 | 5.05 |
 | Macros, specification's allowance | 28.00 | 28.00 |
 
-What changed:
+What changed against release 1.0:
 
 - Ten root gates for banks and macros (Maribor-HDC Block Specification,
   section 8.5), reviewed before the RTL changed (Maribor-HDC Design Review
   Findings, section 3). The capture read clocks and each covariance macro
-  clock now run only in the cycles of an access.
-- Clusters of 25 sinks a leaf buffer: 497 clock cells in place of 1,804.
-- Power recovery in the ECO by Vt swaps of logic cells, and a split of a
-  clock leaf whose far sinks exceed 55 ps of slew at SS.
+  clock run only in the cycles of an access.
+- Clusters of 25 sinks a leaf buffer: 495 clock cells in place of 1,804.
+- Power recovery in the ECO by Vt swaps of logic cells, first in each
+  functional session while every net has its extracted parasitics, and a
+  split of slow clock sinks, grouped by place with one buffer a group.
+- The pins are held at release 1.0's positions, and make views compares
+  the abstract's pins with run R11's pin table by script.
+- Each measured table of the timing models carries the specification's
+  10 fF load as a point of its own.
 - The pulse simulation runs its 17 gates in groups of eight, the size of the
   locked netlist bench.
 
-Open before release 1.1 can be signed off and released:
+Known in release 1.1, beside the open items below:
 
-- The west and east pins of R12 lie one pitch (0.192 um) below release 1.0's,
-  because they followed the data path band, which follows the synthesized
-  areas. Commit 2fb088a holds them at release 1.0's positions; its floorplan
-  of the same netlist matches all 217 signal pins, but the flow has not been
-  run from it.
-- dp_clk skew is 86.1 ps: the ECO's second round split an already split
-  clock leaf, which put 13 u_observe flops behind two buffers in series.
-  Upsizing the first split buffer instead is the planned fix, not yet made.
-- The slow and fast timing models hold the block within 3 ps except the
-  clock to output of cor_sample0[4], off by 3.1 to 3.7 ps.
-- The ECO's setup margin of 30 ps left +12.6 ps at sign-off (adp_clk, SS),
-  where release 1.0 had +35.0 ps; the Vt swaps were judged on in-session
-  timing, which read optimistic.
-- make signoff ran on R12 with --record and renewed runs/signoff.csv with
-  R12's figures. Its pulse simulation stopped on the script fault that
-  commit b6be04e fixes, and passed when run again with the fix; make
-  views-selftest was not run on R12.
-- CI passed 10 of 10 steps in 19.5 minutes on a clean clone of commit
-  b6be04e, while the sign-off of R12 ran on the same machine.
+- Setup is +11.1 ps at SS (dp_clk, func and capture) against +35.0 ps in
+  release 1.0. The path from u_basis.u_lane0.u_square to
+  u_basis.u_lane0.p2[0] carries a 35 ps hold buffer that the ECO's shift
+  repair inserted: shift mode times hold at that D input, and the shift
+  session sees only shift mode's setup. The ECO holds every mode to +3 ps
+  at its final check; a shift hold repair that keeps functional setup is
+  not built.
+- The ECO's functional setup repair stopped on segmentation faults in
+  grt::GlobalRouter in R13's second round (run record, section 4). From the
+  second round on a mode is repaired again only where the round before left
+  a miss in it; a later round that needs a functional repair may stop the
+  same way.
+- The ECO's repairs make nets that carry no extracted parasitics in their
+  session (EST-0027), so their own figures read optimistic until the
+  check after the reroute.
+- Global routing of R13 left one overflow on M3, which detailed routing
+  resolved with 0 violations.
+- The static drop with one feed point a bump (make ir-one-point) is 1.33%
+  on VDD and 1.34% on VSS, under the 2% limit, so the SoC may feed release
+  1.1 through one point a bump (Maribor-HDC Integration Notes, section 3).
+- CI passed 10 of 10 steps in 17.5 minutes on a clean clone of commit
+  4d0fb3a, while R13's ECO ran on the same machine.
 
 ## Release 1.0
 
@@ -196,17 +224,18 @@ The following are known in release 1.0 and stay open in release 1.1.
 - 13 of the 36 scan pairs carry no chain (Maribor-HDC Interface
   Description, section 3). Sizing the ports to the 23 chains is an RTL
   change.
-- The 2% drop rests on each bump feeding 16 um of its M9 strap (Maribor-HDC
-  Integration Notes, section 3). With one feed point a bump (make
-  ir-one-point) release 1.0's layout read 2.12% on VDD and 2.13% on VSS,
-  and run R12's 1.34% on both rails, under the limit. Once release 1.1 is
-  released, the SoC may feed it through one point a bump.
+- Release 1.0's 2% drop rests on each bump feeding 16 um of its M9 strap
+  (Maribor-HDC Integration Notes, section 3): with one feed point a bump
+  (make ir-one-point) its layout read 2.12% on VDD and 2.13% on VSS.
+  Release 1.1 reads 1.33% and 1.34% that way (run R13), and the SoC may
+  feed it through one point a bump.
 - The read clock of capture macro 0 switches in 72.3 ps at TT. Sign-off
   judges macro pins against their Liberty limits, which it meets, and holds
   only the flops' clock pins to 60 ps.
-- Setup is limited by logic depth and by 35 to 47 ps of clock skew against
-  the two worst paths (run record, section 5). More margin needs useful
-  skew or an RTL change.
+- Release 1.0's setup is limited by logic depth and by 35 to 47 ps of
+  clock skew against the two worst paths (record of run R10, section 5).
+  More margin needs useful skew or an RTL change. Release 1.1's worst path
+  is set by a hold buffer of the shift repair (Release 1.1).
 - The power window of the specification lies inside the first adaptation
   block, after its capture and before the first coefficient load, so the
   capture write path is idle and the filter multiplies by zero coefficients
@@ -266,4 +295,4 @@ CI runs a stride of the reset sweep inside the bench's four reset runs; the
 whole sweep runs only from `make reset-sweep`. Results go to build/, which
 is not part of the repository. `make signoff SIGNOFF_FLAGS=--record` also
 writes runs/signoff.csv, the figures that sign-off's record check compares
-later runs against; the committed file holds run R11's.
+later runs against; the committed file holds run R13's.
