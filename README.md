@@ -274,6 +274,7 @@ fetched.
 |---|---|
 | `make signoff` | the whole flow from synthesis to GDS, the final reports, the project's own checks on the final layout, then `signoff run signoff/maribor_hdc.toml` |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage is rebuilt only when its inputs' content changed |
+| `make eco ECO_FIRST_ROUND=N` | where the ECO stage is out of date, its rounds from round N on, from the saved database and extraction of round N-1 |
 | `make views` | GDS, abstract LEF (its pins held to release 1.0's table in runs/r11_lef_pins.txt), late and early Liberty at the slow and fast corners, netlists with and without supplies, SPEF and SDC per mode in build/maribor_hdc/views, each checked against the routed block |
 | `make views-selftest` | each views check rejects a broken input |
 | `make reset-sweep` | every reset, alone and together, across every cycle of each transfer between clocks (84 runs, 9,108 cases); `reset-sweep-selftest` shows it failing on a wrong expectation |
