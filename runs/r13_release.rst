@@ -287,7 +287,8 @@ figures: power_mw 52.683, standard_cell_power_mw 19.638, setup slack
 
 The excerpts are in runs/r13_excerpts.txt. CI passed 10 of 10 steps in
 1,048 s on a clean clone of commit 4d0fb3a, run while R13's ECO took eight
-threads of the same machine.
+threads of the same machine, and in 853 s on a clean clone of commit
+5a250f7 with the machine otherwise idle.
 
 7 Open Items and Weaknesses
 ===========================

@@ -170,8 +170,9 @@ Known in release 1.1, beside the open items below:
 - The static drop with one feed point a bump (make ir-one-point) is 1.33%
   on VDD and 1.34% on VSS, under the 2% limit, so the SoC may feed release
   1.1 through one point a bump (Maribor-HDC Integration Notes, section 3).
-- CI passed 10 of 10 steps in 17.5 minutes on a clean clone of commit
-  4d0fb3a, while R13's ECO ran on the same machine.
+- CI passed 10 of 10 steps in 14.2 minutes on a clean clone of commit
+  5a250f7 on an otherwise idle machine, and in 17.5 minutes on commit
+  4d0fb3a while R13's ECO ran beside it.
 
 ## Release 1.0
 
