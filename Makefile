@@ -246,23 +246,28 @@ ci-early: $(PLACED)
 
 ci-floorplan: check-floorplan
 
-ci-selftest: check-faults
+# The shift mode D cut is proved on the placed database too, and its proof
+# is shown to reject bad constraints.
+ci-selftest: SHIFT_D_ODB = $(PLACED)
+ci-selftest: check-faults check-shift-d check-shift-d-selftest
 
 # ---- Sign-off ----
 # Every own check on the final layout runs and leaves its status, then the
 # sign-off tool judges the whole design in every mode and corner.
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   := check-floorplan scan-sim-final pulse-sim reset-sim check-scan-en idle-power
+OWN_CHECKS   := check-floorplan scan-sim-final pulse-sim reset-sim check-scan-en check-clock-pins idle-power check-shift-d
 
 scan-sim-final: $(BUILD)/final.odb
 	$(MAKE) --no-print-directory scan-sim SCAN_SIM_ODB=$<
 
-# Clock tree, cells and functional timing of the final database
+# Clock tree, cells and functional timing of the final database, then the
+# worst paths of each mode and the clock-pin slew, one corner a session
 final-reports: $(BUILD)/reports/final_tree.txt
 
-$(BUILD)/reports/final_tree.txt: $(BUILD)/final.odb flow/final_report.tcl
+$(BUILD)/reports/final_tree.txt: $(BUILD)/final.odb $(SDC) flow/final_report.tcl scripts/final_corner.tcl scripts/final_corners
 	$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/final_report.log
+	bash scripts/final_corners $(BUILD)/reports $(BUILD)/logs 2>&1 | tee $(BUILD)/logs/final_corners.log
 
 signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/reports/final_tree.txt
 	mkdir -p $(BUILD)/checks
@@ -282,7 +287,7 @@ ir-one-point: $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/$(DESIGN)_bumps.toml --only power,ir -j $(NUM_CORES) --out build/signoff/one_point 2>&1 \
 	  | tee $(BUILD)/logs/ir_one_point.log
 
--include flow/views.mk flow/checks.mk flow/netsim.mk flow/power.mk
+-include flow/views.mk flow/checks.mk flow/netsim.mk flow/power.mk flow/shift_cut.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -29,6 +29,16 @@ set_case_analysis 0 [get_ports {dp_clk adp_clk hclk}]
 
 source [file join [file dirname [info script]] maribor_hdc_environment.sdc]
 
+# ---- Functional inputs of the scan flops ----
+# With scan_en high every SDFH flop loads SI, and its next state does not
+# depend on D. The Liberty's hold check on D ignores SE, so it is cut here
+# on paths from the registers, and shift hold repair can delay only the
+# scan path. The setup check on D stays as a bound, and the paths from the
+# ports keep their hold check. scripts/check_shift_d.tcl proves the cut for
+# each pin.
+set shift_unsampled_d [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+set_false_path -hold -from [all_registers] -to $shift_unsampled_d
+
 # ---- Every other port on scan_clk ----
 source /opt/signoff/sdc.tcl
 

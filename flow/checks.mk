@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan_en launch timing and its fault self-test
+# checks.mk : scan_en timing, clock-pin slew and their self-tests
 # ============================================================================
 
 SCAN_EN_ODB    ?= $(BUILD)/final.odb
@@ -47,3 +47,59 @@ check-scan-en-selftest: $(SCAN_EN_ODB) $(SCAN_EN_SPEF) scripts/check_scan_en.tcl
 	  grep -q '^FAIL scan_en launch timing' $$log || { echo "check_scan_en gave no verdict with $$setting"; cat $$log; exit 1; }; \
 	  echo "check_scan_en rejects $$setting: $$(grep -m1 "^FAIL.*$$*" $$log)"; \
 	done
+
+# ---- Clock-pin slew ----
+# The final reports write the slew of every flop and macro clock pin at each
+# corner, which the check holds to 60 ps. It passes only on its own closing
+# PASS line.
+CLOCK_PIN_CORNERS := slow typical fast
+CLOCK_PIN_REPORTS ?= $(foreach corner,$(CLOCK_PIN_CORNERS),$(BUILD)/reports/final_clock_pins_$(corner).txt)
+CLOCK_PIN_ODB     ?= $(BUILD)/final.odb
+CLOCK_PIN_SPEF    ?= $(BUILD)/final.spef
+CLOCK_PIN_LOG     ?= $(BUILD)/reports/clock_pins.txt
+CLOCK_PIN_FAULTS  ?= $(BUILD)/faults/clock_pins
+
+$(foreach corner,$(CLOCK_PIN_CORNERS),$(BUILD)/reports/final_clock_pins_$(corner).txt): $(BUILD)/reports/final_tree.txt
+
+.PHONY: check-clock-pins check-clock-pins-selftest
+
+check-clock-pins: $(CLOCK_PIN_REPORTS) scripts/check_clock_pins
+	mkdir -p $(dir $(CLOCK_PIN_LOG))
+	python3 scripts/check_clock_pins $(CLOCK_PIN_REPORTS) 2>&1 | tee $(CLOCK_PIN_LOG)
+	tail -n 1 $(CLOCK_PIN_LOG) | grep -q '^PASS clock-pin slew'
+
+# ---- Clock-pin self-test ----
+# The check must reject a limit planted at 20 ps, a fast report without its
+# section, a line that does not parse, and a database whose first macro
+# clock pin is driven by a weak buffer, each with its own failure line. The
+# weak driver is timed again at every corner, one session each.
+check-clock-pins-selftest: $(CLOCK_PIN_REPORTS) $(CLOCK_PIN_ODB) $(CLOCK_PIN_SPEF) scripts/check_clock_pins \
+                           scripts/clock_pin_fault.tcl scripts/final_corner.tcl scripts/final_corners
+	rm -rf $(CLOCK_PIN_FAULTS)
+	mkdir -p $(CLOCK_PIN_FAULTS)
+	: > $(CLOCK_PIN_FAULTS)/empty_fast.txt
+	sed 's/^\(flop  *[0-9][0-9]*  *\)[0-9.]*/\1n\/a/' $(word 2,$(CLOCK_PIN_REPORTS)) > $(CLOCK_PIN_FAULTS)/unparsed_typical.txt
+	FAULT_INPUT_ODB=$(CLOCK_PIN_ODB) FAULT_ODB=$(CLOCK_PIN_FAULTS)/weak_driver.odb \
+	  $(OPENROAD) scripts/clock_pin_fault.tcl > $(CLOCK_PIN_FAULTS)/weak_driver_fault.log 2>&1
+	FINAL_ODB=$(CLOCK_PIN_FAULTS)/weak_driver.odb FINAL_SPEF=$(CLOCK_PIN_SPEF) \
+	  bash scripts/final_corners $(CLOCK_PIN_FAULTS)/weak_driver $(CLOCK_PIN_FAULTS)/weak_driver clock_pins
+	@expect() { \
+	  name=$$1; text=$$2; shift 2; log=$(CLOCK_PIN_FAULTS)/$$name.log; \
+	  if env "$$@" > $$log 2>&1; then echo "check_clock_pins passed the $$name case, which it must reject"; exit 1; fi; \
+	  grep '^FAIL' $$log | grep -qF -- "$$text" || { echo "check_clock_pins failed the $$name case without '$$text'"; cat $$log; exit 1; }; \
+	  tail -n 1 $$log | grep -q '^FAIL clock-pin slew' || { echo "check_clock_pins gave no verdict in the $$name case"; cat $$log; exit 1; }; \
+	  echo "check_clock_pins rejects the $$name case: $$(grep '^FAIL' $$log | grep -m1 -F -- "$$text")"; \
+	}; \
+	reports=($(CLOCK_PIN_REPORTS)); \
+	fault=$$(grep -m1 '^fault:' $(CLOCK_PIN_FAULTS)/weak_driver_fault.log); \
+	pin=$$(echo "$$fault" | cut -d' ' -f2); \
+	weak=$${fault##* }; \
+	expect limit "flop clock pin" CHECK_CLOCK_PIN_LIMIT_PS=20 python3 scripts/check_clock_pins "$${reports[@]}"; \
+	expect missing "no section of the fast corner" \
+	  python3 scripts/check_clock_pins "$${reports[0]}" "$${reports[1]}" $(CLOCK_PIN_FAULTS)/empty_fast.txt; \
+	expect unparsed "unparsed line" \
+	  python3 scripts/check_clock_pins "$${reports[0]}" $(CLOCK_PIN_FAULTS)/unparsed_typical.txt "$${reports[2]}"; \
+	expect weak_driver "macro clock pin $$pin at" python3 scripts/check_clock_pins \
+	  $(foreach corner,$(CLOCK_PIN_CORNERS),$(CLOCK_PIN_FAULTS)/weak_driver/final_clock_pins_$(corner).txt); \
+	grep -F "macro clock pin $$pin at" $(CLOCK_PIN_FAULTS)/weak_driver.log | grep -qF "driven by $$weak " \
+	  || { echo "check_clock_pins did not name $$weak at $$pin"; exit 1; }

@@ -146,3 +146,112 @@ proc estimate_stage_parasitics {} {
   }
   return $::parasitics
 }
+
+# ---- Test-mode repair guard ----
+# Hold repair in shift or capture sees only its own mode, where every path
+# has nanoseconds of setup. In release 1.1 a shift hold buffer sat on the
+# functional path into u_basis.u_lane0.p2[0] and cost dp_clk 20 ps. Each
+# cell that such a repair added is timed in func at SS and taken out again
+# if a functional path through it is under the setup margin, or if a shift
+# buffer reaches the D input of a flop. The functional constraints must be
+# loaded.
+proc is_buffer_cell {cell} {
+  get_property [get_lib_cells -of_objects $cell] is_buffer
+}
+
+# Pins that a cell's output reaches through buffers
+proc buffered_ends {cell} {
+  set ends {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+                 -filter "direction == input"] {
+    set load [get_cells -of_objects $pin]
+    if {[is_buffer_cell $load]} {
+      lappend ends {*}[buffered_ends $load]
+    } else {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+proc end_kind {pin} {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[$master isSequential]} {
+    return [get_property $pin lib_pin_name]
+  }
+  return logic
+}
+
+# remove_buffers refuses some of these (RSZ-0097), so each buffer's loads
+# are moved to its input net and the buffer and its output net go.
+proc take_out_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} {
+    error "guard: $name cannot be taken out"
+  }
+  set loads [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc guard_test_cells {names tested margin file title} {
+  set handle [open $file w]
+  puts $handle "cells added in $tested, $title, timed in func at SS (ps)"
+  puts $handle [format "%-14s %-22s %-18s %10s  %s" cell master ends func_setup action]
+  set removed {}
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "guard: added cell $name not found"
+    }
+    set kinds [lsort -unique [lmap pin [buffered_ends $cell] { end_kind $pin }]]
+    set slack "-"
+    foreach path [find_timing_paths -through [get_pins -of_objects $cell -filter "direction == input"] \
+                    -path_delay max -scenes slow -group_path_count 1] {
+      set slack [format %.1f [sta::time_sta_ui [$path slack]]]
+    }
+    set action kept
+    if {![is_buffer_cell $cell]} {
+      set action "kept, no buffer"
+    } elseif {$slack ne "-" && $slack < $margin} {
+      set action "removed, setup"
+    } elseif {$tested eq "shift" && "D" in $kinds} {
+      set action "removed, D input"
+    }
+    if {[string match removed* $action]} {
+      lappend removed $name
+    }
+    puts $handle [format "%-14s %-22s %-18s %10s  %s" $name [get_property $cell ref_name] [join $kinds ,] $slack $action]
+  }
+  foreach name $removed {
+    take_out_buffer $name
+  }
+  puts $handle "removed [llength $removed] of [llength $names]"
+  close $handle
+  return $removed
+}
+
+# ---- Macro clock pins ----
+# The inputs of the macros that a clock reaches. all_registers leaves out
+# the capture buffers' wclk, whose only checks are the write port's.
+proc macro_clock_pins {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}

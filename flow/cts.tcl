@@ -162,6 +162,26 @@ proc macro_entries {pins} {
   dict values $entries
 }
 
+# ---- Macro clock drivers ----
+# A macro clock pin takes 25 fF. In release 1.1 the padding below ended in
+# a BUFx2 at each one, which gave 146 ps at SS against the flops' 60 ps.
+# Each macro clock pin first gets a BUFx8 of its own beside it, so that the
+# padding goes ahead of that buffer (macro_entries) and never drives a pin.
+set macro_drivers 0
+foreach pin [macro_clock_pins] {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name clkmacro_[incr macro_drivers]
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+    -buffer_cell BUFx8_ASAP7_75t_SL \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+if {$macro_drivers < [llength [macro_instances]]} {
+  error "only $macro_drivers macro clock drivers for [llength [macro_instances]] macros"
+}
+estimate_parasitics -placement
+
 # The controller's flops get one buffer first, which takes their load off
 # the port's driver and so moves every branch. The root gates then follow,
 # by their flops, then the macros, and last the controller's flops.

@@ -20,7 +20,7 @@ first=${ECO_FIRST_ROUND:-1}
 if [ "$first" -eq 1 ]; then
   odb=7_route.odb
   spef=7_route.spef
-  rm -f "$build"/eco_r*_nets.txt "$build"/eco_r*_cells.txt "$build"/eco_r*_misses_*.txt "$build"/reports/eco_r*.txt
+  rm -f "$build"/eco_r*_nets.txt "$build"/eco_r*_cells.txt "$build"/eco_r*_misses_*.txt "$build"/eco_r*_added.txt "$build"/reports/eco_r*.txt
 else
   odb=8_r$((first - 1)).odb
   spef=8_r$((first - 1)).spef
@@ -35,6 +35,8 @@ fi
 for round in $(seq "$first" $rounds); do
 
   # ---- Repairs, one mode a session ----
+  # Each test-mode repair is followed by a functional session that takes
+  # out what it added on a functional path short of setup margin.
   # From the second round on, a mode is repaired again only where the check
   # of the round before left a miss in it; the database passes through
   # unchanged otherwise. In run R13 the second round's setup repair stopped
@@ -56,6 +58,10 @@ for round in $(seq "$first" $rounds); do
     else
       run 8_eco_r${round}_${mode} ECO_STEP=repair ECO_ROUND=$round ECO_MODE=$mode ECO_SPEF=$spef \
         ECO_IN=$input ECO_OUT=$output
+      if [ "$mode" != func ]; then
+        run 8_eco_r${round}_${mode}_guard ECO_STEP=guard ECO_ROUND=$round ECO_TEST_MODE=$mode ECO_SPEF=$spef \
+          ECO_IN=$output ECO_OUT=$output
+      fi
     fi
     input=$output
     step=$((step + 1))

@@ -21,11 +21,12 @@ set reports   [file join $::env(BUILD_DIR) reports]
 # ---- Margins ----
 # The repair aims inside the limits, so that the reroute of the touched nets
 # and the change from the flow's extraction to the final one stay within
-# them. The check asks for another round below the final margins.
+# them. The check asks for another round below the final margins. The final
+# setup margin is the project's goal of 25 ps at SS in func and capture.
 set slew_margin_pct   10
-set setup_margin_ps   30
+set setup_margin_ps   35
 set hold_margin_ps    [dict create func 5 capture 5 shift 10]
-set final_setup_ps    3
+set final_setup_ps    25
 set final_hold_ps     2
 set final_slew_pct    2
 set clock_pin_slew_ps 60
@@ -439,6 +440,60 @@ proc split_clock_leaves {round} {
   return $notes
 }
 
+# ---- Macro clock pins ----
+# A macro's clock pin (25 fF) is held to the flops' 60 ps at every corner,
+# and SS is the slowest. Release 1.1 left BUFx2 pad buffers on them, at
+# 146 ps at SS. A driver that serves one macro pin alone is sized up until
+# the pin is inside the slew margin at SS, and a pin on a shared driver
+# gets a buffer of its own.
+set macro_clock_masters {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set macro_splits 0
+
+proc size_macro_clock_drivers {} {
+  set aim [expr {(1.0 - $::slew_margin_pct / 100.0) * $::clock_pin_slew_ps}]
+  set notes {}
+  foreach pin [macro_clock_pins] {
+    set before [corner_slew $pin slow]
+    if {$before <= $aim} {
+      continue
+    }
+    set driver [driver_of $pin]
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {$driver eq ""} {
+      error "macro clock pin [get_full_name $pin] has no driver"
+    }
+    if {[llength $loads] != 1} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set name eco_macro_clock_[incr ::macro_splits]
+      insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+        -buffer_cell BUFx8_ASAP7_75t_SL \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      lappend notes [format "macro clock pin %s: %.1f ps at SS on a shared driver, now behind %s (BUFx8), %.1f ps" \
+                       [get_full_name $pin] $before $name [corner_slew $pin slow]]
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set from [get_property $cell ref_name]
+    set stronger [lrange $::macro_clock_masters [expr {[lsearch $::macro_clock_masters $from] + 1}] end]
+    foreach master $stronger {
+      replace_cell $cell $master
+      if {[corner_slew $pin slow] <= $aim} {
+        break
+      }
+    }
+    set net [get_full_name [get_nets -of_objects $driver]]
+    set handle [open $::net_list a]
+    puts $handle $net
+    close $handle
+    lappend notes [format "macro clock pin %s: %.1f ps at SS, driver %s from %s to %s, now %.1f ps" \
+                     [get_full_name $pin] $before [get_full_name $cell] $from [get_property $cell ref_name] \
+                     [corner_slew $pin slow]]
+  }
+  return $notes
+}
+
 # Slew of a pin at one corner, the slower of its two edges
 proc corner_slew {pin corner} {
   set vertex [lindex [$pin vertices] 0]
@@ -735,12 +790,22 @@ if {$step eq "repair"} {
       lappend notes "clock net $name rerouted for its sink slew"
     }
     set notes [concat $notes [split_clock_leaves $round]]
+    set notes [concat $notes [size_macro_clock_drivers]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
   }
   repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
   legalize_new_cells
   report_corner_timing [file join $reports eco_r${round}_${mode}_after.txt] $mode
+  if {$mode ne "func"} {
+    set handle [open [file join $::env(BUILD_DIR) eco_r${round}_${mode}_added.txt] w]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $placed_before [$inst getName]]} {
+        puts $handle [$inst getName]
+      }
+    }
+    close $handle
+  }
   set report [open [file join $reports eco_r${round}.txt] a]
   foreach note $notes {
     puts $report $note
@@ -913,26 +978,35 @@ if {$step eq "check"} {
     }
   }
   # The flops' clock pins are held to the limit at the typical corner, as
-  # sign-off holds them. The macros' clock pins are reported beside them,
-  # since their edges are judged against their own Liberty limits.
-  set worst [dict create flop {0.0 ""} macro {0.0 ""}]
-  foreach clock [all_clocks] {
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "macro" : "flop"}]
-      set slew [corner_slew $pin typical]
+  # sign-off holds them, and the macros' clock pins at every corner. Both
+  # are reported at every corner.
+  foreach corner {slow typical fast} {
+    set worst [dict create flop {0.0 ""} macro {0.0 ""}]
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        dict set pins [get_full_name $pin] [list $pin flop]
+      }
+    }
+    foreach pin [macro_clock_pins] {
+      dict set pins [get_full_name $pin] [list $pin macro]
+    }
+    foreach entry [dict values $pins] {
+      lassign $entry pin kind
+      set slew [corner_slew $pin $corner]
       if {$slew > [lindex [dict get $worst $kind] 0]} {
         dict set worst $kind [list $slew [get_full_name $pin]]
       }
     }
-  }
-  foreach kind {flop macro} {
-    lassign [dict get $worst $kind] slew pin
-    puts $report [format "%-8s %-12s %9.1f %9s  %s" typical ${kind}_clock $slew \
-                    [expr {$kind eq "flop" ? [format %.1f $clock_pin_slew_ps] : "-"}] $pin]
-  }
-  lassign [dict get $worst flop] slew pin
-  if {$slew > (1.0 - $final_slew_pct / 100.0) * $clock_pin_slew_ps} {
-    lappend misses "clock_slew typical $slew of $clock_pin_slew_ps at $pin"
+    foreach kind {flop macro} {
+      lassign [dict get $worst $kind] slew pin
+      set held [expr {$kind eq "macro" || $corner eq "typical"}]
+      puts $report [format "%-8s %-12s %9.1f %9s  %s" $corner ${kind}_clock $slew \
+                      [expr {$held ? [format %.1f $clock_pin_slew_ps] : "-"}] $pin]
+      if {$held && $slew > (1.0 - $final_slew_pct / 100.0) * $clock_pin_slew_ps} {
+        lappend misses "${kind}_clock_slew $corner $slew of $clock_pin_slew_ps at $pin"
+      }
+    }
   }
   puts $report ""
   puts $report "misses of the final margins: [llength $misses]"
@@ -968,4 +1042,34 @@ if {$step eq "pin_nets"} {
     }
   }
   close $handle
+}
+
+# ---- Guard step ----
+# A shift or capture session sees only its own mode, where every path has
+# nanoseconds of setup. Each cell that it added is timed here in func at
+# SS, on the session's parasitics (guard_test_cells in flow/corners.tcl).
+if {$step eq "guard"} {
+  set tested $::env(ECO_TEST_MODE)
+  read_eco_spef [file join $::env(BUILD_DIR) $::env(ECO_SPEF)] {slow fast}
+  set before [snapshot]
+  set cells_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] \
+      [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+  }
+  read_flow_constraints constraints/maribor_hdc_func.sdc
+  set added_list [file join $::env(BUILD_DIR) eco_r${round}_${tested}_added.txt]
+  if {![file exists $added_list]} {
+    error "guard: $added_list not found"
+  }
+  set added [read_list $added_list]
+  set removed [guard_test_cells $added $tested $setup_margin_ps \
+                 [file join $reports eco_r${round}_${tested}_guard.txt] "round $round, $::parasitics"]
+  set report [open [file join $reports eco_r${round}.txt] a]
+  puts $report [format "%-8s guard: %d cells added, %d removed%s" $tested [llength $added] [llength $removed] \
+                  [expr {[llength $removed] ? " ([join $removed {, }])" : ""}]]
+  puts $report [format "%-8s nets touched %5d, cells added, resized or moved %5d" \
+                  guard [record_touched $before] [record_changed_cells]]
+  close $report
+  save_stage $eco_out
 }

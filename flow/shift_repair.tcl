@@ -19,6 +19,10 @@ set parasitics [estimate_stage_parasitics]
 report_corner_timing [file join $::env(BUILD_DIR) reports ${stage}_shift_timing_before.txt] shift
 
 # ---- Repair ----
+set cells_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_timing -hold -hold_margin 10 -max_utilization 62
 if {$parasitics eq "global_routing"} {
   global_route -start_incremental
@@ -32,6 +36,14 @@ global_connect
 estimate_stage_parasitics
 
 # ---- Record ----
+# The functional check of the stage times the added cells (flow/mode_check.tcl).
+set handle [open [file join $::env(BUILD_DIR) ${stage}_shift_added.txt] w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    puts $handle [$inst getName]
+  }
+}
+close $handle
 report_corner_timing [file join $::env(BUILD_DIR) reports ${stage}_shift_timing.txt] shift
 report_clock_tree [file join $::env(BUILD_DIR) reports ${stage}_shift_tree.txt] scan_clk
 

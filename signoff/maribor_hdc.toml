@@ -227,3 +227,21 @@ sources.VSS = [["M9",  10.28,   2.10], ["M9",  10.28,   3.16], ["M9",  10.28,   
                ["M9",  53.48,  99.16], ["M9",  53.48, 101.16], ["M9",  53.48, 103.16], ["M9",  53.48, 105.16], ["M9",  53.48, 107.16], ["M9",  53.48, 109.16], ["M9",  53.48, 110.20],
                ["M9",  96.68,  99.16], ["M9",  96.68, 101.16], ["M9",  96.68, 103.16], ["M9",  96.68, 105.16], ["M9",  96.68, 107.16], ["M9",  96.68, 109.16], ["M9",  96.68, 110.20],
                ["M9", 139.88,  99.16], ["M9", 139.88, 101.16], ["M9", 139.88, 103.16], ["M9", 139.88, 105.16], ["M9", 139.88, 107.16], ["M9", 139.88, 109.16], ["M9", 139.88, 110.20]]
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.2
+# ----------------------------------------------------------------------------
+
+# Functional setup margin at SS in the at-speed modes, and the hold margin
+# at FF that release 1.1 held
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min    = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
