@@ -247,9 +247,10 @@ ci-early: $(PLACED)
 ci-floorplan: check-floorplan
 
 # The shift mode D cut is proved on the placed database too, and its proof
-# is shown to reject bad constraints.
-ci-selftest: SHIFT_D_ODB = $(PLACED)
-ci-selftest: check-faults check-shift-d check-shift-d-selftest
+# is shown to reject bad constraints. The database is passed on the command
+# line, since a prerequisite list takes no target-specific value.
+ci-selftest: check-faults $(PLACED)
+	$(MAKE) --no-print-directory check-shift-d check-shift-d-selftest SHIFT_D_ODB=$(PLACED)
 
 # ---- Sign-off ----
 # Every own check on the final layout runs and leaves its status, then the
