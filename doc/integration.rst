@@ -410,15 +410,132 @@ simulations use zero-delay cell models.
 7 Power
 =======
 
-The block's power was taken at the typical corner on the final netlist and
-parasitics of run R11 (make idle-power), with the activity of two testbench
-runs. The idle window is 967.3 ns to 12,967.3 ns of the idle run, with the
-clocks running, adc_valid low and adaptation stopped, so the root gates
-g_dp_pipe, g_dp_obs and g_adp_rls are shut. The sustained window is 20 us to
-30 us of the workload run, with the data path and the RLS engine running.
-In that window the block's capture has ended, so the capture path is idle,
-and the filter still multiplies by the zero coefficients of reset.
-The results are listed below.
+The block's power is computed at the typical corner in func mode, on the
+final netlist with its extracted parasitics and the activity of testbench
+runs simulated on that netlist. It is given for two windows: full load,
+which is the figure an SoC must budget, and the window that sign-off's power
+check judges. The macros have typical-only Liberty views, and sign-off adds
+the power of their arrays to those views (2 mW for each fakeram7_64x28 and
+4 mW for each fakeregfile_128x64, 28 mW in all). Every figure that includes
+the macros is therefore an estimate.
+
+7.1 Full Load
+-------------
+
+Full load was measured on the final layout of run R13 (release 1.1) with
+make load-power. Its window is one whole adaptation period of the
+testbench's converge run, from 102,205.8 ns to 134,967.6 ns (34,816 dp_clk
+cycles). In that run the testbench writes a non-zero coefficient set,
+drives a valid pair in every dp_clk cycle and keeps adaptation enabled. A
+period runs from one capture request to the next, each seen as the enable
+of root gate g_dp_obs rising. It holds the capture of one block, the RLS
+engine's rows on that block and the coefficient send, because the next
+capture waits until the send is acknowledged. The window is the fourth
+period of the run, the last whole one. The first period follows reset, and
+the third holds an INIT command. In the window adc_valid is high in every
+cycle, and g_adp_rls is open in 93.6% of the cycles. For the rest the
+engine waits while the block is captured.
+
+The power of one instance and of eight instances at full load is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Group
+     - Per instance
+     - Eight instances
+   * - Total
+     - 55.82 mW
+     - 446.5 mW
+   * - Standard cells
+     - 22.36 mW
+     - 178.8 mW
+   * - Clock network
+     - 3.56 mW
+     - 28.4 mW
+   * - Flops
+     - 9.52 mW
+     - 76.2 mW
+   * - Other standard cells
+     - 9.28 mW
+     - 74.2 mW
+   * - Macros, Liberty views and arrays
+     - 33.46 mW
+     - 267.7 mW
+
+The standard-cell power is split by unit below, for full load and for the
+sign-off window of section 7.2. Flat synthesis keeps the unit's name on
+flops, macros, tie cells and the clocking cells. Every other cell is counted
+with the unit whose flops and macros its output reaches, or as shared logic
+when it reaches more than one unit. Shared logic holds most of the upper
+clock tree, the reset and scan_en trees and the logic between units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Standard cells, sign-off window
+     - Standard cells, full load
+     - Macros (Liberty), full load
+   * - Basis generator
+     - 4.01 mW
+     - 4.02 mW
+     -
+   * - Reconstruction filter
+     - 3.11 mW
+     - 6.35 mW
+     -
+   * - Observation unit
+     - 0.33 mW
+     - 0.47 mW
+     -
+   * - Capture buffer
+     - 0.11 mW
+     - 0.12 mW
+     - 1.23 mW
+   * - RLS engine
+     - 9.86 mW
+     - 9.16 mW
+     - 4.23 mW
+   * - Control port
+     - 0.24 mW
+     - 0.25 mW
+     -
+   * - Clocking and reset
+     - 0.18 mW
+     - 0.18 mW
+     -
+   * - Shared logic
+     - 1.71 mW
+     - 1.71 mW
+     -
+   * - Output port buffers
+     - 0.09 mW
+     - 0.09 mW
+     -
+
+The filter's power doubles, because in the sign-off window it multiplies by
+the zero coefficients of reset. The RLS engine's falls by 7%, since its root
+gate is shut while a block is captured. The idle standard-cell power on the
+same layout (section 7.2), 1.089 mW, is 4.87% of full load, against the
+specification's limit of 15%.
+
+7.2 Sign-off Window
+-------------------
+
+Sign-off's power check and make idle-power take the sustained window of
+20 us to 30 us of the workload run, with the data path and the RLS engine
+running. In that window the block's first capture has ended, so the capture
+path is idle, and the filter still multiplies by the zero coefficients of
+reset. The window therefore understates full load. In release 1.1 make
+load-power gives 3.15 mW (6%) more at full load than in this window. The
+idle window is 967.3 ns to 12,967.3 ns of the idle run, with the clocks
+running, adc_valid low and adaptation stopped, so the root gates g_dp_pipe,
+g_dp_obs and g_adp_rls are shut. The results of make idle-power on the
+final netlist and parasitics of run R11 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +543,7 @@ The results are listed below.
 
    * - Group
      - Idle
-     - Sustained
+     - Sign-off window
      - Idle share
    * - Standard cells
      - 2.645 mW
@@ -442,24 +559,23 @@ The results are listed below.
      - 25.44%
 
 The specification limits the idle share of the standard cells to 15%. The
-macros' power comes from their typical-only Liberty views, so it is an
-estimate. The power of the macro arrays (2 mW for each fakeram7_64x28 and
-4 mW for each fakeregfile_128x64, 28 mW in all) is counted only in the IR
-analysis, where the block draws 79.4 mW (section 3.3).
+power of the macro arrays is left out of make idle-power and counted in the
+IR analysis, where the block draws 79.4 mW (section 3.3).
 
-The power of one instance, as sign-off's power check gives it on the same
-window, is listed below for release 1.0 (run R11) and release 1.1 (run R13).
-An SoC with eight instances draws eight times these figures. Every figure
-includes the macro arrays' 28 mW and rests on the macros' typical-only
-views, so it is an estimate. In release 1.1 the idle share of the standard
-cells is 5.55% (1.089 mW idle against 19.634 mW sustained, make idle-power
-on run R13).
+The power of one instance in the sign-off window, as sign-off's power check
+gives it, is listed below for release 1.0 (run R11) and release 1.1 (run
+R13), with eight instances of release 1.1. Every figure includes the macro
+arrays' 28 mW. In release 1.1 the idle share of the standard cells in this
+window is 5.55% (1.089 mW idle against 19.634 mW, make idle-power on run
+R13). On the same layout make load-power gives 52.67 mW in this window,
+with 19.63 mW of standard cells and 33.03 mW of macros, within 0.02 mW of
+sign-off's figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Per instance
+   * - Per instance, sign-off window
      - R11 (release 1.0)
      - R13 (release 1.1)
      - Eight instances, R13

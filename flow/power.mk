@@ -1,9 +1,10 @@
 # ============================================================================
-# power.mk : idle-power ratio of a routed layout
+# power.mk : idle and full-load power of a routed layout
 # ============================================================================
 
 # Included by the top Makefile, or run alone:
 #   make -f flow/power.mk idle-power POWER_ODB=... POWER_SPEF=... POWER_VARS=...
+#   make -f flow/power.mk load-power POWER_BUILD=... LOAD_WORK=...
 
 # The failure of the script must pass through tee.
 SHELL       := bash
@@ -15,11 +16,15 @@ POWER_SPEF    ?= $(POWER_BUILD)/final.spef
 POWER_NETLIST ?=
 POWER_VARS    ?= $(POWER_BUILD)/orfs/objects/asap7/maribor_hdc/base/vars.tcl
 POWER_WORK    ?= $(POWER_BUILD)/idle_power
+LOAD_WORK     ?= $(POWER_BUILD)/load_power
 
 IDLE_POWER := python3 scripts/idle_power --odb $(POWER_ODB) --spef $(POWER_SPEF) --vars $(POWER_VARS) \
               --work $(POWER_WORK) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
 
-.PHONY: idle-power idle-power-selftest
+LOAD_POWER := python3 scripts/load_power --odb $(POWER_ODB) --spef $(POWER_SPEF) --vars $(POWER_VARS) \
+              --work $(LOAD_WORK) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
+
+.PHONY: idle-power idle-power-selftest load-power load-power-selftest
 
 # ---- Ratio ----
 # The netlist is written from the database unless POWER_NETLIST names one.
@@ -34,3 +39,17 @@ idle-power: $(POWER_ODB) $(POWER_SPEF)
 idle-power-selftest: $(POWER_ODB) $(POWER_SPEF)
 	mkdir -p $(POWER_WORK)
 	$(IDLE_POWER) --selftest 2>&1 | tee $(POWER_WORK)/idle_power_selftest.txt
+
+# ---- Full load ----
+# The idle power check runs first, unchanged, in LOAD_WORK/idle_power, and
+# its dumps give the idle and sign-off windows beside the full-load one.
+load-power: $(POWER_ODB) $(POWER_SPEF)
+	mkdir -p $(LOAD_WORK)
+	$(LOAD_POWER) 2>&1 | tee $(LOAD_WORK)/load_power.txt
+
+# After the measurement the script is run again on windows after the run,
+# without valid input, off the period and in the first period, and on
+# missing and netless parasitics, and each must fail.
+load-power-selftest: $(POWER_ODB) $(POWER_SPEF)
+	mkdir -p $(LOAD_WORK)
+	$(LOAD_POWER) --selftest 2>&1 | tee $(LOAD_WORK)/load_power_selftest.txt
