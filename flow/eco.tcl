@@ -21,13 +21,14 @@ set reports   [file join $::env(BUILD_DIR) reports]
 # ---- Margins ----
 # The repair aims inside the limits, so that the reroute of the touched nets
 # and the change from the flow's extraction to the final one stay within
-# them. The check asks for another round below the final margins. The final
-# setup margin is the project's goal of 25 ps at SS in func and capture.
+# them. The check asks for another round below the final margins, which are
+# the project's goals of 25 ps of setup at SS in func and capture and 8 ps
+# of hold at FF.
 set slew_margin_pct   10
 set setup_margin_ps   35
-set hold_margin_ps    [dict create func 5 capture 5 shift 10]
+set hold_margin_ps    [dict create func 10 capture 10 shift 10]
 set final_setup_ps    25
-set final_hold_ps     2
+set final_hold_ps     8
 set final_slew_pct    2
 set clock_pin_slew_ps 60
 
@@ -770,10 +771,29 @@ proc recover_power {} {
 # ---- Repair step ----
 # The first functional round also trims the controllers' padding and sizes
 # the scan_clk port buffer. Slew and capacitance are repaired in func only,
-# because every mode has the same nets and limits.
+# because every mode has the same nets and limits. From the second round
+# on, a session repairs only the kinds of miss that the round before left
+# in its mode. In runs R13 and R14 the second round's setup repair stopped
+# on segmentation faults in OpenROAD (grt::GlobalRouter, and
+# rsz::BufferMove under repairEndpoint) on a database whose check had left
+# hold misses only, while hold repair ran through.
 if {$step eq "repair"} {
-  set notes {}
-  if {$mode eq "func"} {
+  set kinds {setup hold slew}
+  if {$round > 1} {
+    set handle [open [file join $::env(BUILD_DIR) eco_r[expr {$round - 1}]_misses_${mode}.txt]]
+    set kinds {}
+    foreach miss [split [read $handle] \n] {
+      switch -glob -- [lindex $miss 0] {
+        ""      { }
+        setup   { lappend kinds setup }
+        hold    { lappend kinds hold }
+        default { lappend kinds slew }
+      }
+    }
+    close $handle
+  }
+  set notes [list [format "%-8s repairs: %s" $mode [join [lsort -unique $kinds] {, }]]]
+  if {$mode eq "func" && "setup" in $kinds} {
     lappend notes [recover_power]
   }
   if {$mode eq "func" && $round == 1} {
@@ -785,16 +805,22 @@ if {$step eq "repair"} {
     set notes [concat $notes $::trims]
     report_clock_tree [file join $reports eco_tree_trimmed.txt] {dp_clk adp_clk hclk}
   }
-  if {$mode eq "func"} {
+  if {$mode eq "func" && "slew" in $kinds} {
     foreach name [slow_clock_nets] {
       lappend notes "clock net $name rerouted for its sink slew"
     }
     set notes [concat $notes [split_clock_leaves $round]]
     set notes [concat $notes [size_macro_clock_drivers]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+  }
+  if {$mode eq "func" && "setup" in $kinds} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
   }
-  repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -max_utilization 62
+  # Hold cells go only where functional setup keeps 30 ps, since in R14's
+  # first round the worst dp_clk setup path held 8.4 ps of hold at FF.
+  if {"hold" in $kinds} {
+    repair_timing -hold -hold_margin [dict get $hold_margin_ps $mode] -setup_margin 30 -max_utilization 62
+  }
   legalize_new_cells
   report_corner_timing [file join $reports eco_r${round}_${mode}_after.txt] $mode
   if {$mode ne "func"} {

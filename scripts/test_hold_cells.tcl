@@ -40,6 +40,9 @@ foreach {session path} $::env(CHECK_SESSIONS) {
 }
 
 set out [open $::env(CHECK_TABLE) w]
+puts $out "Written by scripts/test_hold_cells.tcl from [file tail $::env(CHECK_ODB)] and [file tail $::env(CHECK_SPEF)]:"
+puts $out "each test-mode hold cell, the net it sits on, the pin kinds it reaches and func setup at SS through it."
+puts $out ""
 puts $out [format "%-12s %-10s %-20s %-22s %-16s %10s" cell session master net ends func_setup_ps]
 set counts [dict create]
 dict for {name session} $listed {
