@@ -369,15 +369,16 @@ The findings are listed below.
      - Sign-off power check of run R12: standard cells 19.68 mW and 52.73
        mW in all, by class and by branch in the power record; of the
        release run R13: 19.64 mW and 52.68 mW, by class and by unit in its
-       record.
+       record; of release run R14: 19.65 mW and 52.70 mW.
    * - G2
      - Twelve root gates on the adp_clk controller's OR2x2 load it with
        about 26 fF in place of 3 fF, which adds about 48 ps at the slow
        corner to every adp_clk sink and takes insertion to about 350 ps.
      - serious
      - The controller's output cell is an OR2x6.
-     - Runs R12 and R13: adp_clk insertion 268.2 and 267.7 ps at SS on the
-       final database, and sign-off's clocks check passed.
+     - Runs R12, R13 and R14: adp_clk insertion 268.2, 267.7 and 294.5 ps
+       at SS on the final database (R14 adds a driver at each macro clock
+       pin), and sign-off's clocks check passed.
    * - G3
      - An adp reset shortly after the coefficient request toggle clears the
        shadow at its third adp edge, while dp, which sees the reset flag
@@ -401,9 +402,9 @@ The findings are listed below.
      - The specification gives the budget as about 600 ps at dp_clk and
        820 ps at adp_clk, and the enables are timed as register inputs in
        every mode and corner, where padding ahead of a gate shows as hold.
-     - Sign-off slack of runs R12 and R13 in func, shift and capture at SS,
-       TT and FF, with every ICG enable timed, passed (worst setup +12.6 and
-       +11.1 ps, hold +9.0 and +9.4 ps).
+     - Sign-off slack of runs R12, R13 and R14 in func, shift and capture at
+       SS, TT and FF, with every ICG enable timed, passed (worst setup +12.6,
+       +11.1 and +31.5 ps, hold +9.0, +9.4 and +9.5 ps).
 
 Three points of the plan were shown to hold rather than fail, each with the
 test that keeps it. The k rings are open in the regularization rows, which

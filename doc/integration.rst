@@ -24,8 +24,12 @@ checks passed and the others not applicable. Release 1.1 lowers the power
 with the same outline, pins, pin order and supply grid; its sign-off run,
 on the layout of run R13, reads SIGNOFF PASS with 28 checks passed, and its
 abstract's pins were compared with release 1.0's by script (section 8.4).
-The figures in these notes come from run R11 unless another run is named;
-section 7 gives release 1.1's power.
+Release 1.2 keeps release 1.1's RTL, outline, pins and grid, and gains
+functional setup margin (+31.5 ps at SS) and macro clock pins within 60 ps
+at every corner; its sign-off run, on the layout of run R14, reads SIGNOFF
+PASS with 28 checks passed. The figures in these notes come from run R11
+unless another run is named; section 7 gives the power of releases 1.1 and
+1.2.
 
 2 Pins
 ======
@@ -422,8 +426,9 @@ the macros is therefore an estimate.
 7.1 Full Load
 -------------
 
-Full load was measured on the final layout of run R13 (release 1.1) with
-make load-power. Its window is one whole adaptation period of the
+Full load was measured on the final layout of run R14 (release 1.2) with
+make load-power. On release 1.1's layout (run R13) the same measurement
+gives 55.82 mW per instance, 22.36 mW of it in the standard cells. Its window is one whole adaptation period of the
 testbench's converge run, from 102,205.8 ns to 134,967.6 ns (34,816 dp_clk
 cycles). In that run the testbench writes a non-zero coefficient set,
 drives a valid pair in every dp_clk cycle and keeps adaptation enabled. A
@@ -447,14 +452,14 @@ below.
      - Per instance
      - Eight instances
    * - Total
-     - 55.82 mW
-     - 446.5 mW
+     - 55.84 mW
+     - 446.7 mW
    * - Standard cells
-     - 22.36 mW
-     - 178.8 mW
+     - 22.37 mW
+     - 179.0 mW
    * - Clock network
-     - 3.56 mW
-     - 28.4 mW
+     - 3.57 mW
+     - 28.6 mW
    * - Flops
      - 9.52 mW
      - 76.2 mW
@@ -465,8 +470,8 @@ below.
      - 33.46 mW
      - 267.7 mW
 
-The standard-cell power is split by unit below, for full load and for the
-sign-off window of section 7.2. Flat synthesis keeps the unit's name on
+The standard-cell power of run R14 is split by unit below, for full load
+and for the sign-off window of section 7.2. Flat synthesis keeps the unit's name on
 flops, macros, tie cells and the clocking cells. Every other cell is counted
 with the unit whose flops and macros its output reaches, or as shared logic
 when it reaches more than one unit. Shared logic holds most of the upper
@@ -481,7 +486,7 @@ clock tree, the reset and scan_en trees and the logic between units.
      - Standard cells, full load
      - Macros (Liberty), full load
    * - Basis generator
-     - 4.01 mW
+     - 4.02 mW
      - 4.02 mW
      -
    * - Reconstruction filter
@@ -497,11 +502,11 @@ clock tree, the reset and scan_en trees and the logic between units.
      - 0.12 mW
      - 1.23 mW
    * - RLS engine
-     - 9.86 mW
-     - 9.16 mW
+     - 9.87 mW
+     - 9.17 mW
      - 4.23 mW
    * - Control port
-     - 0.24 mW
+     - 0.25 mW
      - 0.25 mW
      -
    * - Clocking and reset
@@ -510,7 +515,7 @@ clock tree, the reset and scan_en trees and the logic between units.
      -
    * - Shared logic
      - 1.71 mW
-     - 1.71 mW
+     - 1.72 mW
      -
    * - Output port buffers
      - 0.09 mW
@@ -563,8 +568,8 @@ power of the macro arrays is left out of make idle-power and counted in the
 IR analysis, where the block draws 79.4 mW (section 3.3).
 
 The power of one instance in the sign-off window, as sign-off's power check
-gives it, is listed below for release 1.0 (run R11) and release 1.1 (run
-R13), with eight instances of release 1.1. Every figure includes the macro
+gives it, is listed below for release 1.0 (run R11), release 1.1 (run
+R13) and release 1.2 (run R14), with eight instances of release 1.2. Every figure includes the macro
 arrays' 28 mW. In release 1.1 the idle share of the standard cells in this
 window is 5.55% (1.089 mW idle against 19.634 mW, make idle-power on run
 R13). On the same layout make load-power gives 52.67 mW in this window,
@@ -573,22 +578,26 @@ sign-off's figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Per instance, sign-off window
      - R11 (release 1.0)
      - R13 (release 1.1)
-     - Eight instances, R13
+     - R14 (release 1.2)
+     - Eight instances, R14
    * - Total
      - 79.45 mW
      - 52.68 mW
-     - 421.5 mW
+     - 52.70 mW
+     - 421.6 mW
    * - Standard cells
      - 27.27 mW
      - 19.64 mW
-     - 157.1 mW
+     - 19.65 mW
+     - 157.2 mW
    * - Macros, Liberty views and arrays
      - 52.18 mW
+     - 33.04 mW
      - 33.04 mW
      - 264.4 mW
 

@@ -176,3 +176,17 @@ the detailed router's violation count.
      - 1 (M3), resolved by the detailed router
      - 0
      - r13_release.rst, r13_excerpts.txt, r13_layout.png
+   * - R14
+     - c18d734
+     - whole flow: shift mode D cut and guards after each test-mode
+       repair, a driver at each macro clock pin, setup goal of 25 ps; ECO,
+       GDS, sign-off and release run of release 1.2 (first attempt stopped
+       in ECO round 2 on a tool fault)
+     - 56,306
+     - 7,294
+     - +35.1 / 0 (after ECO)
+     - +31.5 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +9.5 ps
+     - 0
+     - 0
+     - r14_release.rst, r14_excerpts.txt, r14_layout.png, r13_test_hold_cells.txt

@@ -11,79 +11,180 @@ captured observation rows, and an AHB-Lite responder on hclk (400 MHz)
 controls it. The design holds ten SRAM macros and its sign-off covers the
 modes func, shift and capture at every corner.
 
-![Final layout of run R13: cells by unit, the ten macros and the M8 and M9 supply straps](runs/r13_layout.png)
+![Final layout of run R14: cells by unit, the ten macros and the M8 and M9 supply straps](runs/r14_layout.png)
 
-Final layout of run R13, the release run of release 1.1 (final stage of
-commit 5333118): standard cells coloured by unit, the four capture and six
-covariance macros, and the M8 and M9 straps of each supply. Release 1.0's
-layout (run R11) is in runs/r11_layout.png.
+Final layout of run R14, the release run of release 1.2 (commit 04b7203):
+standard cells coloured by unit, the four capture and six covariance
+macros, and the M8 and M9 straps of each supply. The layouts of releases
+1.1 and 1.0 (runs R13 and R11) are in runs/r13_layout.png and
+runs/r11_layout.png.
 
 ## Targets
 
 The table below holds the specification's targets against the figures of
-run R11, the release 1.0 run (flow of commit 5d1aaed, sign-off and own
-checks on commit e55ca15), and of run R13, the release 1.1 run (RTL of
-commit c18d734; see Release 1.1 for the commits of each stage). Run R12's
-figures are in its record, runs/r12_power.rst. Timing is sign-off's, on
-extracted parasitics with 5% OCV, unless the source says the flow. The
-macros have typical views only, so every figure that rests on their timing
-or power is an estimate.
+run R13, the release 1.1 run (see Release 1.1 for its commits), and of run
+R14, the release 1.2 run (commit 04b7203). Release 1.0's figures (run R11)
+are in runs/r10_closure.rst and runs/r11_excerpts.txt. Timing is
+sign-off's, on extracted parasitics with 5% OCV, unless the source says the
+flow. The macros have typical views only, so every figure that rests on
+their timing or power is an estimate.
 
-| Target | Limit | Measured in R11 (release 1.0) | Measured in R13 (release 1.1) | Source |
+| Target | Limit | Measured in R13 (release 1.1) | Measured in R14 (release 1.2) | Source |
 |---|---|---|---|---|
-| Cells, first synthesis | about 53,000 | 56,407 at TAPS = 3 | 56,306 | synthesis |
+| Cells, first synthesis | about 53,000 | 56,306 | 56,306 | synthesis |
 | Corrected samples per dp_clk cycle | at least 2 | 2.0 | 2.0 | bench run workload |
 | Latency, ADC port to corrected output | at most 14 cycles, fixed | 12 in every run | 12 in every run | bench, all runs |
 | RLS row time | at most 300 adp_clk cycles | 186 | 186 | bench (ROWCYC) |
-| Setup, every mode at SS, TT and FF | no negative slack | worst +35.0 ps (func and capture, SS); shift +1,419.2 ps | worst +11.1 ps (func and capture, SS); shift +1,421.9 ps | sign-off slack |
-| Hold, every mode at SS, TT and FF | no negative slack | worst +8.6 ps (every mode, FF) | worst +9.4 ps (capture, FF); func and shift +9.9 ps (FF) | sign-off slack |
-| Insertion delay from the port | at most 350 ps | dp_clk 296.8 ps, adp_clk 297.4 ps | dp_clk 287.9 ps, adp_clk 267.7 ps | flow, final reports |
-| Skew per fast domain | at most 80 ps | dp_clk 64.0 ps, adp_clk 25.8 ps | dp_clk 66.5 ps, adp_clk 39.1 ps | flow, final reports |
-| Clock-pin slew | at most 60 ps | 29.4 ps | passed; flow reads 36.2 ps | sign-off clocks |
-| Signal slew | at most 320 ps | passed at every corner; flow reads 286.7 ps (SS), 264.7 ps (TT), 277.7 ps (FF) | passed at every corner; flow reads 286.0 ps (SS), 267.4 ps (TT), 267.4 ps (FF) | sign-off electrical, ECO check |
-| SLVT share of cells | at most 35% | 8.8% | 1.5% | flow, final reports |
-| Die area | at most 18,924 um^2 | 18,923.7 um^2 (168.48 x 112.32 um) | 18,923.7 um^2 | sign-off goals |
-| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 52.0% at placement, 54.4% final | 1.5:1, 53.6% final | check-floorplan, final reports |
+| Setup, every mode at SS, TT and FF | no negative slack | worst +11.1 ps (func and capture, SS); shift +1,421.9 ps | worst +31.5 ps (func and capture, SS); shift +1,422.0 ps | sign-off slack |
+| Setup goal of release 1.2, func and capture at SS | at least +25 ps | +11.1 ps | +31.5 ps (adp_clk), dp_clk +35.1 ps | sign-off goals |
+| Hold, every mode at SS, TT and FF | no negative slack; goal at least +8 ps | worst +9.4 ps (capture, FF); func and shift +9.9 ps (FF) | worst +9.5 ps (every mode, FF) | sign-off slack and goals |
+| Insertion delay from the port | at most 350 ps | dp_clk 287.9 ps, adp_clk 267.7 ps | dp_clk 296.8 ps, adp_clk 294.5 ps | flow, final reports |
+| Skew per fast domain | at most 80 ps | dp_clk 66.5 ps, adp_clk 39.1 ps | dp_clk 75.8 ps, adp_clk 58.1 ps | flow, final reports |
+| Clock-pin slew, flops | at most 60 ps | passed; flow reads 36.2 ps (TT) | passed; 47.9, 40.7 and 38.4 ps at SS, TT and FF | sign-off clocks, check-clock-pins |
+| Clock-pin slew, macros, every corner | at most 60 ps | 146.9, 106.2 and 102.1 ps at SS, TT and FF (not judged then) | 32.9, 24.0 and 19.3 ps at SS, TT and FF | check-clock-pins |
+| Signal slew | at most 320 ps | passed at every corner; flow reads 286.0 ps (SS), 267.4 ps (TT), 267.4 ps (FF) | passed at every corner; flow reads 280.7 ps (SS), 264.4 ps (TT), 269.5 ps (FF) | sign-off electrical, ECO check |
+| SLVT share of cells | at most 35% | 1.5% | 1.8% | flow, final reports |
+| Die area | at most 18,924 um^2 | 18,923.7 um^2 | 18,923.7 um^2 (168.48 x 112.32 um) | sign-off goals |
+| Outline and starting utilization | 1.5:1, 53% | 1.5:1, 53.6% final | 1.5:1, 53.5% final | check-floorplan, final reports |
 | Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | signals on M2-M6, 0 router violations | sign-off routing |
-| DRC and LVS | clean | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | 0 violations; LVS passed | sign-off drc, lvs |
+| DRC and LVS | clean | 0 violations; LVS passed | 0 violations; LVS passed (metal traced to the cells' pins, the kit has no device deck) | sign-off drc, lvs |
 | Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops; shift simulation passed on the final netlist | 23 chains, at most 330 flops; shift simulation passed on the final netlist | scan-sim-final |
-| Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist, 17 root gates | pulse-sim |
+| Capture pulses | exactly two per window, none in shift | passed on the final netlist, 17 root gates | passed on the final netlist | pulse-sim |
 | Control outputs after reset | none unknown | passed, four-state | passed, four-state | reset-sim |
-| scan_en fall against the controllers' wait | within the wait | margins 15.2 ns (dp_clk), 19.2 ns (adp_clk) | margins 15.3 ns (dp_clk), 19.0 ns (adp_clk) | check-scan-en |
-| Idle standard-cell power | at most 15% of full load | 9.70% (2.645 against 27.266 mW) | 5.55% (1.089 against 19.634 mW) | idle-power |
-| Static IR drop per rail | at most 2% | 1.44% (VDD), 1.84% (VSS) with the bump pads of the interface description | 1.03% (VDD), 1.16% (VSS) with the same pads; 1.33% and 1.34% with one feed point a bump | sign-off ir |
-| Line and branch coverage | at least 90% | 99.70%, 99.47% | 99.70%, 99.48% | sign-off coverage, in CI |
-| Mutants caught | at least 85% (70% in control logic) | 96.7% (95.0% in control logic); mutant_13 and mutant_108 survive, listed | 96.7% (95.0% in control logic); mutant_13 and mutant_109 survive, listed | sign-off mutants, in CI |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (make signoff, 28 checks; --release, 29 checks) | release runs R11 and R13 |
-| Total power (func, TT, workload window) | at most 71.5 mW | 79.45 mW | 52.68 mW | sign-off power and goals |
-| Standard-cell power | at most 23.2 mW | 27.27 mW | 19.64 mW | sign-off power and goals |
-| Pins against release 1.0's abstract | equal | reference | equal: 217 signal pins and 2 supply pins, shapes and edge order as in R11's table (scripts/lef_pins) | make views |
+| scan_en fall against the controllers' wait | within the wait | margins 15.3 ns (dp_clk), 19.0 ns (adp_clk) | margins 15.3 ns (dp_clk), 19.1 ns (adp_clk) | check-scan-en |
+| Idle standard-cell power | at most 15% of full load | 5.55% of the sign-off window; 4.87% of full load | 5.55% of the sign-off window (1.090 against 19.650 mW); 4.87% of full load (22.37 mW) | idle-power, load-power |
+| Static IR drop per rail | at most 2% | 1.03% (VDD), 1.16% (VSS) with the bump pads of the interface description; 1.33% and 1.34% with one feed point a bump | 1.03% (VDD), 1.16% (VSS) with the same pads; 1.33% and 1.34% with one feed point a bump | sign-off ir |
+| Line and branch coverage | at least 90% | 99.70%, 99.48% | passed (RTL and bench of release 1.1) | sign-off coverage, in CI |
+| Mutants caught | at least 85% (70% in control logic) | 96.7% (95.0% in control logic); mutant_13 and mutant_109 survive, listed | passed; mutant_13 and mutant_109 survive, listed | sign-off mutants, in CI |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (make signoff, 28 checks; --release, 29 checks) | SIGNOFF PASS (make signoff, 28 checks; --release, 29 checks) | release runs R13 and R14 |
+| Total power (func, TT, sign-off window) | at most 71.5 mW; release 1.2 at most 1.1's + 1 mW | 52.68 mW | 52.70 mW | sign-off power and goals |
+| Standard-cell power (sign-off window) | at most 23.2 mW; release 1.2 at most 1.1's + 1 mW | 19.64 mW | 19.65 mW | sign-off power and goals |
+| Power at full load, one instance | given to the SoC | 55.82 mW (22.36 mW of standard cells) | 55.84 mW (22.37 mW of standard cells); 446.7 mW for eight | load-power |
+| Pins against release 1.0's abstract | equal | equal: 217 signal pins and 2 supply pins, shapes and edge order as in R11's table (scripts/lef_pins) | equal: 217 signal pins and 2 supply pins, shapes and edge order as in R11's table (scripts/lef_pins) | make views |
 
-The worst paths of each mode and corner, the ECO's check tables, the own
-checks' summaries and the sign-off verdicts of release 1.1 are in
-runs/r13_excerpts.txt, and its run record is runs/r13_release.rst. Release
-1.0's are in runs/r11_excerpts.txt and runs/r10_closure.rst.
+Release 1.2's run record is runs/r14_release.rst, and runs/r14_excerpts.txt
+holds the worst setup path of each clock in func and capture at SS and the
+worst hold path of each clock in every mode at FF, with cells, arrival and
+required times, beside the ECO's guard and check tables, the own checks'
+summaries and the sign-off verdicts. runs/r13_excerpts.txt holds release
+1.1's WNS tables of each mode and corner and no paths; release 1.1's worst
+paths, taken from its final database by the final reports of release 1.2,
+are summarized in the R14 record. Release 1.0's are in
+runs/r11_excerpts.txt and runs/r10_closure.rst.
 
 ## Status
 
-Release 1.1 is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the
-layout of run R13 reads SIGNOFF PASS with 28 checks passed and frozen,
+Release 1.2 is **signed off**: `make signoff SIGNOFF_FLAGS=--record` on the
+layout of run R14 reads SIGNOFF PASS with 28 checks passed and frozen,
 antenna (the kit has no antenna rules), rebuilt, levels, faults and record
-(written, not compared) not applicable, and every own check passes on the
-same layout. `signoff run --release` on the same layout
-reads SIGNOFF PASS with 29 checks passed, the record check among them, and
-`make views` and `make views-selftest` pass. Release 1.1 is **released**
-from run R13 (Release 1.1 names its commits).
+(written, not compared) not applicable. Its goals check holds the setup
+goal of release 1.2 (+31.5 ps against +25 ps at SS in func and capture) and
+the hold goal (+9.5 ps against +8 ps at FF), and every own check passes on
+the same layout, check-clock-pins and check-shift-d among them.
+`signoff run --release` on the same layout reads SIGNOFF PASS with 29
+checks passed, the record check among them, and `make views` and `make
+views-selftest` pass. Release 1.2 is **released** from run R14 (Release 1.2
+names its commits and how the database was made).
 
-Release 1.0 (run R11) is signed off as before and stays described below.
-Two mutants survive the bench (mutant_13 and mutant_109) and stand in
-signoff/pending. No item needs a pending row whose reason starts with
-'tool:', so no own check stands in for a sign-off check.
+Releases 1.1 (run R13) and 1.0 (run R11) are signed off as before and stay
+described below. Two mutants survive the bench (mutant_13 and mutant_109)
+and stand in signoff/pending. No item needs a pending row whose reason
+starts with 'tool:', so no own check stands in for a sign-off check.
 
 The RTL of release 1.0 was frozen at commit 770e5cd. Release 1.1 changes it
 once, at commit c18d734, for power (Maribor-HDC Block Specification,
-section 14). The design is one flat level, so sign-off's timing is flat
-timing of the whole block.
+section 14), and release 1.2 keeps release 1.1's RTL and bench. The design
+is one flat level, so sign-off's timing is flat timing of the whole block.
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's RTL, bench, outline, pins and pin order,
+and changes how the flow builds and repairs the block. Its release run is
+R14, recorded in runs/r14_release.rst, with excerpts in
+runs/r14_excerpts.txt and the layout picture in runs/r14_layout.png.
+
+Release 1.2 is built from commit 04b7203. The commits after it change only
+this README, the run records and runs/signoff.csv, the integration notes
+and the design review findings.
+
+Run R14 is one `make signoff SIGNOFF_FLAGS=--record` with commit 04b7203
+at eight threads, followed by `signoff run --release`, `make views`, `make
+views-selftest` and `make ir-one-point` in the same checkout, and no ECO
+round was resumed. That checkout had first run commit c946ce4, whose second
+ECO round stopped on a segmentation fault in OpenROAD's setup repair
+(rsz::BufferMove and grt::GlobalRouter::getPinGridPositions, run record,
+section 4.1). After the checkout moved to commit 04b7203, make kept the
+databases to routing that c946ce4 had built, because their inputs are
+byte-equal in the two commits, and ran the ECO from its first round and
+every later stage afresh. A fresh checkout of 04b7203 built at eight
+threads to global routing gave byte-equal databases; its detailed routing
+was not rerun. The ECO took two rounds, the second repairing hold only, and
+left 0 router violations and no miss.
+
+What changed against release 1.1:
+
+- Shift mode cuts the hold check from the registers to the D input of every
+  scan flop. With scan_en high an SDFH flop loads SI, but the kit's
+  Liberty times hold on D regardless of SE, and in release 1.1 the shift
+  repair put a 35 ps hold buffer on the functional path into
+  u_basis.u_lane0.p2[0], which cost dp_clk 20 ps of setup. make
+  check-shift-d proves the cut for each of its 7,256 pins from the
+  Liberty's next-state function and the constant on SE, and runs in make
+  signoff and, with its self-test, in CI.
+- Every shift and capture hold repair is followed by a functional session
+  that times each added cell at SS and takes out any on a functional path
+  under the setup margin, or any shift cell on a D input. Its table is
+  written beside the repair's reports. R13's 145 test-mode cells are
+  tabled in runs/r13_test_hold_cells.txt (scripts/test_hold_cells.tcl).
+- The ECO repairs setup to 35 ps and hold to 10 ps while keeping 30 ps of
+  setup, and asks for another round below the goals of 25 ps of setup and
+  8 ps of hold, which the project's sign-off configuration holds. From the
+  second round on, a session repairs only the kinds of miss that the round
+  before left in its mode.
+- Every macro clock pin, the capture buffers' wclk included, gets a BUFx8
+  of its own when the tree is built, and the ECO sizes up or splits any
+  still over 60 ps. Release 1.1's macro pins read up to 146.9 ps at SS,
+  release 1.2's 32.9 ps.
+- make final-reports gives the worst paths of each clock by mode and corner
+  and the clock-pin slew at SS, TT and FF, one mode and corner a session,
+  and make check-clock-pins holds every flop and macro clock pin to 60 ps at
+  each corner as an own check of make signoff.
+- make load-power measures full-load power over one whole adaptation period
+  of the bench's converge run, by class and unit, and the integration notes
+  give it beside the sign-off window's figures.
+
+| Power (mW) | R13, sign-off window | R13, full load | R14, sign-off window | R14, full load |
+|---|---|---|---|---|
+| Total | 52.68 | 55.82 | 52.70 | 55.84 |
+| Standard cells | 19.64 | 22.36 | 19.65 | 22.37 |
+| Clock network | 3.62 | 3.56 | 3.63 | 3.57 |
+| Flops | 9.16 | 9.52 | 9.16 | 9.52 |
+| Other cells | 6.86 | 9.28 | 6.86 | 9.28 |
+| Macros, Liberty and arrays (estimate) | 33.04 | 33.46 | 33.04 | 33.46 |
+
+The sign-off window is sign-off's power check (func, TT, 20 us to 30 us of
+the workload run), full load is make load-power's (102.2 us to 135.0 us of
+the converge run). Eight instances draw 446.7 mW at full load.
+
+Known in release 1.2, beside the open items below:
+
+- OpenROAD's setup repair stops on segmentation faults in a second ECO
+  round (runs R13 and R14). The flow repairs only the kinds of miss left,
+  so a later round that needs setup repair may stop the same way.
+- The own clock-pin drivers and the padding ahead of them raised skew to
+  75.8 ps (dp_clk) and 58.1 ps (adp_clk), against 80 ps, and insertion to
+  296.8 and 294.5 ps, against 350 ps.
+- The stage guards took out one shift cell at the tree and one at global
+  routing that reached a D input on a path from a port, which keeps its
+  hold check in shift mode. The next stage's shift repair put such a cell
+  back, and the final shift hold is met.
+- check-clock-pins times clock pins in func mode and judges no pin inside
+  the clock tree.
+- The ECO's repairs make nets that carry no extracted parasitics in their
+  session (EST-0027). A flop moved behind round 1's clock split buffer read
+  hold +1.0 ps after the reroute, and round 2 repaired it.
+- CI passed 10 of 10 steps in 14.4 minutes on a clean clone of commit
+  07f98c4 while R14's detailed routing ran beside it.
 
 ## Release 1.1
 
@@ -96,7 +197,8 @@ with excerpts in runs/r13_excerpts.txt and the layout picture in
 runs/r13_layout.png.
 
 Release 1.1 is built from commit 5333118, whose RTL, bench, constraints,
-flow and sign-off configuration run R13 ran. The commits after it change
+flow and sign-off configuration run R13 ran. The commits after it up to
+47117fb change
 only this README, the run records and runs/signoff.csv, the integration
 notes and the design review findings.
 
@@ -177,7 +279,7 @@ Known in release 1.1, beside the open items below:
 ## Release 1.0
 
 Release 1.0 is built from commit e55ca15, whose flow, bench and
-constraints run R11 ran. The commits after it change only this README, the
+constraints run R11 ran. The commits after it up to release 1.1's work change only this README, the
 run records, the integration notes, the design review findings and the
 final report's cell count, which now leaves the filler cells out (its
 figures above come from that script on R11's database).
@@ -212,7 +314,8 @@ Closed in this release:
 
 ## Open items
 
-The following are known in release 1.0 and stay open in release 1.1.
+The following are known in release 1.2. The first four have been open
+since release 1.0.
 
 - mutant_13 and mutant_109 (mutant_108 in release 1.0) survive: the adp_clk
   copy of LAMBDA taking a held value early, and g_dp_pipe kept open after the
@@ -228,22 +331,24 @@ The following are known in release 1.0 and stay open in release 1.1.
 - Release 1.0's 2% drop rests on each bump feeding 16 um of its M9 strap
   (Maribor-HDC Integration Notes, section 3): with one feed point a bump
   (make ir-one-point) its layout read 2.12% on VDD and 2.13% on VSS.
-  Release 1.1 reads 1.33% and 1.34% that way (run R13), and the SoC may
-  feed it through one point a bump.
-- The read clock of capture macro 0 switches in 72.3 ps at TT. Sign-off
-  judges macro pins against their Liberty limits, which it meets, and holds
-  only the flops' clock pins to 60 ps.
+  Releases 1.1 and 1.2 read under 2% that way (runs R13 and R14), and the
+  SoC may feed them through one point a bump.
 - Release 1.0's setup is limited by logic depth and by 35 to 47 ps of
   clock skew against the two worst paths (record of run R10, section 5).
-  More margin needs useful skew or an RTL change. Release 1.1's worst path
-  is set by a hold buffer of the shift repair (Release 1.1).
+  Release 1.2's worst path (+31.5 ps, adp_clk) is set by logic depth, and
+  more margin needs useful skew or an RTL change.
 - The power window of the specification lies inside the first adaptation
   block, after its capture and before the first coefficient load, so the
   capture write path is idle and the filter multiplies by zero coefficients
-  there. The power figures hold for that window only.
+  there. The sign-off power figures hold for that window only, and make
+  load-power gives full load beside them (Release 1.2).
 - The macros have typical views only, so their timing, power and IR share
   are estimates. The abstract LEF has no antenna data, since the kit has no
   antenna rules, and the timing models carry no OCV derate.
+
+Closed in release 1.2: the macro clock pins switch within 60 ps at every
+corner (release 1.0 read 72.3 ps at TT at capture macro 0, release 1.1 up
+to 146.9 ps at SS), and the shift repair no longer delays functional paths.
 
 ## Layout of the repository
 
@@ -283,18 +388,22 @@ fetched.
 | `make pulse-sim`, `reset-sim` | netlist simulations: two capture pulses per window and none in shift; no unknown control output after reset |
 | `make check-scan-en` | scan_en's fall to every scan enable against the controllers' wait |
 | `make idle-power` | idle against sustained standard-cell power on the final netlist |
+| `make load-power` | power at full load (one adaptation period of the converge run), the sign-off and idle windows, by class and unit, and the idle share of full load |
+| `make check-clock-pins` | every flop and macro clock pin against 60 ps at SS, TT and FF, from the final reports |
+| `make check-shift-d` | proof of the shift mode cut on the scan flops' D inputs |
 | `make ir-one-point` | static drop of the final layout with one feed point a bump in place of a pad |
 | `python3 scripts/bank_activity` | share of cycles in which each register bank loads, and how often each gated root gate opens, in the RTL workload window |
 | `python3 scripts/clock_power --power TABLE` | sign-off's instance power split by clock domain, tree level, cell, root gate branch and unit |
-| `make final-reports` | clock tree, cell and functional timing figures of the final database |
+| `make final-reports` | clock tree, cell and functional timing figures of the final database, the worst path of each clock by mode and corner, and the clock-pin slew at each corner |
+| `python3 scripts/path_excerpts REPORTS --run RUN` | the worst paths of the final reports, cut for a run record |
 | `make layout-picture` | the picture above, from the final database |
 | `make ci-bench`, `ci-coverage`, `ci-mutants`, `ci-early` | sign-off's bench, coverage and mutant checks, and `--early` on the placed database |
 | `make check-floorplan`, `check-faults` | floorplan and scan targets, and the own checks' self-tests |
-| `make pulse-sim-selftest`, `reset-sim-selftest`, `check-scan-en-selftest`, `idle-power-selftest` | each own check on the final layout rejects a bad input |
+| `make pulse-sim-selftest`, `reset-sim-selftest`, `check-scan-en-selftest`, `idle-power-selftest`, `load-power-selftest`, `check-clock-pins-selftest`, `check-shift-d-selftest` | each own check on the final layout rejects a bad input |
 | `bash .ci/run` | the CI steps in two lanes side by side: vectors, model cases, bench, coverage and mutants; the flow through placement, early sign-off, floorplan checks and self-tests |
 
 CI runs a stride of the reset sweep inside the bench's four reset runs; the
 whole sweep runs only from `make reset-sweep`. Results go to build/, which
 is not part of the repository. `make signoff SIGNOFF_FLAGS=--record` also
 writes runs/signoff.csv, the figures that sign-off's record check compares
-later runs against; the committed file holds run R13's.
+later runs against; the committed file holds run R14's.
