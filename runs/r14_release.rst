@@ -14,10 +14,14 @@ Release 1.1 (run R13) signed off with +11.1 ps of setup at SS, against
 at +30.7 ps. Its final check read 91.7 ps of clock slew at TT at a
 covariance macro's clock pin, against the 60 ps that the flops' clock pins
 are held to. Its power figures came from the sign-off window only, where
-the filter multiplies by zero coefficients. Run R14 is the whole flow from
-a fresh checkout of commit c946ce4 at eight threads, one `make signoff`
-with no stage resumed, followed by `signoff run --release`, `make views`,
-`make views-selftest` and `make ir-one-point` on the same checkout. The RTL
+the filter multiplies by zero coefficients. Run R14 started as a fresh checkout
+of commit c946ce4 at eight threads. Its second ECO round stopped on a fault
+of the tool (section 4.1), and the checkout moved to commit 04b7203, whose
+`make signoff SIGNOFF_FLAGS=--record` kept the databases to routing, whose
+inputs are byte-equal in both commits, and built the ECO from its first
+round and every later stage afresh (section 9). `signoff run --release`,
+`make views`, `make views-selftest` and `make ir-one-point` followed on the
+same checkout. The RTL
 and bench are release 1.1's. The macros have typical views only, so every
 macro figure and the IR drop that rests on it is an estimate.
 
@@ -513,6 +517,7 @@ die 18,924 um^2.
    * - make views-selftest
      - every views check rejects its broken input
 
+CI passed 10 of 10 steps in 817 s on a clean clone of commit 16dfff3.
 make check-clock-pins-selftest and make check-shift-d-selftest reject
 their broken inputs (the first run on R13's layout, the second in CI on the
 placed database). The excerpts are in runs/r14_excerpts.txt: the worst
@@ -537,10 +542,11 @@ and the sign-off verdicts. The layout picture is runs/r14_layout.png.
   of miss left, so a later round that needs setup repair may stop the
   same way.
 - The guard of the tree and global-route stages took out one shift cell
-  each that reached a D input on a path from a port, which keeps its hold
-  check in shift mode. The shift repair of the next stage put such a cell
-  back, and the final shift hold is met, but the rule tells register paths
-  from port paths only through the cut.
+  each that reached a D input on a path that the cut leaves timed (it
+  covers paths from registers only, and the ports keep their hold check).
+  The shift repair of the next stage put such a cell back, and the final
+  shift hold is met. Which startpoint those paths had was not traced, and
+  the guard's D rule does not tell register paths from others.
 - The ECO's repairs still judge their new nets without extracted
   parasitics (EST-0027). In both attempts a flop moved behind round 1's
   clock split buffer read hold +1.0 ps after the reroute, and round 2

@@ -175,16 +175,19 @@ Known in release 1.2, beside the open items below:
   75.8 ps (dp_clk) and 58.1 ps (adp_clk), against 80 ps, and insertion to
   296.8 and 294.5 ps, against 350 ps.
 - The stage guards took out one shift cell at the tree and one at global
-  routing that reached a D input on a path from a port, which keeps its
-  hold check in shift mode. The next stage's shift repair put such a cell
-  back, and the final shift hold is met.
+  routing that reached a D input on a path that the cut leaves timed (the
+  cut covers paths from registers only, and the ports keep their hold
+  check). The next stage's shift repair put such a cell back, and the final
+  shift hold is met. Which startpoint those paths had was not traced.
 - check-clock-pins times clock pins in func mode and judges no pin inside
   the clock tree.
 - The ECO's repairs make nets that carry no extracted parasitics in their
   session (EST-0027). A flop moved behind round 1's clock split buffer read
   hold +1.0 ps after the reroute, and round 2 repaired it.
-- CI passed 10 of 10 steps in 14.4 minutes on a clean clone of commit
-  07f98c4 while R14's detailed routing ran beside it.
+- CI passed 10 of 10 steps in 13.6 minutes on a clean clone of commit
+  16dfff3 on an otherwise idle machine, the shift D proof and its
+  self-test on the placed database among them, and in 14.4 minutes on
+  commit 07f98c4 while R14's detailed routing ran beside it.
 
 ## Release 1.1
 
