@@ -1,20 +1,33 @@
 # ============================================================================
-# Makefile : maribor_hdc flow from RTL to GDS and sign-off
+# Makefile : flow of both block sizes from RTL to GDS and sign-off
 # ============================================================================
 
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-DESIGN    := maribor_hdc
+# ---- Block ----
+# maribor_hdc is release 1.2's block at three taps per order, and
+# maribor_hdc16 the derivative at four. Each builds in its own folder at its
+# own thread count, which is pinned, since a run repeats exactly only at the
+# same count.
+DESIGN    ?= maribor_hdc
 BUILD     := build/$(DESIGN)
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-NUM_CORES ?= 8
 
-RTL   := rtl/hdc_pkg.sv $(filter-out rtl/hdc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(DESIGN),maribor_hdc)
+NUM_CORES ?= 8
+else ifeq ($(DESIGN),maribor_hdc16)
+NUM_CORES ?= 6
+else
+$(error DESIGN is maribor_hdc or maribor_hdc16, not $(DESIGN))
+endif
+
+# Both blocks share one RTL source and one set of constraints.
+RTL   := rtl/hdc_pkg.sv $(filter-out rtl/hdc_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/hdc_top.svh
 MODES := func shift capture
-SDC   := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc) constraints/$(DESIGN)_environment.sdc
+SDC   := $(foreach mode,$(MODES),constraints/maribor_hdc_$(mode).sdc) constraints/maribor_hdc_environment.sdc
 
 # ---- ORFS synthesis ----
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
@@ -23,14 +36,14 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
 ORFS_WORK    := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS         := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
+                DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) HDC_DESIGN=$(DESIGN) \
                 WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
 # ---- Own stages ----
 export FLOW_HOME NUM_CORES
 export FLOW_VARS := $(ORFS_WORK)/objects/asap7/$(DESIGN)/base/vars.tcl
 export BUILD_DIR := $(BUILD)
-export SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+export SDC_FUNC  := constraints/maribor_hdc_func.sdc
 
 OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
@@ -57,10 +70,10 @@ gds:        $(BUILD)/final.gds
 # before it. It changes date only when a hash changes, so a fresh checkout
 # rebuilds nothing that it already built.
 $(BUILD)/stamps/synth: FORCE
-	@STAMP_SETTINGS='$(DONT_USE)' $(FINGERPRINT) $@ flow/config.mk flow/synth_canonicalize.tcl $(RTL)
+	@STAMP_SETTINGS='$(DONT_USE) $(DESIGN)' $(FINGERPRINT) $@ flow/config.mk flow/synth_canonicalize.tcl $(RTL)
 
 $(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/floorplan.tcl
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/floorplan.tcl flow/outline.tcl
 
 $(BUILD)/stamps/scan: $(BUILD)/stamps/floorplan FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/scan.tcl
@@ -126,7 +139,7 @@ $(BUILD)/5_cts_trial.odb: $(BUILD)/stamps/cts-trial $(BUILD)/4_place.odb
 # The chains are stitched on the placed database, and the clock tree, the
 # routing and the timing repair that goes with them follow on the stitched
 # one. The trial tree above stays on the placed database.
-export SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+export SDC_SHIFT := constraints/maribor_hdc_shift.sdc
 
 $(BUILD)/4_stitch.odb: $(BUILD)/stamps/stitch $(BUILD)/4_place.odb
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_stitch.log
@@ -163,7 +176,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Shift simulation of every chain, on the stitched netlist unless another
-# stage's database is named (SCAN_SIM_ODB=build/maribor_hdc/6_grt.odb)
+# stage's database is named (SCAN_SIM_ODB=$(BUILD)/6_grt.odb)
 SCAN_SIM_ODB ?= $(BUILD)/4_stitch.odb
 
 scan-sim: $(SCAN_SIM_ODB)
@@ -200,7 +213,7 @@ PLACED := $(BUILD)/4_place.odb
 check-faults: $(PLACED)
 	mkdir -p $(FAULTS)
 	python3 scripts/check_floorplan.py --selftest $(PLACED)
-	cp constraints/$(DESIGN)_environment.sdc $(FAULTS)/
+	cp constraints/maribor_hdc_environment.sdc $(FAULTS)/
 	sed '/set_output_delay.*cor_outputs/d' $(SDC_FUNC) > $(FAULTS)/unconstrained.sdc
 	sed 's/ adc_valid}/ adc_valld}/' $(SDC_FUNC) > $(FAULTS)/unmatched.sdc
 	for fault in overlap supply; do \
@@ -233,16 +246,16 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_JOBS        ?= 8
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff/$(DESIGN)_bench
 
 ci-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_JOBS) --out build/signoff/coverage
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(CI_JOBS) --out build/signoff/$(DESIGN)_coverage
 
 ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_JOBS) --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(CI_JOBS) --out build/signoff/$(DESIGN)_mutants
 
 ci-early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(CI_JOBS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(CI_JOBS) --out build/signoff/$(DESIGN)_early
 
 ci-floorplan: check-floorplan
 

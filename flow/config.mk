@@ -1,14 +1,22 @@
 # ============================================================================
-# config.mk : ORFS synthesis settings for maribor_hdc
+# config.mk : ORFS synthesis settings of both block sizes
 # ============================================================================
 
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 
 # ---- Design ----
-export DESIGN_NAME     = maribor_hdc
+# The two tops share every unit, and each is read alone, since TAPS is a
+# package constant.
+HDC_DESIGN            ?= maribor_hdc
+export DESIGN_NAME     = $(HDC_DESIGN)
 export PLATFORM        = asap7
 export VERILOG_FILES  ?= $(PROJECT_ROOT)/rtl/hdc_pkg.sv \
-                         $(filter-out %/hdc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+                         $(filter-out %/hdc_pkg.sv %/maribor_hdc.sv %/maribor_hdc16.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))) \
+                         $(PROJECT_ROOT)/rtl/$(DESIGN_NAME).sv
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
+ifeq ($(DESIGN_NAME),maribor_hdc16)
+export VERILOG_DEFINES = -DHDC_TAPS=4
+endif
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/maribor_hdc_func.sdc
 
 # ---- Libraries and corner ----

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_timing_views
 read_physical_views
 read_verilog $::env(NETLIST)
-link_design maribor_hdc
+link_design $::env(DESIGN_NAME)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -104,11 +104,9 @@ proc units_area {names} {
 }
 
 # ---- Die and core ----
-# The outline is fixed since RTL freeze: 168.48 x 112.32 um (1.5:1), which
-# gave 53% of the core to cells, taps and macros at the frozen RTL's first
-# synthesis. Each row holds a tap cell every 25 um and two end caps.
-set die_w       168.480
-set die_h       112.320
+# Each block's outline is fixed at its RTL freeze. Each row holds a tap cell
+# every 25 um and two end caps.
+source [file join [file dirname [info script]] outline.tcl]
 set site_width  0.054
 set row_height  0.270
 set margin_x    [expr {20 * $site_width}]
@@ -244,11 +242,13 @@ proc bus {name width} {
 
 set pin_pitch 0.192
 
-# The SoC floorplans with release 1.0's abstract, so the west and east pins
-# stay centred on the data path band of release 1.0 (41.018 um), whatever
-# the band of a later netlist. Run R12's band of 40.721 um moved them by one
-# pitch.
-set pin_band_h 41.018
+# A block without fixed anchors centres its west and east pins on its own
+# data path band, and adp_clk between the capture row and the covariance
+# column.
+if {![info exists pin_band_h]} {
+  set pin_band_h $south_h
+  set engine_x   [expr {($row_x + $row_w + $cov_x) / 2}]
+}
 
 # West: ADC samples and dp_clk, centred on the data path band
 set west [concat [bus adc_sample1 12] adc_valid dp_clk dp_rst_n [bus adc_sample0 12]]
@@ -260,11 +260,8 @@ set east [concat [bus cor_sample1 13] cor_valid [bus cor_sample0 13]]
 set east_y [expr {$core_lly + $pin_band_h / 2 - ([llength $east] - 1) * $pin_pitch / 2}]
 place_edge_pins $east east $east_y $pin_pitch
 
-# North: adp_clk over the RLS engine, AHB-Lite over the north-east corner.
-# adp_clk stays where release 1.0's capture row put it (108.576 um), for the
-# same reason as the west and east pins.
+# North: adp_clk over the RLS engine, AHB-Lite over the north-east corner
 set north_adp [list adp_clk adp_rst_n]
-set engine_x  108.576
 place_edge_pins $north_adp north $engine_x $pin_pitch
 
 set north_ahb [concat hclk hresetn hsel [bus haddr 8] [bus htrans 2] hwrite [bus hsize 3] hready \

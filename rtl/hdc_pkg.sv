@@ -2,10 +2,15 @@
 // hdc_pkg.sv : Maribor-HDC sizes, formats and pipeline constants
 // ============================================================================
 
+`ifndef HDC_TAPS
+`define HDC_TAPS 3
+`endif
+
 package hdc_pkg;
 
   // Sizing
-  localparam int TAPS        = 3;
+  // maribor_hdc16 is built with HDC_TAPS set to 4.
+  localparam int TAPS        = `HDC_TAPS;
   localparam int ORDERS      = 4;
   localparam int NB          = ORDERS * TAPS;
 

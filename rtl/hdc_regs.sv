@@ -29,7 +29,8 @@ module hdc_regs
   input  logic [31:0] dp_rsp
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h4844_4301;
+  // The low byte tells the block sizes apart: 01 at three taps, 02 at four.
+  localparam logic [31:0] ID_VALUE     = 32'h4844_4300 | 32'(TAPS - 2);
   localparam logic [1:0]  CTRL_RESET   = 2'b10;
   localparam logic [15:0] LAMBDA_RESET = 16'hFF7C;
 
