@@ -86,7 +86,7 @@
       "HDC_TOP": "maribor_hdc16"
     },
     "data": [
-      "tests/cases"
+      "tests/cases/maribor_hdc16"
     ],
     "seconds": 40,
     "plusargs": [

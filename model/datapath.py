@@ -14,6 +14,8 @@ model starts from the state after reset, with every earlier pair invalid.
 
 # ---- Sizes and formats ------------------------------------------------------
 
+# Taps per order of maribor_hdc. maribor_hdc16 has four, and every function
+# that depends on the size takes `taps`.
 TAPS         = 3
 ORDERS       = (2, 3, 4, 5)
 LANES        = 2
@@ -86,6 +88,11 @@ def sample_basis(x):
     return [pair[0] for pair in rounded], [pair[1] for pair in rounded]
 
 
+def basis_count(taps=TAPS):
+    """NB, the number of basis functions."""
+    return len(ORDERS) * taps
+
+
 def basis_index(order, tap, taps=TAPS):
     """Basis index of x(n - tap) ** order."""
     return (order - 2) * taps + tap
@@ -127,7 +134,7 @@ def basis_stream(sample0, sample1, valid, taps=TAPS):
     pairs = input_pairs(sample0, sample1, valid)
     flags = [bool(flag) for flag in valid]
     history_pairs = 2 if taps > 3 else 1
-    nb = len(ORDERS) * taps
+    nb = basis_count(taps)
 
     # per-sample basis values, in sample order
     samples = []
@@ -181,7 +188,7 @@ def pack_coefs(coefs):
     return word
 
 
-def unpack_coefs(word, nb=len(ORDERS) * TAPS):
+def unpack_coefs(word, nb=basis_count()):
     """Signed coefficients of a packed coefficient word."""
     return [signed(word >> (COEF_W * i), COEF_W) for i in range(nb)]
 

@@ -17,7 +17,8 @@ window run over the same pairs.
 
 A row is (basis, error): a list of NB 14-bit values and one 16-bit value,
 all signed ints. The macro words of a row are four 64-bit codes, word j for
-capture macro j.
+capture macro j. NB follows from the lists given, and streams() and
+periodic_block() take the data path's taps.
 """
 
 from dataclasses import dataclass, field
@@ -27,7 +28,7 @@ from .datapath import BASIS_EDGE, rnd, sat, signed
 
 # ---- Sizes and formats ------------------------------------------------------
 
-NB = len(datapath.ORDERS) * datapath.TAPS
+NB = datapath.basis_count()
 BASIS_W = 14
 ERROR_W = 16
 WINDOW_PAIRS = 32
@@ -69,12 +70,13 @@ def window_rows(b14, cor):
     """
     if len(b14) != WINDOW_PAIRS or len(cor) != WINDOW_PAIRS:
         raise ValueError("a window holds exactly 32 pairs")
-    basis_sum = [[0] * NB, [0] * NB]
+    nb = len(b14[0][0])
+    basis_sum = [[0] * nb, [0] * nb]
     error_sum = [0, 0]
     for t in range(WINDOW_PAIRS):
         signs = mixer_signs(t)
         for lane in range(2):
-            for i in range(NB):
+            for i in range(nb):
                 basis_sum[lane][i] += signs[lane] * b14[t][lane][i]
             error_sum[lane] += signs[lane] * cor[t][lane]
     rows = []
@@ -100,20 +102,20 @@ def pack_row(row):
     for j in range(CAP_RAMS):
         word = 0
         for k in range(4):
-            if 4 * j + k < NB:
+            if 4 * j + k < len(basis):
                 word |= (basis[4 * j + k] & ((1 << BASIS_W) - 1)) << (BASIS_W * k)
         word |= ((error_code >> (4 * j)) & 0xF) << (4 * BASIS_W)
         words.append(word)
     return words
 
 
-def unpack_row(words):
+def unpack_row(words, nb=NB):
     """Row of four 64-bit macro words (bits [63:60] are ignored)."""
     basis = []
     error_code = 0
     for j, word in enumerate(words):
         for k in range(4):
-            if 4 * j + k < NB:
+            if 4 * j + k < nb:
                 basis.append(signed(word >> (BASIS_W * k), BASIS_W))
         error_code |= ((word >> (4 * BASIS_W)) & 0xF) << (4 * j)
     return basis, signed(error_code, ERROR_W)
@@ -172,18 +174,20 @@ def block_rows(b14, hist, cor, start):
     return block
 
 
-def streams(sample0, sample1, valid, coefs, corr_en=True):
+def streams(sample0, sample1, valid, coefs, corr_en=True,
+            taps=datapath.TAPS):
     """(b14, hist, cor) of a sample stream, from the data path model."""
-    basis = datapath.basis_stream(sample0, sample1, valid)
+    basis = datapath.basis_stream(sample0, sample1, valid, taps)
     corrected = datapath.corrected_stream(sample0, sample1, valid, coefs,
-                                          corr_en)
+                                          corr_en, taps)
     b14 = [pair.b14 for pair in basis]
     hist = [pair.hist for pair in basis]
     cor = [(c0, c1) for c0, c1, _ in corrected]
     return b14, hist, cor
 
 
-def periodic_block(sample0, sample1, coefs, corr_en=True, offset=0):
+def periodic_block(sample0, sample1, coefs, corr_en=True, offset=0,
+                   taps=datapath.TAPS):
     """Block captured from a stimulus that repeats every 2048 pairs.
 
     sample0 and sample1 hold one period (2048 pairs, all valid, signed ints
@@ -199,5 +203,5 @@ def periodic_block(sample0, sample1, coefs, corr_en=True, offset=0):
     first = list(sample0) * periods
     second = list(sample1) * periods
     b14, hist, cor = streams(first, second, [True] * len(first), coefs,
-                             corr_en)
+                             corr_en, taps)
     return block_rows(b14, hist, cor, BLOCK_PAIRS + offset % BLOCK_PAIRS)

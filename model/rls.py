@@ -23,11 +23,11 @@ reset_state(), write_coefs() and applied_coefs() serve the testbench's
 vector generator.
 """
 
-from .datapath import ORDERS, TAPS
+from .datapath import basis_count
 
 # ---- Sizes and formats ------------------------------------------------------
 
-NB = len(ORDERS) * TAPS
+NB = basis_count()
 ROW_STRIDE = 8          # entry (i, j) of a partition is at macro address 8 i + j
 MANT_W = 28
 ACC_W = 64

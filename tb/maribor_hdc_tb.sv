@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef HDC_TOP
+`define HDC_TOP maribor_hdc
+`endif
+
 module maribor_hdc_tb;
 
   import hdc_pkg::*;
@@ -22,7 +26,7 @@ module maribor_hdc_tb;
   localparam logic [7:0]  A_CAPSTAT = 8'h18;
   localparam logic [7:0]  A_COEF    = 8'h40;
 
-  localparam logic [31:0] ID_VALUE     = 32'h4844_4301;
+  localparam logic [31:0] ID_VALUE     = (TAPS == 4) ? 32'h4844_4302 : 32'h4844_4301;
   localparam logic [31:0] CTRL_RESET   = 32'h0000_0002;
   localparam logic [31:0] LAMBDA_RESET = 32'h0000_FF7C;
   localparam logic [31:0] CTRL_ADAPT   = 32'h0000_0001;
@@ -30,6 +34,9 @@ module maribor_hdc_tb;
 
   localparam bit OKAY  = 1'b0;
   localparam bit ERROR = 1'b1;
+
+  // Vectors of maribor_hdc16 stand in a folder of their own
+  localparam string CASES = (NB == 16) ? "tests/cases/maribor_hdc16" : "tests/cases";
 
   // Data path
   localparam int SPEC_LATENCY = 12;
@@ -90,7 +97,7 @@ module maribor_hdc_tb;
 
   assign hready = hreadyout & ~foreign_wait;
 
-  maribor_hdc dut (
+  `HDC_TOP dut (
     .dp_clk       (dp_clk),
     .dp_rst_n     (dp_rst_n),
     .adc_sample0  (adc_sample0),
@@ -1156,7 +1163,7 @@ module maribor_hdc_tb;
 
   task automatic load_case(input string name);
     string path;
-    path = $sformatf("tests/cases/%s_coef.hex", name);
+    path = $sformatf("%s/%s_coef.hex", CASES, name);
     $readmemh(path, case_lines);
     case_lambda   = case_lines[0][COEF_BITS-1  -: 16];
     case_blocks   = int'(case_lines[0][COEF_BITS-17 -: 16]);
@@ -1171,11 +1178,11 @@ module maribor_hdc_tb;
   endtask
 
   task automatic load_stimulus(input string name);
-    $readmemh($sformatf("tests/cases/%s_stim.hex", name), stim_file);
+    $readmemh($sformatf("%s/%s_stim.hex", CASES, name), stim_file);
   endtask
 
   task automatic load_expected(input string name);
-    $readmemh($sformatf("tests/cases/%s_cor.hex", name), cor_file);
+    $readmemh($sformatf("%s/%s_cor.hex", CASES, name), cor_file);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2460,10 +2467,14 @@ module maribor_hdc_tb;
     finish_run();
   endtask
 
+  // The watchdogs are set for NB = 12 and grow with the block time, which
+  // follows the row time and so NB squared.
+  localparam real WATCHDOG_SCALE = real'(NB * NB) / 144.0;
+
   initial begin : watchdog
     #1;
-    #(watchdog_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us, test_name);
+    #(watchdog_us * WATCHDOG_SCALE * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us * WATCHDOG_SCALE, test_name);
     $finish;
   end
 

@@ -6,18 +6,28 @@ import random
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model import observe, rls  # noqa: E402
+from model import datapath, observe, rls  # noqa: E402
+
+# ---- Block sizes ------------------------------------------------------------
+
+SIZES = {"maribor_hdc": 3, "maribor_hdc16": 4}
+
+
+@pytest.fixture(params=list(SIZES.values()), ids=list(SIZES))
+def taps(request):
+    return request.param
+
 
 # ---- Bounds -----------------------------------------------------------------
 
 LAMBDA_099 = 0xFD71
 LAMBDA_MIN = 0x8000
 LAMBDA_RESET = 0xFF7C
-NB = rls.NB
-HALF = NB // 2
 
 # An unexcited direction keeps lambda^128 of its information over the rows of
 # a block and gains epsilon^2 in its regularisation update, so P never
@@ -48,48 +58,50 @@ def largest_p(state):
 
 def smallest_p_diagonal(state):
     p = rls.p_matrix(state)
-    return min(p[i][i] for i in range(NB))
+    return min(p[i][i] for i in range(len(p)))
 
 
-def pilot_rows(state):
+def pilot_rows(state, taps):
     # constant input plus a pilot at fs/4, one period of 64 samples
     samples = [round(700 + 900 * math.cos(math.pi * n / 2 + 0.3))
                for n in range(2 * observe.BLOCK_PAIRS)]
     block = observe.periodic_block(samples[0::2], samples[1::2],
-                                   state["shadow"])
+                                   state["shadow"], taps=taps)
     return [(list(phi), d) for phi, d in block.rows]
 
 
-def half_excited_rows(generator):
+def half_excited_rows(generator, taps):
+    half = datapath.basis_count(taps) // 2
     rows = []
     for _ in range(rls.BLOCK_ROWS):
-        phi = [int(generator.gauss(0, 2000)) for _ in range(HALF)]
-        phi += [0] * HALF
+        phi = [int(generator.gauss(0, 2000)) for _ in range(half)]
+        phi += [0] * half
         d = int(sum(value * 0.1 for value in phi) + generator.gauss(0, 2))
         rows.append((phi, rls.sat(d, rls.ERROR_W)))
     return rows
 
 
-def constant_input_rows():
+def constant_input_rows(taps):
     samples = [700] * observe.BLOCK_PAIRS
-    block = observe.periodic_block(samples, samples, [0] * NB)
+    block = observe.periodic_block(samples, samples,
+                                   [0] * datapath.basis_count(taps), taps=taps)
     return [(list(phi), d) for phi, d in block.rows]
 
 
-def fixed_rows():
+def fixed_rows(taps):
     phi = [1234, -77, 0, 5, 4000, 1, -1, 2, 3, 900, -900, 17, 0, 0, 8191, -3]
-    return [(phi[:NB], 100)] * rls.BLOCK_ROWS
+    return [(phi[:datapath.basis_count(taps)], 100)] * rls.BLOCK_ROWS
 
 
 # ---- R13 unexcited directions at lambda = 0.99 -------------------------------
 
-def run_pilot(blocks, regularisation=True):
-    state = rls.init_state()
+def run_pilot(taps, blocks, regularisation=True):
+    state = rls.init_state(datapath.basis_count(taps))
     largest = 0.0
     smallest_diagonal = math.inf
     highest_exp = rls.EXP_MIN
     for _ in range(blocks):
-        rls.process_block(state, pilot_rows(state), LAMBDA_099,
+        rls.process_block(state, pilot_rows(state, taps), LAMBDA_099,
                           regularisation=regularisation)
         largest = max(largest, largest_p(state))
         smallest_diagonal = min(smallest_diagonal, smallest_p_diagonal(state))
@@ -97,14 +109,14 @@ def run_pilot(blocks, regularisation=True):
     return largest, smallest_diagonal, highest_exp
 
 
-def run_half_excited(blocks, regularisation=True):
+def run_half_excited(taps, blocks, regularisation=True):
     generator = random.Random(5)
-    state = rls.init_state()
+    state = rls.init_state(datapath.basis_count(taps))
     largest = 0.0
     smallest_diagonal = math.inf
     highest_exp = rls.EXP_MIN
     for _ in range(blocks):
-        rls.process_block(state, half_excited_rows(generator), LAMBDA_099,
+        rls.process_block(state, half_excited_rows(generator, taps), LAMBDA_099,
                           regularisation=regularisation)
         largest = max(largest, largest_p(state))
         smallest_diagonal = min(smallest_diagonal, smallest_p_diagonal(state))
@@ -112,28 +124,28 @@ def run_half_excited(blocks, regularisation=True):
     return largest, smallest_diagonal, highest_exp
 
 
-def test_pilot_keeps_p_bounded():
-    largest, smallest_diagonal, highest_exp = run_pilot(16)
+def test_pilot_keeps_p_bounded(taps):
+    largest, smallest_diagonal, highest_exp = run_pilot(taps, 16)
     assert largest <= P_BOUND
     assert smallest_diagonal > 0
     assert highest_exp <= EXP_NORMAL
 
 
-def test_pilot_without_regularisation_breaks_bound():
-    largest, _, highest_exp = run_pilot(16, regularisation=False)
+def test_pilot_without_regularisation_breaks_bound(taps):
+    largest, _, highest_exp = run_pilot(taps, 16, regularisation=False)
     assert largest > P_BOUND
     assert highest_exp > EXP_NORMAL
 
 
-def test_half_excited_keeps_p_bounded():
-    largest, smallest_diagonal, highest_exp = run_half_excited(16)
+def test_half_excited_keeps_p_bounded(taps):
+    largest, smallest_diagonal, highest_exp = run_half_excited(taps, 16)
     assert largest <= P_BOUND
     assert smallest_diagonal > 0
     assert highest_exp <= EXP_NORMAL
 
 
-def test_half_excited_without_regularisation_breaks_bound():
-    largest, _, highest_exp = run_half_excited(16, regularisation=False)
+def test_half_excited_without_regularisation_breaks_bound(taps):
+    largest, _, highest_exp = run_half_excited(taps, 16, regularisation=False)
     assert largest > P_BOUND
     assert highest_exp > EXP_NORMAL
 
@@ -141,7 +153,7 @@ def test_half_excited_without_regularisation_breaks_bound():
 # ---- R13 constant input at the smallest lambda ------------------------------
 
 def exponent_range(rows, blocks, forgetting_hold=True):
-    state = rls.init_state()
+    state = rls.init_state(len(rows[0][0]))
     low = rls.EXP_MAX
     high = rls.EXP_MIN
     for _ in range(blocks):
@@ -155,36 +167,37 @@ def exponent_range(rows, blocks, forgetting_hold=True):
     return low, high
 
 
-def test_constant_input_keeps_exponents():
-    low, high = exponent_range(constant_input_rows(), 40)
+def test_constant_input_keeps_exponents(taps):
+    low, high = exponent_range(constant_input_rows(taps), 40)
     assert EXP_LOW <= low
     assert high <= EXP_HIGH
 
 
-def test_fixed_row_keeps_exponents():
-    low, high = exponent_range(fixed_rows(), 40)
+def test_fixed_row_keeps_exponents(taps):
+    low, high = exponent_range(fixed_rows(taps), 40)
     assert EXP_LOW <= low
     assert high <= EXP_HIGH
 
 
-def test_constant_input_without_hold_overflows():
-    _, high = exponent_range(constant_input_rows(), 40, forgetting_hold=False)
+def test_constant_input_without_hold_overflows(taps):
+    _, high = exponent_range(constant_input_rows(taps), 40, forgetting_hold=False)
     assert high > EXP_HIGH
 
 
 # ---- R14 coefficient beyond the largest code -------------------------------
 
-def run_saturated(blocks, dw_from_applied=True):
+def run_saturated(taps, blocks, dw_from_applied=True):
+    nb = datapath.basis_count(taps)
     generator = random.Random(7)
-    optimum = [generator.uniform(-300, 300) for _ in range(NB)]
+    optimum = [generator.uniform(-300, 300) for _ in range(nb)]
     optimum[SATURATED_INDEX] = OPTIMUM
-    state = rls.init_state()
+    state = rls.init_state(nb)
     history = []
     for _ in range(blocks):
         applied = rls.applied_coefs(state)
         rows = []
         for _ in range(rls.BLOCK_ROWS):
-            phi = [int(generator.gauss(0, 1500)) for _ in range(NB)]
+            phi = [int(generator.gauss(0, 1500)) for _ in range(nb)]
             d = sum(value * (target - code) / 1024
                     for value, target, code in zip(phi, optimum, applied))
             d += generator.gauss(0, 2)
@@ -197,14 +210,14 @@ def run_saturated(blocks, dw_from_applied=True):
     return history
 
 
-def test_saturated_coefficient_settles():
-    history = run_saturated(40)
+def test_saturated_coefficient_settles(taps):
+    history = run_saturated(taps, 40)
     for code, _ in history:
         assert code == LARGEST_CODE
     for _, errors in history[SETTLED_BLOCK:]:
         assert max(errors) <= W_TOLERANCE
 
 
-def test_saturated_coefficient_winds_up_without_correction():
-    history = run_saturated(40, dw_from_applied=False)
+def test_saturated_coefficient_winds_up_without_correction(taps):
+    history = run_saturated(taps, 40, dw_from_applied=False)
     assert max(errors[SATURATED_INDEX] for _, errors in history) > W_TOLERANCE
