@@ -414,3 +414,186 @@ regularization included. Each covariance gate takes its macro's own chip
 enable, so a write into one bank while the other is read keeps its edge. The
 bench counts the covariance and capture accesses of every block against the
 specification's figures, and any dropped edge would change a coefficient.
+
+4 Derivative Review
+===================
+
+The plan of the derivative maribor_hdc16 (Maribor-HDC Block Specification,
+section 15) was reviewed against the requirements before its first run, by
+working its areas, floorplan, timing, clocks, power and register map
+through concrete cases. The findings are listed below. Run R15 is the
+derivative's first pass. Where it has not yet reached the stage that gives
+a figure, the row names the check that will give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At NB = 16 the difference tree of edge 9 takes 10 rows in five
+       full-adder levels, about 280 to 375 ps of the roughly 760 ps left at
+       SS, and edge 7 also has five levels behind its partial-product gates.
+       The plan let a placed path spend a spare stage. Spent in maribor_hdc16
+       alone, it gives a latency of 13 against maribor_hdc's 12, which meets
+       the limit of 14 but puts the two blocks' outputs one cycle apart in an
+       SoC that aligns its channels for beamforming.
+     - moderate
+     - Both blocks keep a latency of 12, and no spare stage is spent in
+       either. A placed path that needs a stage is met by moving logic
+       between the 12 edges (edge 9's last adder level into edge 10), or the
+       stage is added to both blocks and the interface changes with it (the
+       specification's sections 4.4 and 15.6).
+     - Bench on maribor_hdc16 at commit 51a5789: latency 12 in every run.
+       Run R15: dp_clk setup +47.5 ps placed with ideal clocks, +15.2 ps on
+       the trial global route (broadcast paths +154.9 ps, group_sum of edge
+       8 +256.1 ps) and +10.6 ps at the global route stage, at SS. Final
+       timing: run R15, sign-off slack.
+   * - D2
+     - maribor_hdc16 needs changes to rtl/ after the freeze (the define
+       HDC_TAPS, the shared top hdc_top.svh, the ID value formed from TAPS),
+       for which the specification's section 14 asks a reason. maribor_hdc's
+       figures stood on two baselines, run R05 in its sections 2, 8.6, 11 and
+       12 and release 1.2 in section 15, and nothing showed that maribor_hdc
+       built from the changed RTL is still release 1.2.
+     - moderate
+     - The changes are one commit, 9100b32, with no change to the logic. The
+       specification gives the reason in section 14 and the changes in
+       section 15.9. Its sections 2, 8.6, 11 and 12 name run R05 as the
+       source of their figures, and section 15 compares with release 1.2
+       (run R14).
+     - maribor_hdc at commit 9100b32 against run R14: synthesized netlist
+       equal apart from source-line attributes, and 2_floorplan.odb,
+       3_scan.odb and 4_place.odb equal byte for byte at eight threads.
+       Run R16, make signoff of maribor_hdc from a clean checkout.
+   * - D3
+     - The specification's section 11.3 gave an abutted covariance column
+       36 um tall, while section 15.8 takes its 0.576 um gaps from 11.3. The
+       derivative's column runs from y = 48.096 to 86.976 um, 36 um plus five
+       gaps.
+     - moderate
+     - The specification's section 11.3 gives the gaps, the reason (rd_out[0]
+       lies 48 nm above each macro's lower edge, so an abutted macro leaves
+       it no legal M4 spacing, as run R06 showed) and the placement blockage
+       over each gap, as the floorplan script places them.
+     - The floorplan script and the floorplan check in CI. Run R15's
+       floorplan: column from y = 48.096 to 86.976 um. Router violations at
+       the column: run R15, sign-off routing.
+   * - D4
+     - maribor_hdc's worst static drop was 1.84% on VSS in run R09. The
+       derivative has 14.4% more standard-cell area and 17% more covariance
+       accesses per cycle, which scale the drop to about 1.95 to 2.01%
+       against the limit of 2%.
+     - moderate
+     - None ahead of layout, since the figure is a scaled estimate. The drop
+       is measured on the derivative's own layout, and its feed points are
+       fixed from that run. Release 1.2 reads 1.03% and 1.16% (run R14).
+     - Run R15, sign-off ir.
+   * - D5
+     - The plan judged the clock tree from release 1.2's, with no trial tree,
+       on a die it took as about 4% wider. The die is 5.8% wider and taller
+       and the dp_clk flops grow by 21%, so skew and insertion were unchecked
+       against 80 and 350 ps.
+     - moderate
+     - The derivative's first run builds its own tree on its own placement
+       and times it at SS, with hold at FF.
+     - Run R15 at SS, tree stage: dp_clk skew 32.1 ps and insertion 274.1 ps
+       over 4,403 sinks, adp_clk 30.3 and 282.3 ps over 4,061. Global route
+       stage: 50.6 and 35.0 ps, 300.9 and 293.3 ps, hold at FF +5.2 and
+       +7.3 ps. Final: run R15, make final-reports and sign-off clocks.
+   * - D6
+     - The specification's sections 11.7 and 12 stated no clock-slew limit.
+       The scan_clk trunk from the south pin to both controllers and the hclk
+       multiplexer, about 268 um driven by the port's BUFx4, can exceed 60 ps
+       at SS, and a padding BUFx2 (RVT) exceeds 60 ps above about 7.8 fF. The
+       plan checked neither shift and capture modes nor FF.
+     - moderate
+     - The specification's section 11.7 states the limit, 60 ps at every flop
+       and macro clock pin at SS, TT and FF. The scan_clk trunk and the
+       padding are not changed ahead of the tree, and the final layout is
+       measured.
+     - Run R15, make check-clock-pins at SS, TT and FF. It times func mode
+       only and judges no pin inside the tree, an open item of release 1.2,
+       so no check holds the scan_clk trunk to 60 ps in shift and capture at
+       SS and FF. Run R15, sign-off clocks (register clock pins at TT).
+   * - D7
+     - In the specification's section 15.5 the row named the last issue,
+       L = 268, lies one cycle past the last issue (267). In the issue table
+       of section 6.11 v = Q phi (2 to 137) and x (137 to 146) share cycle
+       137, so the counts add up to 281. The row time of 280 cycles is
+       unaffected.
+     - minor
+     - L is named the end of the issues, one cycle after the last, and
+       v = Q phi is listed as cycles 2 to 136 at NB = 16, since cycle 137
+       issues no product of v.
+     - Bench on maribor_hdc16 at commit 51a5789: row time 280 adp_clk cycles
+       read from ROWCYC. The schedule constants of hdc_rls at H = 8.
+   * - D8
+     - The specification's section 6.8 said that a COEF write to an index at
+       or above NB is dropped, while the Interface Description makes its
+       offset unmapped, with ERROR. In maribor_hdc16 no such index can be
+       addressed.
+     - minor
+     - Both documents give the outcome of the RTL. In maribor_hdc an access
+       to 0x70 to 0x7C ends with ERROR and has no effect, and maribor_hdc16
+       has no such offset. The engine's rule that drops such a write stays as
+       a guard that no access reaches.
+     - Bench run ``ahb``: a write and a read of every unmapped word from 0x1C
+       to 0xFC, the COEF offsets at and above NB included, end with ERROR.
+   * - D9
+     - The specification's section 15 said that the derivative keeps
+       maribor_hdc's cell ceiling but gave no figure, and its 63,578 cells at
+       synthesis are 20% over the requirement's about 53,000.
+     - minor
+     - The specification's section 15.2 gives the ceiling of the sign-off
+       limits, 106,000 cells, and the fit: 63,578 cells at synthesis and
+       65,039 after global routing.
+     - Run R15: synthesis and global route stage reports. Final: run R15,
+       sign-off size.
+   * - D10
+     - The plan's figures for the derivative differed from the RTL's: "8 x 8,
+       every word of the 64" (only Q12 uses all 64 words, Q11 and Q22 use
+       36), "about 25 scan chains" (26), "about 176 x 118 um outline" (that
+       is the core, and the die is 178.2 x 118.8 um) and "about 4% wider"
+       (5.8%).
+     - minor
+     - The specification's section 15 gives the figures of the RTL and of
+       run R15 (sections 15.2, 15.4 and 15.7). They supersede the plan's.
+     - Run R15's scan report (26 chains) and floorplan report (die and core).
+       The bench's count of covariance reads and writes per block against the
+       specification's figures.
+   * - D11
+     - The band split counts the covariance macros twice. The engine side's
+       area includes 526.7 um^2 of cov_ram, while the column's width has
+       already been taken from the shared width, and the capture macros are
+       left out of the observation side. A consistent split would put the
+       capture row at x = 28.75 um, not 26.77 um. The densities are 49.8% on
+       the observation side and 60.6% on the engine side.
+     - minor
+     - None. The split is maribor_hdc's floorplan script, which must keep
+       release 1.2's layout (its floorplan database equals run R14's). The
+       derivative's placement showed no overflow and met timing: 52.1%
+       utilization, setup +47.5 and +46.9 ps with ideal clocks, no overflow
+       on the trial global route (M2 44.4%, M3 30.0%, M4 14.4%), and +15.2
+       and +0.8 ps with its parasitics.
+     - Run R15, placement and global route stage (no overflow, setup +10.6
+       and +9.8 ps at SS). Final: run R15, sign-off routing and slack.
+   * - D12
+     - At NB = 16 the 60 live write bits of g_ram[3] cross the capture row to
+       its east-facing pins, and the nets that cross the row rise from about
+       64 to about 120, while M6 and M7 are three-quarters taken by straps.
+     - minor
+     - Congestion over the row is checked at the first placement, with a
+       trial global route of the placed database.
+     - Run R15: no overflow on any layer on the trial global route (M2 44.4%,
+       M3 30.0%, M4 14.4%) and at the global route stage (M2 47.9%, M3 33.1%,
+       M4 18.1%). Final: run R15, sign-off routing.
+
+The areas, flop and chain sums, the die and core arithmetic, the bands,
+macro positions and channels, the pin counts and pitches, the adder widths
+and tree depths, the row time of 280 cycles, the covariance schedule and
+the register map were worked through as well and held.

@@ -29,7 +29,8 @@ functional setup margin (+31.5 ps at SS) and macro clock pins within 60 ps
 at every corner; its sign-off run, on the layout of run R14, reads SIGNOFF
 PASS with 28 checks passed. The figures in these notes come from run R11
 unless another run is named; section 7 gives the power of releases 1.1 and
-1.2.
+1.2. Sections 2 to 9 describe maribor_hdc. The second block size,
+maribor_hdc16, is described in section 10.
 
 2 Pins
 ======
@@ -837,3 +838,57 @@ The following limits apply to the block as delivered from run R11.
 - Two mutants survive the testbench, because no port shows them, and
   coverage misses 4 lines and 3 branches that the bench's stimuli do not
   reach.
+
+10 Second Block Size
+====================
+
+The same RTL also gives ``maribor_hdc16``, with four memory taps per order
+and 16 coefficients in place of three and 12 (Maribor-HDC Block
+Specification, section 15). Its ports, pin edges and pin order, clocks,
+port budgets, latency of 12 cycles and register layout are those of
+maribor_hdc. Its die is 178.2 x 118.8 um, and its west, east and adp_clk
+pins sit at positions of its own (Maribor-HDC Block Specification, section
+15.8). The two hard macros are named as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - maribor_hdc
+     - maribor_hdc16
+   * - Netlist top module
+     - maribor_hdc
+     - maribor_hdc16
+   * - LEF macro
+     - maribor_hdc
+     - maribor_hdc16
+   * - GDS cell
+     - maribor_hdc
+     - maribor_hdc16
+   * - Liberty cell
+     - maribor_hdc
+     - maribor_hdc16
+   * - ID register (0x00)
+     - 0x48444301
+     - 0x48444302
+   * - Scan pairs that carry chains
+     - 0 to 22
+     - 0 to 25
+
+Both blocks can be placed in one SoC. Each netlist is flat and holds only
+its own top module, and the two share no module name. The two sizes cannot
+be elaborated in one RTL compile, though, because TAPS is a package
+constant set by the define HDC_TAPS and both tops use the same unit module
+names. An SoC simulation that holds both blocks therefore takes the
+netlist of at least one of them.
+
+Software tells the blocks apart by the ID register, whose low byte is 0x01
+in maribor_hdc and 0x02 in maribor_hdc16 (Maribor-HDC Interface
+Description, section 4). maribor_hdc16 has COEF registers 0 to 15 at 0x40
+to 0x7C.
+
+The first pass of maribor_hdc16, run R15, is in progress. Its views,
+power, clock figures, scan chain lengths, feed points and static IR drop
+have not been measured yet, so the figures of sections 2 to 9 hold for
+maribor_hdc only.

@@ -13,14 +13,22 @@ Maribor-HDC cancels harmonic distortion in one RF-sampling receiver channel.
 It takes two 12-bit ADC samples in every dp_clk cycle on its west edge and
 returns two corrected 13-bit samples in every cycle on its east edge, at a
 fixed latency of 12 dp_clk cycles. An RLS engine on adp_clk adapts the 12
-filter coefficients in the background. A 32-bit AHB-Lite responder on hclk,
-on the north edge, holds the enables and the forgetting factor and reads back
-the coefficients and status. Scan and test pins are on the south edge.
+filter coefficients (16 in maribor_hdc16) in the background. A 32-bit
+AHB-Lite responder on hclk, on the north edge, holds the enables and the
+forgetting factor and reads back the coefficients and status. Scan and test
+pins are on the south edge.
 
 The responder itself runs on hclk. Most registers live in the adp_clk or
 dp_clk domain and are reached through one ordered request channel per domain,
 so a transfer to them waits with hreadyout low until that domain has
 executed it.
+
+This description covers two blocks built from the same RTL. ``maribor_hdc``
+has three memory taps per order and 12 coefficients, and ``maribor_hdc16``
+has four taps and 16 coefficients. Their ports, port timing and transfers
+are the same. They differ in the ID value and the number of COEF registers
+(section 4) and in the scan pairs that carry chains (section 3). Where a
+value differs, both are given.
 
 2 Ports
 =======
@@ -313,6 +321,11 @@ the RTL. The spare pairs cost 26 pins and 13 tie cells in each instance.
 Sizing the ports to the 23 chains is an RTL change, and it is not made in
 this release.
 
+maribor_hdc16 has the same 36 pairs. Its first synthesis needs 26 chains
+(13 on dp_clk, 12 on adp_clk and one on hclk) on pairs 0 to 25, so there
+pairs 26 to 35 are spare, scan_in[26] to scan_in[35] are not read and
+scan_out[26] to scan_out[35] are tied low.
+
 4 Registers
 ===========
 
@@ -337,7 +350,7 @@ sets the wait states of an access (section 5.2).
      - ID
      - RO
      - hclk
-     - 0x48444301
+     - 0x48444301 in maribor_hdc, 0x48444302 in maribor_hdc16
    * - 0x04
      - CTRL
      - RW
@@ -372,8 +385,10 @@ sets the wait states of an access (section 5.2).
      - COEF[i]
      - RW
      - adp
-     - Applied coefficient i, for i = 0 to NB - 1 (11 with TAPS = 3)
-   * - 0x1C to 0x3C, 0x40 + 4 NB to 0xFC (0x70 to 0xFC with TAPS = 3)
+     - Applied coefficient i, for i = 0 to 11 in maribor_hdc (0x40 to
+       0x6C) and 0 to 15 in maribor_hdc16 (0x40 to 0x7C)
+   * - 0x1C to 0x3C, and 0x70 to 0xFC in maribor_hdc or 0x80 to 0xFC in
+       maribor_hdc16
      -
      -
      -
@@ -382,6 +397,11 @@ sets the wait states of an access (section 5.2).
 Writes to ID, STATUS, ROWCYC and CAPSTAT are ignored and end OKAY without a
 wait state. CTRL and LAMBDA are kept in hclk and copied to their domains, so
 their reads are answered in hclk and never wait.
+
+In maribor_hdc the offsets 0x70 to 0x7C, which would hold coefficients 12
+to 15, are unmapped like the other reserved words. A read or write there
+ends with ERROR and changes no coefficient. In maribor_hdc16 every offset
+from 0x40 to 0x7C is a coefficient.
 
 4.2 Register Fields
 -------------------
@@ -397,6 +417,17 @@ The fields of each register are listed below.
      - Field
      - Reset
      - Description
+   * - ID
+     - 7:0
+     - SIZE
+     - 0x01, 0x02
+     - TAPS - 2, which is 0x01 in maribor_hdc and 0x02 in maribor_hdc16.
+       Software tells the two blocks apart by this field.
+   * - ID
+     - 31:8
+     - DESIGN
+     - 0x484443
+     - The ASCII characters HDC, the same in both blocks.
    * - CTRL
      - 0
      - ADAPT_EN
@@ -480,6 +511,11 @@ The fields of each register are listed below.
 
 The register reset values hold after hresetn for CTRL and LAMBDA, after
 adp_rst_n for STATUS, ROWCYC and COEF, and after dp_rst_n for CAPSTAT.
+
+Every field has the same width in both blocks. Apart from ID and the number
+of COEF registers, only the values that ROWCYC reads differ, because each
+block reports its own row time, which the RLS engine section of the
+specification derives for both sizes.
 
 5 AHB-Lite Transfers
 ====================
@@ -740,6 +776,10 @@ every 3.6 um, so each rail has a strap every 7.2 um. The SoC lands one bump
 of each rail every 43.2 um across and 50 um up the block, with a pad that
 covers 16 um of one strap of its rail. The VDD and VSS bump rows alternate
 every 25 um.
+
+The feed points below and the drop in section 7.1 are those of maribor_hdc.
+maribor_hdc16 has the same straps over its own die of 178.2 x 118.8 um, and
+its feed points and static drop have not been fixed yet.
 
 The bump centres are listed below in um from the block's origin. Every
 combination of a rail's x and y values is a bump. The pads of the lowest and

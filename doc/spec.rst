@@ -29,6 +29,9 @@ macros and about 53,000 standard cells. Its ports, port timing, registers and
 AHB-Lite behaviour are specified in the Maribor-HDC Interface Description and
 are not repeated here.
 
+The derivative ``maribor_hdc16`` is the same design with four memory taps
+per order and 16 coefficients. Section 15 gives what differs.
+
 2 Units
 =======
 
@@ -262,10 +265,15 @@ carry-propagate add is split at bit 12 between edges 10 and 11, and the carry
 out of the lower part is registered with bits 9 to 11. The sample is also
 delayed to edge 10 for CORR_EN = 0.
 
-The two spare cycles allowed by the latency limit are not used. They are
-held for the west-to-east distance and the adder trees, and are spent only
-when a placed path shows the need. LATENCY and BASIS_EDGE are constants of
-one package, and every alignment that depends on them is derived from them.
+The two spare cycles allowed by the latency limit are not used, in either
+block size. Blocks of both sizes can sit in one SoC, whose down-converter
+aligns the channels for beamforming, so their latencies must stay equal. A
+placed path that needs more time is first met by moving logic between the
+12 edges, for example the last adder level of edge 9 into edge 10. A stage
+that cannot be found that way is added to both blocks at once, and the
+latency in the Interface Description changes with it. LATENCY and
+BASIS_EDGE are constants of one package, and every alignment that depends on
+them is derived from them.
 
 Control inputs are sampled at fixed edges of a pair's passage. A pair
 captured at edge e uses the coefficients held by the replica registers before
@@ -991,10 +999,15 @@ write sets w_i to the written code with a zero fraction, dw_i = (code - c_i)
 2^17, and asks for a send. The write reaches dw when the entry passes the
 head of its ring, within H cycles. A write during a block freezes dw_i
 until the next block starts, so the rows still in progress leave that
-coefficient alone. A COEF write to an index at or above NB is dropped. The
-written code reaches the shadow, and so the COEF reads, in the next send.
-That send starts as soon as the engine is idle and no load is outstanding, or
-at the end of the block in progress.
+coefficient alone. The written code reaches the shadow, and so the COEF
+reads, in the next send. That send starts as soon as the engine is idle and
+no load is outstanding, or at the end of the block in progress.
+
+In maribor_hdc the COEF offsets of indices 12 to 15 (0x70 to 0x7C) are
+unmapped, so an access there ends with ERROR and has no effect (Interface
+Description, section 4.1). In maribor_hdc16 the four index bits reach only
+coefficients 0 to 15, so no access has an index at or above NB. The engine
+also drops a write to such an index, a guard that no access reaches.
 
 6.9 Start Values, INIT and Reset
 --------------------------------
@@ -1074,14 +1087,14 @@ multiplexers. The row's issue cycles are listed below for both sizes.
      - 1, 1
      - 2
      - 2
-   * - 2 to 137
+   * - 2 to 136
      - 2 to 79
      - v = Q phi in H groups of 2H + 1 cycles. Lane A takes a row of Q11
        then of Q12, lane B the same column of Q12 then row of Q22, both with
        the phi entry at the head
      - A, B
      - 256, 144
-     - 136
+     - 135
      - 78
    * - 137 to 146
      - 80 to 87
@@ -1147,6 +1160,10 @@ multiplexers. The row's issue cycles are listed below for both sizes.
      - 462, 276
      - 280
      - 186
+
+The last cycle of each group of v = Q phi issues no product. At NB = 16 the
+last such cycle, 137, is the first cycle of x, so v = Q phi is listed up to
+cycle 136 and the counts add up to the row time.
 
 The cycles follow from H and the lane latency. A group of v = Q phi takes
 2H + 1 cycles, so each v entry is written one ring position after the
@@ -1882,7 +1899,8 @@ and the control port share the northern band, west to east. Signals route on
 M1 to M7, and M8 and M9 carry the supply only. Every figure in this section
 comes from run R05 of the Maribor-HDC Implementation Runs, the flow on the
 present RTL at TAPS = 3, unless another run is named. Positions are given
-from the south-west corner of the die.
+from the south-west corner of the die. Section 15.8 gives the band, macro
+and pin figures of release 1.2 (run R14) beside the derivative's.
 
 11.1 Die and Core
 -----------------
@@ -2003,10 +2021,22 @@ from the core's west edge, at x = 22.97 um. Its origin lies on the 48 nm M4
 track grid, 0.024 um below the north core edge (y = 77.616 um), so every
 macro pin is on a track.
 
-The six fakeram7_64x28 (14.63 x 6.0 um) stand in one column of 36 um against
-the east edge, bank A over bank B, all in R0 so that the pins face west to
-the MAC lanes. The column starts on the band boundary rounded down to the
-track grid (y = 42.00 um) and leaves 33.2 um above it for the control port.
+The six fakeram7_64x28 (14.63 x 6.0 um) stand in one column against the
+east edge, bank A over bank B, all in R0 so that the pins face west to the
+MAC lanes. Neighbouring macros are 0.576 um (12 M4 tracks) apart, so the
+column is 6 x 6.0 + 5 x 0.576 = 38.88 um tall. The gaps are needed because
+each macro's rd_out[0] pin lies 48 nm above its lower edge on M4, and a
+macro abutted above it leaves no legal M4 spacing to that pin. Run R06
+routed the abutted column with five M4 spacing violations, one at each such
+pin. Each gap is covered by a placement blockage from the column's west edge
+to the core's east edge, so no cell is placed in it. These gaps are the one
+place where macros stand closer than 8 um without abutting, and the
+floorplan check accepts them because the blockages fill them.
+
+The column starts on the band boundary rounded down to the track grid. Run
+R05 still placed the macros abutted, as a column 36 um tall from
+y = 42.00 um, which left 33.2 um above it for the control port. The gaps,
+used from run R07 on, take 2.88 um more of that space.
 
 11.4 Pins
 ---------
@@ -2260,6 +2290,13 @@ leaf latency by about 17 ps, and the g_dp_obs flops spread over 47 ps. These
 two set most of the dp_clk skew. Hold was not checked, and only the slow
 corner was loaded.
 
+The slew at every flop and macro clock pin must be at most 60 ps at the
+slow, typical and fast corners. make check-clock-pins measures it on the
+final layout in func mode, and sign-off's clocks check holds the register
+clock pins to the same 60 ps at the typical corner. Neither judges the pins
+inside the tree, and the scan_clk branches in shift and capture are measured
+by neither at the slow and fast corners.
+
 12 Derived Sizes and Margins
 ============================
 
@@ -2366,8 +2403,8 @@ The sign-off limits hold the first three.
 14 RTL Freeze
 =============
 
-The RTL is frozen at commit 770e5cd, the last commit that changed rtl/.
-Every layout from run R06 on was synthesized from it. A later change to
+The RTL was frozen at commit 770e5cd, and every layout from run R06 to run
+R11 was synthesized from it. A later change to
 rtl/ needs a reason from a report, a review finding or a failing test, and
 the run record that carries the change names that reason. The testbench,
 constraints and flow scripts are not frozen.
@@ -2379,3 +2416,616 @@ and the covariance macro clocks running on every edge. The change adds the
 bank and macro gates of section 8.5 and the two fixes of the gating review,
 and the power record of run R12 carries it. The testbench is locked at
 release 1.0's and was not changed.
+
+The derivative changes the RTL once more, at commit 9100b32, so that both
+block sizes are built from one source. The frozen RTL fixed TAPS at 3 in the
+package and named its top maribor_hdc, so no block at TAPS = 4 with a name
+of its own could be built from it. The change leaves maribor_hdc's logic as
+it was. Section 15.9 lists it and the comparison with release 1.2 that
+shows this.
+
+15 Derivative maribor_hdc16
+===========================
+
+``maribor_hdc16`` is the block at TAPS = 4, the size first planned: orders
+2 to 5 with four memory taps each, 16 basis functions, 16 coefficients and
+32 filter multipliers. It is built from the same RTL as ``maribor_hdc`` with
+the define HDC_TAPS set to 4. Both top modules take their body from one
+shared include file, so the two tops differ only in name. Because TAPS is a
+package constant, the two sizes cannot be elaborated in one RTL compile.
+Each hard macro's netlist is flat and holds only its own top module, so both
+blocks can be placed in one SoC.
+
+The clocks, modes, ports, pin edges and pin order, the latency, the number
+formats, the register map's layout and the ten macros are those of
+maribor_hdc, and sections 4 to 10 give the NB-dependent rules for both
+sizes. The ID register tells the two blocks apart (Interface Description,
+section 4). The sign-off limits hold the same clocks, port budgets, cell
+ceiling, IR-drop limit, layers and testbench goals as maribor_hdc's, and the
+outline joins them when the derivative's floorplan is fixed. The figures of
+this section come from the first synthesis and floorplan of the present RTL
+at TAPS = 4, or from the later stages of run R15, the derivative's first
+pass, where that run is named. maribor_hdc's figures come from the
+synthesis and floorplan of release 1.2.
+
+15.1 Sizes
+----------
+
+The sizes that follow from NB are listed below. H = NB / 2 is the partition
+size of the RLS engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Quantity
+     - maribor_hdc
+     - maribor_hdc16
+     - Rule
+   * - TAPS
+     - 3
+     - 4
+     -
+   * - Basis functions, coefficients
+     - 12
+     - 16
+     - NB = 4 TAPS
+   * - Filter multipliers
+     - 24
+     - 32
+     - 2 NB
+   * - Products per lane at edge 8
+     - 12 in 3 groups
+     - 16 in 4 groups
+     - NB / 4 groups of four
+   * - Rows of the difference tree per lane at edge 9
+     - 8
+     - 10
+     - NB / 2 + 2
+   * - Basis buses b10 and b14
+     - 240 and 336 bits
+     - 320 and 448 bits
+     - 20 NB and 28 NB
+   * - Basis and error integrators
+     - 16 and 2
+     - 20 and 2
+     - NB + 4 and 2
+   * - Capture row bits in use
+     - 184 of 256
+     - 240 of 256
+     - 14 NB + 16
+   * - Partition size H
+     - 6
+     - 8
+     - NB / 2
+   * - Distinct entries of Q
+     - 78
+     - 136
+     - NB (NB + 1) / 2
+   * - Coefficient shadow and its crossing
+     - 120 bits
+     - 160 bits
+     - 10 NB
+   * - Regularization updates per block
+     - 12
+     - 16
+     - NB
+   * - Row time
+     - 186 cycles
+     - 280 cycles
+     - section 15.5
+   * - ID register
+     - 0x48444301
+     - 0x48444302
+     - 0x48444300 + TAPS - 2
+
+15.2 Area by Unit
+-----------------
+
+The areas below are those of the floorplan stage, counted as in section 2
+with every scanned flop at its SDFH twin's area. The flops are counted in the
+synthesized netlist by the hierarchy in their names. They include the 16
+flops of the two clock controllers, which are not scanned. The reports give
+the cell count of the whole block only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 15 15 10 16 16
+
+   * - Unit
+     - Area, NB = 12 (um\ :sup:`2`)
+     - Area, NB = 16 (um\ :sup:`2`)
+     - Change
+     - Flops, NB = 12
+     - Flops, NB = 16
+   * - Basis generator
+     - 1,071.9
+     - 1,110.5
+     - +3.6%
+     - 901
+     - 997
+   * - Reconstruction filter
+     - 2,466.2
+     - 3,209.3
+     - +30.1%
+     - 1,858
+     - 2,330
+   * - Observation unit
+     - 598.2
+     - 753.4
+     - +25.9%
+     - 746
+     - 946
+   * - Capture buffer
+     - 116.3
+     - 136.4
+     - +17.3%
+     - 70
+     - 70
+   * - RLS engine
+     - 3,463.2
+     - 3,639.4
+     - +5.1%
+     - 3,445
+     - 3,961
+   * - Control port
+     - 165.1
+     - 174.3
+     - +5.6%
+     - 215
+     - 215
+   * - Clocking and reset
+     - 23.5
+     - 23.9
+     -
+     - 37
+     - 37
+   * - Top level
+     - 16.6
+     - 16.3
+     -
+     -
+     -
+   * - Standard cells after scan
+     - 7,921.0
+     - 9,063.5
+     - +14.4%
+     - 7,272
+     - 8,556
+   * - Macros
+     - 1,650.3
+     - 1,650.3
+     -
+     -
+     -
+
+Synthesis gives 63,578 cells for maribor_hdc16 against 56,306 for
+maribor_hdc (+12.9%), ten macros included, and a chip area of
+9,993 um\ :sup:`2` against 8,944 um\ :sup:`2` in Yosys, macros included and
+flops at their functional size. The filter and the observation unit grow
+nearly with NB. The basis generator grows only by the tap register of
+section 15.6, and the RLS engine mainly by its vector rings and shadow
+register, since the MAC lanes and the reciprocal unit keep their widths.
+
+The cell ceiling of the sign-off limits is 106,000 cells, twice the planned
+53,000, for both blocks. maribor_hdc16 lies 20% above the planned count and
+within the ceiling, with 63,578 cells at synthesis (60.0% of it) and 65,039
+after global routing in run R15 (61.4%).
+
+The scan flops need 26 chains of at most 350 flops, on pairs 0 to 25 of the
+36 scan pin pairs, as listed below. Pairs 26 to 35 are spare.
+
+======== ============= ============= ============ ============
+Domain   Flops, NB=12  Flops, NB=16  Chains, 12   Chains, 16
+======== ============= ============= ============ ============
+dp_clk   3,623         4,391         11           13
+adp_clk  3,527         4,043         11           12
+hclk     106           106           1            1
+Total    7,256         8,540         23           26
+======== ============= ============= ============ ============
+
+15.3 Capture Row
+----------------
+
+The row keeps the layout of section 5.4. At NB = 16 every macro holds four
+basis entries and four bits of the error entry, so a row uses 240 of its 256
+bits and only bits 63:60 of each word are zero. Because the basis index is
+i = 4 (k - 2) + m, macro j holds the four taps of order j + 2. The layout of
+a row is listed below, with row bit 64j + b holding bit b of word j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 16 12
+
+   * - Macro, row bits
+     - 13:0
+     - 27:14
+     - 41:28
+     - 55:42
+     - 59:56
+     - 63:60
+   * - g_ram[0], 63:0
+     - basis 0
+     - basis 1
+     - basis 2
+     - basis 3
+     - error 3:0
+     - zero
+   * - g_ram[1], 127:64
+     - basis 4
+     - basis 5
+     - basis 6
+     - basis 7
+     - error 7:4
+     - zero
+   * - g_ram[2], 191:128
+     - basis 8
+     - basis 9
+     - basis 10
+     - basis 11
+     - error 11:8
+     - zero
+   * - g_ram[3], 255:192
+     - basis 12
+     - basis 13
+     - basis 14
+     - basis 15
+     - error 15:12
+     - zero
+
+At NB = 12 the same table holds with basis entries 12 to 15 replaced by
+zero, which leaves 184 bits in use. The engine reads the basis fields of
+macro 3 only at NB = 16.
+
+15.4 Covariance Partitions
+--------------------------
+
+At NB = 16 each partition is 8 x 8. Entry (i, j) stays at address 8i + j of
+its fakeram7_64x28, as in section 6.2, so the address rule is the same at
+both sizes and at H = 8 it spans all 64 words. Q12 is stored whole and uses
+every word. Q11 and Q22 hold only their upper triangles (i <= j), and the
+reads of v = Q phi take entry (i, j) from address 8 min(i, j) + max(i, j).
+Q11 relates the basis values of orders 2 and 3, Q22 those of orders 4 and 5,
+and Q12 the two groups, at both sizes. The macros and the words that each
+one uses are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 24 12 12
+
+   * - Instance in u_rls
+     - Bank
+     - Partition
+     - Basis indices (rows, columns)
+     - Words, NB = 12
+     - Words, NB = 16
+   * - g_bank[0].g_part[0]
+     - A
+     - Q11
+     - 0 to H - 1, 0 to H - 1
+     - 21 of 64
+     - 36 of 64
+   * - g_bank[0].g_part[1]
+     - A
+     - Q12
+     - 0 to H - 1, H to NB - 1
+     - 36 of 64
+     - 64 of 64
+   * - g_bank[0].g_part[2]
+     - A
+     - Q22
+     - H to NB - 1, H to NB - 1
+     - 21 of 64
+     - 36 of 64
+   * - g_bank[1].g_part[0] to [2]
+     - B
+     - Q11, Q12, Q22
+     - as bank A
+     - as bank A
+     - as bank A
+
+Every row reads 100, 192 and 100 words of Q11, Q12 and Q22 and writes 36,
+64 and 36 (section 6.11). A block of 128 rows and 16 regularization updates
+thus makes 56,448 covariance reads, 19,584 covariance writes and 512
+capture reads.
+
+15.5 Row Schedule
+-----------------
+
+The row schedule of section 6.11 is fixed in the RTL by the partition size H
+and the lane latency of 7 cycles, and the same rules give both sizes. The
+boundaries of its steps are listed below in issue cycles of the row. ceil_H(n)
+is the smallest multiple of H that is not below n, because the covariance
+update and the row end fall on ring turns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - Boundary
+     - Rule
+     - NB = 12
+     - NB = 16
+   * - Length of v = Q phi, H groups of 2H + 1 cycles
+     - V = H (2H + 1)
+     - 78
+     - 136
+   * - Start of x on lane B, once the last v entry is at the ring head
+     - S = V + max(8 - H, 1)
+     - 80
+     - 137
+   * - Lane B's x sum added into lane A
+     - C = S + H + 1
+     - 87
+     - 146
+   * - First k = r v issue, after the seed and two Newton iterations
+     - K = C + 7 + 5 + 6 + 6
+     - 111
+     - 170
+   * - Start of the covariance update, when the first k entry is at the
+       ring head
+     - F = ceil_H(K) + ceil_H(7)
+     - 126
+     - 184
+   * - Start of its second half
+     - F + (H / 2)(H + 2)
+     - 150
+     - 224
+   * - End of the issues, one cycle after the last issue
+     - L = F + H\ :sup:`2` + 5H / 2
+     - 177
+     - 268
+   * - Row length, once the last write has reached the partition magnitudes
+     - T = ceil_H(L + 8)
+     - 186
+     - 280
+
+Written out, T = ceil_H(ceil_H(2H\ :sup:`2` + 2H + 25 + max(8 - H, 1)) +
+ceil_H(7) + H\ :sup:`2` + 5H / 2 + 8). At H = 8 this is ceil_8(176 + 8 + 64
++ 20 + 8) = 280 cycles, which is 35 turns of the eight-entry rings and 20
+cycles (6.7%) inside the limit of 300. The values above are the engine's
+schedule constants evaluated at H = 6 and H = 8, and they agree with the
+issue table of section 6.11 and with the ROWCYC value of section 6.13.
+v = Q phi starts in cycle 2, so its last group ends in cycle V + 1. That
+cycle issues no product of v, and at NB = 16 (S = V + 1) it is the first
+cycle of x.
+The last issues are in cycle 176 at NB = 12 and cycle 267 at NB = 16.
+
+Only the two steps that sweep Q grow with H\ :sup:`2`. Their square terms,
+2H\ :sup:`2` in v = Q phi and H\ :sup:`2` in the covariance update, make 192
+of the 280 cycles at NB = 16, and the two steps take 220 cycles in all. The
+reciprocal, the lane latency and the ring alignment grow with H or not at
+all. Scaling maribor_hdc's 186 cycles by (16 / 12)\ :sup:`2` would give 331
+cycles, over the limit, so the row time must be taken from the schedule and
+not scaled. A block takes 144 rows of 280 cycles, 40,320 cycles, plus its
+fetch and send (section 6.12).
+
+15.6 Pipeline
+-------------
+
+The latency stays 12 cycles. Every stage of section 4.4 keeps its edge, its
+clock branch and its function at NB = 16, and LATENCY, BASIS_EDGE and
+ERROR_DELAY are unchanged. The stages whose size changes are listed below.
+Edges 0 to 5 and 10 to 12 are the same at both sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Change at NB = 16
+   * - 6
+     - The b14 and b10 values of lane 1 are held for one more pair (96
+       flops), because tap 3 of lane 0 reaches lane 1 two pairs back. The
+       history bit then covers the two earlier pairs.
+   * - 7
+     - 16 products per lane instead of 12. Each multiplier and its 10-row
+       carry-save tree are unchanged. Each lane's 160-bit coefficient replica
+       drives 16 multipliers instead of 12.
+   * - 8
+     - Four trees of four products per lane instead of three. Each tree is
+       unchanged, 8 rows to a 22-bit carry-save pair in four full-adder
+       levels.
+   * - 9
+     - The difference tree takes 10 rows instead of 8 (two from each group,
+       the sample and the constant) and needs five full-adder levels
+       instead of four, at the same 24 bits.
+
+The wider adder trees therefore sit at edges 8 and 9, and edge 9 is the one
+stage whose logic depth grows. The exact sum still fits in 24 bits, since 16
+products of at most 2\ :sup:`18` and a sample term of at most 2\ :sup:`20`
+stay below 2\ :sup:`23`.
+
+maribor_hdc16 keeps the latency of 12, and no spare stage is spent in
+either block (section 4.4). At NB = 16 the difference tree of edge 9 takes
+five full-adder levels, estimated at 280 to 375 ps at the slow corner, and
+edge 7 also has five levels behind its partial-product gates. The placed design of
+run R15 needs no further stage, as the figures below show. They are at the
+slow corner with OCV and the specification's uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Stage of run R15
+     - Worst dp_clk setup slack
+     - Path
+   * - Placement, ideal clocks
+     - +47.5 ps
+     -
+   * - Trial global route on the placed database, with its parasitics
+     - +15.2 ps
+     - u_basis.u_lane0.b14[48]
+   * - Same, coefficient broadcast from the lane-0 replica to the
+       product_sum registers of edge 7
+     - +154.9 ps
+     -
+   * - Same, paths into the group_sum registers of edge 8
+     - +256.1 ps
+     -
+   * - Global route stage, built tree
+     - +10.6 ps
+     - u_filter.u_lane0.cor_11[8] (edge 11)
+
+The final timing is sign-off's on the routed layout of run R15.
+
+15.7 Die and Core
+-----------------
+
+The outline is sized as in section 11.1, from the first synthesis at 53%
+utilization and a die 1.5 times as wide as it is tall. The die must be a
+whole number of 0.054 um sites wide and of 0.27 um rows tall and exactly
+1.5:1, which leaves dies of 0.81k x 0.54k um for a whole number k. The core
+is the die less 1.08 um on each side. maribor_hdc has k = 208. The figures
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Item
+     - Value
+     - Basis
+   * - Standard cells after scan
+     - 9,063.5 um\ :sup:`2`
+     - 63,568 cells, 8,540 of them scan flops
+   * - Macros
+     - 1,650.3 um\ :sup:`2`
+     - 4 fakeregfile_128x64, 6 fakeram7_64x28
+   * - Tap cells
+     - 126.0 um\ :sup:`2`
+     - 4,320 cells of 0.029 um\ :sup:`2` estimated, 10 in each of 432 rows
+   * - Objects in the core
+     - 10,839.8 um\ :sup:`2`
+     - 20,452 um\ :sup:`2` of core at exactly 53%
+   * - k = 219
+     - core 175.230 x 116.100 um
+     - 20,344.2 um\ :sup:`2`, 53.3%
+   * - k = 220
+     - core 176.040 x 116.640 um
+     - 20,533.3 um\ :sup:`2`, 52.8%
+   * - Die, k = 220
+     - 178.200 x 118.800 um
+     - 21,170.2 um\ :sup:`2`, 1.500 to 1
+
+k = 220 lies nearest to 53% (0.2 points below, against 0.3 points above at
+k = 219) and is taken. The die is 5.8% wider and taller than maribor_hdc's
+and 11.9% larger in area.
+
+15.8 Bands, Macros and Pins
+---------------------------
+
+The bands, the macro positions and the pins follow from the derivative's own
+areas by the rules of sections 11.2 to 11.4. Unlike maribor_hdc, whose west,
+east and adp_clk pins stay where the abstract of release 1.0 put them, the
+derivative centres its west and east pins on its own data path band and
+places adp_clk midway between the capture row and the covariance column. The
+pitch within a group stays 0.192 um, every fourth track. The figures are
+listed below, positions from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Item
+     - maribor_hdc (release 1.2)
+     - maribor_hdc16
+     - Rule
+   * - Southern band (data path)
+     - 40.72 um
+     - 47.03 um
+     - core height x 4,319.8 of 10,713.8 um\ :sup:`2` at NB = 16
+   * - Northern band
+     - 69.44 um
+     - 69.61 um
+     - the rest of the core
+   * - Observation and engine side areas
+     - 714.5 and 4,155.0 um\ :sup:`2`
+     - 889.8 and 4,340.4 um\ :sup:`2`
+     - engine side with the control port and the cov_ram
+   * - Width shared between them
+     - 94.25 um
+     - 103.97 um
+     - core width less the row, the column and two 8 um channels
+   * - Capture row
+     - x = 22.91 um
+     - x = 26.77 to 68.21 um, y = 84.096 to 117.696 um
+     - 8 um plus the observation share of the width
+   * - Covariance column
+     - y from 41.76 um
+     - x = 162.49 um, y = 48.096 to 86.976 um
+     - on the band boundary, rounded down to the track grid
+   * - Space above the column
+     -
+     - 30.74 um
+     - for the control port
+   * - West and east pins
+     - centred at y = 21.59 um
+     - y = 22.09 to 27.08 um, centred at 24.59 um
+     - centred on the data path band
+   * - adp_clk, adp_rst_n
+     - x = 108.58 um
+     - x = 115.36 and 115.55 um
+     - midway between row and column
+   * - AHB-Lite pins
+     - x = 143.27 to 159.21 um
+     - x = 152.99 to 168.92 um
+     - ending 8 um from the north-east core corner
+   * - South pins
+     - 1.98 um apart
+     - 2.11 um apart
+     - 77 pins over the core width less two 8 um channels
+
+The macro orientations, the 0.576 um gaps in the covariance column and the
+channels are those of section 11.3. The clock roots are fixed beside their
+ports as in section 11.5, so the adp_clk controller and root gates sit under
+x = 115.36 um. The power grid of section 11.6 is used unchanged over the
+larger die.
+
+15.9 One Source for Both Sizes
+------------------------------
+
+Both blocks are built from the same RTL. Commit 9100b32 made the changes
+below to rtl/, and none of them changes the logic of maribor_hdc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - Change
+   * - hdc_pkg.sv
+     - TAPS is taken from the define HDC_TAPS, which is 3 unless the build
+       sets it. maribor_hdc16 is built with HDC_TAPS = 4.
+   * - hdc_top.svh
+     - The ports and units of the top level, moved unchanged out of
+       maribor_hdc.sv.
+   * - maribor_hdc.sv, maribor_hdc16.sv
+     - Each holds only its module header and includes hdc_top.svh, so the
+       two tops differ only in name.
+   * - hdc_regs.sv
+     - The ID value is formed as 0x48444300 + TAPS - 2, which is
+       0x48444301 at TAPS = 3, the value of release 1.2.
+
+The reason is given in section 14. The testbench takes the top from the
+define HDC_TOP and expects the ID of its size (commit 51a5789).
+
+maribor_hdc built from commit 9100b32 was compared with run R14, the
+release run of release 1.2, as listed below. The comparison covers the flow
+up to placement. Run R16 rebuilds maribor_hdc from a clean checkout through
+make signoff and has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Against run R14
+   * - Synthesized netlist
+     - Equal, apart from the source-line attributes (the lines with
+       ``(* src``)
+   * - Floorplan, scan and placed databases (2_floorplan.odb, 3_scan.odb,
+       4_place.odb)
+     - Equal byte for byte, at eight threads
+   * - Testbench at TAPS = 3 (commit 51a5789)
+     - Every run gives release 1.2's log
