@@ -122,13 +122,42 @@ def gap_pattern():
     return valid
 
 
-def full_scale_stream(seed):
+# A fault in the low columns of the x^4 product reaches a basis value only
+# for a code whose product lies just below a carry of its rounding to 16
+# bits, where the carry also moves the 14-bit x^4 or x^5. Random codes meet
+# one in 128 draws, and the 5-bit scaling of the window sums hides most
+# single steps. maribor_hdc16's full-scale stimulus therefore holds these
+# codes on every odd pair of its random stretch, where the mixer gives them
+# one sign within a window.
+CORNER_CODES = 32
+
+
+def power_corners():
+    """The CORNER_CODES codes whose x^4 product lies nearest below such a
+    carry, in code order."""
+    step = 1 << 15
+    distances = []
+    for x in range(-FULL_SCALE - 1, FULL_SCALE + 1):
+        p2, _, p4, p5 = datapath.powers(x)
+        carried4 = p4 + 1
+        carried5 = datapath.sat(datapath.rnd(carried4 * x, 11), datapath.POWER_W)
+        moved = (datapath.round_basis(carried4)[0] != datapath.round_basis(p4)[0] or
+                 datapath.round_basis(carried5)[0] != datapath.round_basis(p5)[0])
+        if moved:
+            distances.append((step - (p2 * p2 + step // 2) % step, x))
+    return sorted(x for _, x in sorted(distances)[:CORNER_CODES])
+
+
+def full_scale_stream(seed, corners=()):
     """Full-scale codes 0x7FF, 0x800 and 0x801 on both lanes in every
-    pairing, with a clipped sine and random codes between them."""
+    pairing, with a clipped sine and random codes between them. Given
+    corners, the odd pairs of the random stretch step through them instead,
+    lane 1 half the list ahead of lane 0."""
     generator = random.Random(seed)
     extremes = [2047, -2048, -2047]
     sample0 = []
     sample1 = []
+    step = 0
     for pair in range(PAIRS):
         phase = pair % 64
         if phase < 18:
@@ -138,6 +167,10 @@ def full_scale_stream(seed):
             angle = 2 * math.pi * 7 * pair / PAIRS
             sample0.append(quantize(max(-1.0, min(1.0, 1.4 * math.sin(angle)))))
             sample1.append(quantize(max(-1.0, min(1.0, 1.4 * math.sin(angle + 0.01)))))
+        elif corners and pair % 2:
+            sample0.append(corners[step % len(corners)])
+            sample1.append(corners[(step + len(corners) // 2) % len(corners)])
+            step += 1
         else:
             sample0.append(generator.choice(extremes + [generator.randint(-2048, 2047)]))
             sample1.append(generator.choice(extremes + [generator.randint(-2048, 2047)]))
@@ -249,7 +282,10 @@ def write_size(size):
     tone0, tone1, target = tone_stream(size, 3, 90)
     tone = (tone0, tone1, [True] * PAIRS)
     gaps = (tone0, tone1, gap_pattern())
-    full0, full1 = full_scale_stream(23)
+
+    # maribor_hdc keeps the full-scale vectors of release 1.2
+    corners = power_corners() if size.taps == 4 else ()
+    full0, full1 = full_scale_stream(23, corners)
     full = (full0, full1, [True] * PAIRS)
     carry0, carry1 = carry_stream(size, tone0, tone1)
     carry = (carry0, carry1, [True] * PAIRS)
