@@ -115,7 +115,7 @@ $(VIEW_DIR)/$(DESIGN)_%.spef:
 	mv $@.tmp $@
 
 # ---- Constraints by mode ----
-$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEW_ODB) $(VIEW_SPEF_SLOW) flow/views_sdc.tcl $(STAGE_TCL) $(SDC)
+$(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/maribor_hdc_%.sdc $(VIEW_ODB) $(VIEW_SPEF_SLOW) flow/views_sdc.tcl $(STAGE_TCL) $(SDC)
 	mkdir -p $(VIEW_LOGS)
 	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF_SLOW) VIEW_MODE_SDC=$< VIEW_SDC=$@ \
 	  $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEW_LOGS)/sdc_$*.log

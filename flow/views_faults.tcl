@@ -90,10 +90,11 @@ set path $::env(VIEW_LIB_SLOW)
 set handle [open $path]
 set text [read $handle]
 close $handle
-if {[regsub -line {^library \(maribor_hdc_slow\)} $text {library (maribor_hdc_slow_early)} text] != 1} {
-  error "$path: no library maribor_hdc_slow"
+set design $::env(DESIGN_NAME)
+if {[regsub -line "^library \\(${design}_slow\\)" $text "library (${design}_slow_early)" text] != 1} {
+  error "$path: no library ${design}_slow"
 }
-set handle [open [file join $folder maribor_hdc_slow_early.lib] w]
+set handle [open [file join $folder ${design}_slow_early.lib] w]
 puts -nonewline $handle $text
 close $handle
 

@@ -60,7 +60,8 @@ report_worst_slack -max
 # ---- Model ----
 set lib   $::env(VIEW_LIB)
 set early $::env(VIEW_LIB_EARLY)
-write_timing_model -scene $corner -library_name maribor_hdc_$corner -cell_name maribor_hdc $lib.tmp
+set design $::env(DESIGN_NAME)
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $lib.tmp
 
 # ---- Output arcs ----
 # write_timing_model builds each clock-to-output table from the output
@@ -166,7 +167,7 @@ set area  [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
 # of its port net (up to 18 fF at cor_sample0 and cor_sample1), which a top
 # adds to the load of the pin's own arcs, and the measured tables already
 # hold that wire.
-foreach {path delay library} [list $lib max maribor_hdc_$corner $early min maribor_hdc_${corner}_early] {
+foreach {path delay library} [list $lib max ${design}_$corner $early min ${design}_${corner}_early] {
   set pin ""
   set direction ""
   set related ""
@@ -204,8 +205,8 @@ foreach {path delay library} [list $lib max maribor_hdc_$corner $early min marib
   puts "$library: [dict size $arcs] output arcs, $replaced tables measured on the block ($delay)"
   set text [join $edited \n]
 
-  if {[regsub -line "^library \\(maribor_hdc_$corner\\)" $text "library ($library)" text] != 1} {
-    error "$path: no library maribor_hdc_$corner"
+  if {[regsub -line "^library \\(${design}_$corner\\)" $text "library ($library)" text] != 1} {
+    error "$path: no library ${design}_$corner"
   }
   if {[regsub -all -line {^(\s*area\s*:\s*)[0-9.]+\s*;?\s*$} $text "\\1$area;" text] != 1} {
     error "$path: not exactly one area line"

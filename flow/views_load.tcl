@@ -32,16 +32,17 @@ read_liberty -corner $corner -min $::env(VIEW_LIB_EARLY)
 
 # ---- Netlist ----
 read_verilog $::env(VIEW_NETLIST)
-link_design maribor_hdc
+set design $::env(DESIGN_NAME)
+link_design $design
 
 # ---- Ports of the views ----
 # The abstract, the timing models and the netlist must name the same
 # signal ports with the same directions. The supply pins are the abstract's
 # alone.
 set failures {}
-set master [[ord::get_db] findMaster maribor_hdc]
+set master [[ord::get_db] findMaster $design]
 if {$master eq "NULL"} {
-  error "the abstract has no macro maribor_hdc"
+  error "the abstract has no macro $design"
 }
 set abstract [dict create]
 foreach mterm [$master getMTerms] {
@@ -56,9 +57,9 @@ foreach port [get_ports *] {
 }
 
 set views [dict create abstract $abstract]
-foreach {view library} [list "$corner model" maribor_hdc_$corner "$corner early model" maribor_hdc_${corner}_early] {
+foreach {view library} [list "$corner model" ${design}_$corner "$corner early model" ${design}_${corner}_early] {
   set model [dict create]
-  foreach pin [get_lib_pins -of_objects [get_lib_cells $library/maribor_hdc]] {
+  foreach pin [get_lib_pins -of_objects [get_lib_cells $library/$design]] {
     if {[get_property $pin direction] ni {power ground}} {
       dict set model [get_name $pin] [get_property $pin direction]
     }

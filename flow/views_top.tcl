@@ -27,7 +27,7 @@ set top $::env(VIEW_TOP)
 set handle [open $top.tmp w]
 puts $handle "module maribor_hdc_top ([join $names {, }]);"
 puts $handle [join $declarations \n]
-puts $handle " maribor_hdc u_block ([join [lmap name $names { string cat .$name ($name) }] {, }]);"
+puts $handle " $::env(DESIGN_NAME) u_block ([join [lmap name $names { string cat .$name ($name) }] {, }]);"
 puts $handle endmodule
 close $handle
 file rename -force $top.tmp $top
