@@ -124,7 +124,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan $(BUILD)/2_floorplan.odb
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
 	for mode in $(MODES); do \
-	  CHECK_ODB=$@ CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc NUM_CORES=2 \
+	  CHECK_ODB=$@ CHECK_SDC=constraints/maribor_hdc_$$mode.sdc NUM_CORES=2 \
 	    $(OPENROAD) scripts/check_unconstrained.tcl > $(BUILD)/logs/4_check_$$mode.log 2>&1 & \
 	done; \
 	failed=0; \
