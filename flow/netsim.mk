@@ -5,9 +5,9 @@
 # The netlist is written from the database by OpenROAD, and the Liberty list
 # comes from the flow's variables. Each run ends with a NETSIM PASS or FAIL
 # line and its report is kept beside the simulation folder.
-NETSIM_ODB  ?= build/maribor_hdc/final.odb
-NETSIM_VARS ?= $(or $(FLOW_VARS),build/maribor_hdc/orfs/objects/asap7/maribor_hdc/base/vars.tcl)
-NETSIM_WORK ?= build/maribor_hdc/netsim
+NETSIM_ODB  ?= $(BUILD)/final.odb
+NETSIM_VARS ?= $(or $(FLOW_VARS),$(BUILD)/orfs/objects/asap7/$(DESIGN)/base/vars.tcl)
+NETSIM_WORK ?= $(BUILD)/netsim
 
 NETSIM := python3 scripts/netlist_sim --odb $(NETSIM_ODB) --vars $(NETSIM_VARS)
 

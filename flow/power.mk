@@ -4,17 +4,19 @@
 
 # Included by the top Makefile, or run alone:
 #   make -f flow/power.mk idle-power POWER_ODB=... POWER_SPEF=... POWER_VARS=...
+#   make -f flow/power.mk idle-power DESIGN=maribor_hdc16
 #   make -f flow/power.mk load-power POWER_BUILD=... LOAD_WORK=...
 
 # The failure of the script must pass through tee.
 SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
-POWER_BUILD   ?= build/maribor_hdc
+DESIGN        ?= maribor_hdc
+POWER_BUILD   ?= $(or $(BUILD),build/$(DESIGN))
 POWER_ODB     ?= $(POWER_BUILD)/final.odb
 POWER_SPEF    ?= $(POWER_BUILD)/final.spef
 POWER_NETLIST ?=
-POWER_VARS    ?= $(POWER_BUILD)/orfs/objects/asap7/maribor_hdc/base/vars.tcl
+POWER_VARS    ?= $(POWER_BUILD)/orfs/objects/asap7/$(DESIGN)/base/vars.tcl
 POWER_WORK    ?= $(POWER_BUILD)/idle_power
 LOAD_WORK     ?= $(POWER_BUILD)/load_power
 

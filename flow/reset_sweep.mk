@@ -2,7 +2,8 @@
 # reset_sweep.mk : reset sweep over every clock-crossing transfer
 # ============================================================================
 
-SWEEP_BUILD     ?= build/h2/reset_sweep
+# maribor_hdc keeps the folder of release 1.2's sweep
+SWEEP_BUILD     ?= $(if $(filter maribor_hdc,$(DESIGN)),build/h2/reset_sweep,build/$(DESIGN)/reset_sweep)
 SWEEP_JOBS      ?= 4
 SWEEP_SEEDS     ?= 1 2 3
 SWEEP_RESETS    := dp adp h all
@@ -44,15 +45,19 @@ $(SWEEP_BUILD)/cells.v:
 
 # ---- Bench ----
 # One Verilator build of the bench, with the flags of the sign-off bench
-# check, serves every run.
-SWEEP_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SWEEP_MODELS := tb/macros/fakeram7_64x28.sv tb/macros/fakeregfile_128x64.sv
+# check, serves every run. Sources and defines are those of the block's
+# design configuration.
+SWEEP_CONFIG   = PYTHONPATH=scripts python3 -c 'import block_config as block; \
+                   config = block.design_config("$(DESIGN)"); print(" ".join($(1)))'
+SWEEP_RTL     := $(shell $(call SWEEP_CONFIG,config["files"]))
+SWEEP_DEFINES := $(shell $(call SWEEP_CONFIG,block.defines(config)))
+SWEEP_MODELS  := tb/macros/fakeram7_64x28.sv tb/macros/fakeregfile_128x64.sv
 
 $(SWEEP_BIN): $(SWEEP_BUILD)/cells.v $(SWEEP_RTL) $(SWEEP_MODELS) tb/maribor_hdc_tb.sv tb/reset_sweep.svh
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
 	  --build-jobs $(SWEEP_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-	  --Mdir $(SWEEP_BUILD)/obj --top-module maribor_hdc_tb -o bench -Itb -Irtl \
+	  --Mdir $(SWEEP_BUILD)/obj --top-module maribor_hdc_tb -o bench -Itb -Irtl $(SWEEP_DEFINES) \
 	  $(SWEEP_BUILD)/cells.v $(SWEEP_MODELS) $(SWEEP_RTL) tb/maribor_hdc_tb.sv \
 	  > $(SWEEP_BUILD)/build.log 2>&1 || { tail -40 $(SWEEP_BUILD)/build.log; exit 1; }
 

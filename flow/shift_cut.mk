@@ -20,7 +20,7 @@ check-shift-d: $(SHIFT_D_ODB) scripts/check_shift_d.tcl $(STAGE_TCL) $(SDC)
 # cut moved onto the scan inputs, each with its own failure line.
 check-shift-d-selftest: $(SHIFT_D_ODB) scripts/check_shift_d.tcl $(STAGE_TCL) $(SDC)
 	mkdir -p $(SHIFT_D_FAULTS)
-	cp constraints/$(DESIGN)_environment.sdc $(SHIFT_D_FAULTS)/
+	cp constraints/maribor_hdc_environment.sdc $(SHIFT_D_FAULTS)/
 	sed 's/get_ports {test_mode scan_en}/get_ports test_mode/' $(SDC_SHIFT) > $(SHIFT_D_FAULTS)/free_enable.sdc
 	sed 's/lib_pin_name == D"/lib_pin_name == SI"/' $(SDC_SHIFT) > $(SHIFT_D_FAULTS)/scan_input.sdc
 	@cases=("free_enable in shift mode, not 1" \

@@ -13,6 +13,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from block_config import design_name
+
 ROOT = Path(__file__).resolve().parent.parent
 
 # ---- Targets ----
@@ -20,7 +22,6 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE_PCT = 3.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-DIE_UM = (168.48, 112.32)
 CHANNEL_UM = 8.0
 FLUSH_UM = 0.05
 CHAIN_LIMIT = 350
@@ -48,7 +49,7 @@ proc text {value} { string cat \" [string map {\\ {} \" '} $value] \" }
 proc emit {args} { puts $::out "\{[join $args ,]\}" }
 proc box {rect} { string cat \[ [join [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] ,] \] }
 
-emit "\"kind\":\"design\"" "\"dbu\":[$block getDbUnitsPerMicron]" \
+emit "\"kind\":\"design\"" "\"name\":[text [$block getName]]" "\"dbu\":[$block getDbUnitsPerMicron]" \
   "\"die\":[box [$block getDieArea]]" "\"core\":[box [$block getCoreArea]]"
 
 foreach inst [$block getInsts] {
@@ -104,6 +105,28 @@ close $out
 """
 
 
+# ---- Outline ----
+# Each block's die comes from the floorplan's own outline script, evaluated
+# as the floorplan stage does.
+OUTLINE = r"""
+source [file join $::env(OUTLINE_ROOT) flow outline.tcl]
+puts "$die_w $die_h"
+"""
+
+
+def outline(design):
+    with tempfile.TemporaryDirectory() as folder:
+        script = Path(folder, "outline.tcl")
+        script.write_text(OUTLINE)
+        run = subprocess.run(["tclsh", str(script)], env=dict(os.environ, DESIGN_NAME=design, OUTLINE_ROOT=str(ROOT)),
+                             capture_output=True, text=True, timeout=60)
+    size = run.stdout.split()
+    if run.returncode or len(size) != 2:
+        reason = (run.stderr.strip().splitlines() or ["no die_w and die_h"])[0]
+        sys.exit(f"check_floorplan: flow/outline.tcl gives no outline for {design}: {reason}")
+    return float(size[0]), float(size[1])
+
+
 def dump(odb):
     with tempfile.TemporaryDirectory() as folder:
         script, facts = Path(folder, "dump.tcl"), Path(folder, "facts.jsonl")
@@ -145,13 +168,13 @@ def shields(other, first, second):
     return other[0] < high_x and low_x < other[2] and other[1] < high_y and low_y < other[3]
 
 
-def check_outline(design, rows, findings, figures):
+def check_outline(design, rows, findings, figures, frozen):
     die, core = design["die"], design["core"]
     width, height = um(design, die[2] - die[0]), um(design, die[3] - die[1])
     figures["die_um"] = f"{width:.3f} x {height:.3f}"
-    if abs(width - DIE_UM[0]) > 0.0005 or abs(height - DIE_UM[1]) > 0.0005:
+    if abs(width - frozen[0]) > 0.0005 or abs(height - frozen[1]) > 0.0005:
         findings.append(f"outline: the die is {width:.3f} x {height:.3f} um, not the frozen "
-                        f"{DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
+                        f"{frozen[0]:.3f} x {frozen[1]:.3f} um")
     if abs(width / height - ASPECT) > ASPECT_TOLERANCE:
         findings.append(f"outline: the die is {width / height:.3f}:1, not {ASPECT}:1")
 
@@ -286,8 +309,7 @@ def check_scan(design, rows, findings, figures):
         findings.append(f"scan: {len(loose)} scan flops are on no chain from a scan_in port ({', '.join(loose[:3])})")
 
 
-def check_settings(findings, figures):
-    variables = Path(os.environ.get("FLOW_VARS", ROOT / "build/maribor_hdc/orfs/objects/asap7/maribor_hdc/base/vars.tcl"))
+def check_settings(variables, findings, figures):
     if not variables.exists():
         findings.append(f"settings: {variables} is missing")
         return
@@ -296,21 +318,19 @@ def check_settings(findings, figures):
         figures[key.lower()] = values.get(key, "unset")
         if values.get(key) not in SIGNAL_LAYERS:
             findings.append(f"settings: {key} is {values.get(key, 'unset')}, outside {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
-    floorplan = (ROOT / "flow/floorplan.tcl").read_text()
-    for name, wanted in (("die_w", DIE_UM[0]), ("die_h", DIE_UM[1])):
-        found = re.search(rf"^set {name}\s+([\d.]+)", floorplan, re.M)
-        if not found or float(found[1]) != wanted:
-            findings.append(f"settings: floorplan.tcl sets {name} to {found[1] if found else 'nothing'}, not {wanted:g}")
 
 
-def check(odb):
+def check(odb, block, variables):
+    frozen = outline(block)
     design, rows = dump(odb)
     findings, figures = [], {}
-    check_outline(design, rows, findings, figures)
+    if design["name"] != block:
+        findings.append(f"settings: {odb} holds {design['name']}, not {block}")
+    check_outline(design, rows, findings, figures, frozen)
     check_macros(design, rows, findings, figures)
     check_pins(design, rows, findings, figures)
     check_scan(design, rows, findings, figures)
-    check_settings(findings, figures)
+    check_settings(variables, findings, figures)
     return findings, figures
 
 
@@ -318,9 +338,17 @@ def check(odb):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("odb")
+    parser.add_argument("--design", help="block to check against (default: DESIGN_NAME of FLOW_VARS)")
     parser.add_argument("--selftest", action="store_true",
                         help="plant a turned macro, a moved macro, open macro gaps, a misplaced pin and a grown outline in a copy, and expect failures")
     arguments = parser.parse_args()
+
+    # The block is the one that the flow's variables name, unless given
+    named = arguments.design or "maribor_hdc"
+    variables = Path(os.environ.get("FLOW_VARS") or ROOT / f"build/{named}/orfs/objects/asap7/{named}/base/vars.tcl")
+    block = arguments.design or design_name(variables)
+    if not block:
+        sys.exit(f"check_floorplan: {variables} names no design, give --design")
 
     if arguments.selftest:
         with tempfile.TemporaryDirectory() as folder:
@@ -330,7 +358,7 @@ def main():
                                  env=env, capture_output=True, text=True, timeout=1800)
             if run.returncode or not broken.exists():
                 sys.exit(f"check_floorplan: could not plant the faults:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
-            findings, _ = check(broken)
+            findings, _ = check(broken, block, variables)
         expected = ["orientation:", "keep-out:", "channel:", "pin side: adc_valid", "outline:"]
         missed = [word for word in expected if not any(finding.startswith(word) for finding in findings)]
         for finding in findings:
@@ -340,7 +368,7 @@ def main():
         print(f"SELFTEST PASS: the broken floorplan failed {len(findings)} rules")
         return
 
-    findings, figures = check(arguments.odb)
+    findings, figures = check(arguments.odb, block, variables)
     for key, value in figures.items():
         print(f"{key:24s} {value}")
     for finding in findings:

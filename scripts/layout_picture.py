@@ -70,7 +70,10 @@ STRAP_ALPHA = 0.5
 # ---- Layout ----
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("maribor_hdc")
+design = next((fields[5] for fields in listing if fields[0] == "die" and len(fields) > 5), None)
+if design is None:
+    fail(f"no design name in the listing of {args.odb}")
+top = layout.create_cell(design)
 unit_layer    = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(UNITS)}
 macro_layer   = layout.layer(20, 0)
 label_layer   = layout.layer(21, 0)

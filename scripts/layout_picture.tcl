@@ -113,7 +113,7 @@ proc corners {box} {
 }
 
 set boxes [open $::env(PICTURE_BOXES) w]
-puts $boxes "die [corners [$block getDieArea]]"
+puts $boxes "die [corners [$block getDieArea]] [$block getName]"
 
 set unassigned 0
 foreach inst [$block getInsts] {

@@ -17,7 +17,7 @@ COLOURS = {
 
 layout = pya.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("maribor_hdc")
+top = layout.create_cell(design)
 layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(COLOURS)}
 outline = layout.layer(100, 0)
 

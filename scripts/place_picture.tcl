@@ -75,4 +75,4 @@ foreach inst [$block getInsts] {
 close $boxes
 
 exec klayout -zz -r [file join [file dirname [info script]] place_picture.py] \
-  -rd boxes=$::env(PICTURE_BOXES) -rd png=$::env(PICTURE_PNG) -rd width=800
+  -rd boxes=$::env(PICTURE_BOXES) -rd png=$::env(PICTURE_PNG) -rd width=800 -rd design=[$block getName]

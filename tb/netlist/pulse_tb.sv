@@ -2,6 +2,10 @@
 // pulse_tb.sv : Capture pulse count of both clock controllers
 // ============================================================================
 
+`ifndef HDC_TOP
+`define HDC_TOP maribor_hdc
+`endif
+
 `timescale 1ns/100fs
 
 module netsim_pulse_tb;
@@ -28,7 +32,7 @@ module netsim_pulse_tb;
   wire                   hreadyout;
   wire                   hresp;
 
-  maribor_hdc dut (
+  `HDC_TOP dut (
     .dp_clk       (dp_clk),
     .dp_rst_n     (1'b0),
     .adc_sample0  ({SAMPLE_W{1'b0}}),

@@ -2,6 +2,10 @@
 // reset_tb.sv : Four-state reset of the netlist, outputs known
 // ============================================================================
 
+`ifndef HDC_TOP
+`define HDC_TOP maribor_hdc
+`endif
+
 `timescale 1ns/1ps
 
 module netsim_reset_tb;
@@ -35,7 +39,7 @@ module netsim_reset_tb;
   // bus hready and an unknown one reaches the address phase flops.
   assign hready = hreadyout;
 
-  maribor_hdc dut (
+  `HDC_TOP dut (
     .dp_clk       (dp_clk),
     .dp_rst_n     (dp_rst_n),
     .adc_sample0  ({SAMPLE_W{1'b0}}),
