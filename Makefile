@@ -156,8 +156,13 @@ $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt $(BUILD)/5_cts.odb
 	STAGE=grt STAGE_IN=6_1_grt.odb STAGE_OUT=6_grt.odb $(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_shift.log
 	STAGE=grt STAGE_OUT=6_grt.odb $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/logs/6_grt_check.log
 
+# Detailed routing of either block takes over half of the machine's memory
+# (26 GB for maribor_hdc, 28 GB for maribor_hdc16), so a route of one block
+# waits for a route of the other: both take one lock file in build/.
+export ROUTE_LOCK := $(abspath build)/.route.lock
+
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
+	flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 
 # ---- ECO, fill and GDS ----
 # Each ECO round repairs the routed database in func, shift and capture,

@@ -14,6 +14,15 @@ run() {
   env "$@" $openroad flow/eco.tcl 2>&1 | tee "$build/logs/$log.log"
 }
 
+# A route waits for the lock that keeps two blocks from routing at once
+# (the Makefile's ROUTE_LOCK): two detailed routes exceed the machine's memory.
+lock=${ROUTE_LOCK:-$build/../.route.lock}
+run_locked() {
+  local log=$1
+  shift
+  flock "$lock" env "$@" $openroad flow/eco.tcl 2>&1 | tee "$build/logs/$log.log"
+}
+
 # ECO_FIRST_ROUND resumes from the saved database and extraction of the
 # round before it, whose lists and reports stay.
 first=${ECO_FIRST_ROUND:-1}
@@ -72,7 +81,7 @@ for round in $(seq "$first" $rounds); do
   extra=$build/eco_r${round}_extra.txt
   : > "$extra"
   for attempt in 1 2 3; do
-    if run 8_eco_r${round}_route ECO_STEP=route ECO_ROUND=$round ECO_EXTRA=$extra \
+    if run_locked 8_eco_r${round}_route ECO_STEP=route ECO_ROUND=$round ECO_EXTRA=$extra \
          ECO_IN=8_r${round}_3.odb ECO_OUT=8_r${round}.odb; then
       break
     fi

@@ -111,7 +111,7 @@ is not part of the repository.
 | `make check-floorplan`, `scan-sim-final`, `pulse-sim`, `reset-sim`, `check-scan-en`, `check-clock-pins`, `idle-power`, `check-shift-d` | the own checks of make signoff, most with a `-selftest` target |
 | `make load-power`, `ir-one-point` | power at full load by class and unit, and the static drop with one feed point a bump |
 | `make reset-sweep` | every reset, alone and together, in every cycle of each transfer between clocks (84 runs, 9,108 cases), of which CI runs a stride in the bench's four reset runs |
-| `bash .ci/run` | the CI steps: `make ci-bench`, `ci-coverage`, `ci-mutants`, `ci-early`, `check-floorplan`, `check-faults` |
+| `bash .ci/run` | CI in four lanes, a bench lane and a flow lane for each block: `make ci-bench`, `ci-coverage`, `ci-mutants`, then the flow through placement, `ci-early` and `check-floorplan`; the own checks' self-tests (`ci-selftest`) run on maribor_hdc's placed database only, since both blocks run the same scripts |
 | `make layout-picture` | the picture above |
 
 The project needs the machine image's tools: the `signoff` command,
