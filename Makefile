@@ -49,7 +49,7 @@ OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
-.PHONY: synth floorplan scan place cts-trial stitch cts grt route eco final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan place cts-trial grt-trial stitch cts grt route eco final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
 .PHONY: ci-bench ci-coverage ci-mutants ci-early ci-floorplan ci-selftest ir-one-point
 
 synth:      $(BUILD)/1_synth.v
@@ -134,6 +134,13 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
 
 $(BUILD)/5_cts_trial.odb: $(BUILD)/stamps/cts-trial $(BUILD)/4_place.odb
 	$(OPENROAD) flow/cts_trial.tcl 2>&1 | tee $(BUILD)/logs/5_cts_trial.log
+
+# Trial global route of the placed database with ideal clocks: congestion
+# and long data paths read before the tree. Nothing is saved but reports.
+grt-trial: $(BUILD)/reports/grt_trial_timing.txt
+
+$(BUILD)/reports/grt_trial_timing.txt: $(BUILD)/4_place.odb flow/grt_trial.tcl
+	$(OPENROAD) flow/grt_trial.tcl 2>&1 | tee $(BUILD)/logs/grt_trial.log
 
 # ---- Stages after placement ----
 # The chains are stitched on the placed database, and the clock tree, the
@@ -303,7 +310,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/reports/final_tree.txt
 # Static drop of the same layout with one feed point a bump in place of a
 # pad, for the integration notes. Its verdict judges that plainer feed only.
 ir-one-point: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN)_bumps.toml --only power,ir -j $(NUM_CORES) --out build/signoff/one_point 2>&1 \
+	signoff run signoff/$(DESIGN)_bumps.toml --only power,ir -j $(NUM_CORES) --out build/signoff/$(DESIGN)_one_point 2>&1 \
 	  | tee $(BUILD)/logs/ir_one_point.log
 
 -include flow/views.mk flow/checks.mk flow/netsim.mk flow/power.mk flow/shift_cut.mk

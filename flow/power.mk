@@ -23,8 +23,15 @@ LOAD_WORK     ?= $(POWER_BUILD)/load_power
 IDLE_POWER := python3 scripts/idle_power --odb $(POWER_ODB) --spef $(POWER_SPEF) --vars $(POWER_VARS) \
               --work $(POWER_WORK) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
 
+# The full-load window is the converge run's fourth adaptation period. The
+# script's default is maribor_hdc's; NB = 16 takes longer rows, so the
+# derivative's periods start later, and LOAD_WINDOW gives its window as
+# FROM_NS TO_NS. The script fails on a window that is not one period.
+LOAD_WINDOW ?=
+
 LOAD_POWER := python3 scripts/load_power --odb $(POWER_ODB) --spef $(POWER_SPEF) --vars $(POWER_VARS) \
-              --work $(LOAD_WORK) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
+              --work $(LOAD_WORK) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST)) \
+              $(if $(strip $(LOAD_WINDOW)),--window $(LOAD_WINDOW))
 
 .PHONY: idle-power idle-power-selftest load-power load-power-selftest
 
