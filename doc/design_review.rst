@@ -450,8 +450,8 @@ a figure, the row names the check that will give it.
        specification's sections 4.4 and 15.6).
      - Bench on maribor_hdc16 at commit 51a5789: latency 12 in every run.
        Run R15: dp_clk setup +47.5 ps placed with ideal clocks, +15.2 ps on
-       the trial global route (broadcast paths +154.9 ps, group_sum of edge
-       8 +256.1 ps) and +10.6 ps at the global route stage, at SS. Final
+       the trial global route, make grt-trial (product_sum registers at the
+       end of the broadcast +119.3 ps, group_sum of edge 8 +256.1 ps) and +10.6 ps at the global route stage, at SS. Final
        timing: run R15, sign-off slack.
    * - D2
      - maribor_hdc16 needs changes to rtl/ after the freeze (the define
@@ -579,7 +579,7 @@ a figure, the row names the check that will give it.
        derivative's placement showed no overflow and met timing: 52.1%
        utilization, setup +47.5 and +46.9 ps with ideal clocks, no overflow
        on the trial global route (M2 44.4%, M3 30.0%, M4 14.4%), and +15.2
-       and +0.8 ps with its parasitics.
+       and +0.7 ps with its parasitics (make grt-trial).
      - Run R15, placement and global route stage (no overflow, setup +10.6
        and +9.8 ps at SS). Final: run R15, sign-off routing and slack.
    * - D12
@@ -589,9 +589,10 @@ a figure, the row names the check that will give it.
      - minor
      - Congestion over the row is checked at the first placement, with a
        trial global route of the placed database.
-     - Run R15: no overflow on any layer on the trial global route (M2 44.4%,
-       M3 30.0%, M4 14.4%) and at the global route stage (M2 47.9%, M3 33.1%,
-       M4 18.1%). Final: run R15, sign-off routing.
+     - Run R15: no overflow on any layer on the trial global route, make
+       grt-trial (M2 44.4%, M3 30.0%, M4 14.4%), and at the global route
+       stage (M2 47.9%, M3 33.1%, M4 18.1%). Final: run R15, sign-off
+       routing.
 
 The areas, flop and chain sums, the die and core arithmetic, the bands,
 macro positions and channels, the pin counts and pitches, the adder widths

@@ -2856,13 +2856,13 @@ slow corner with OCV and the specification's uncertainty.
    * - Trial global route on the placed database, with its parasitics
      - +15.2 ps
      - u_basis.u_lane0.b14[48]
-   * - Same, coefficient broadcast from the lane-0 replica to the
-       product_sum registers of edge 7
-     - +154.9 ps
-     -
-   * - Same, paths into the group_sum registers of edge 8
+   * - Same, paths into the product_sum registers of edge 7, at the end
+       of the coefficient broadcast (608 endpoints)
+     - +119.3 ps
+     - u_filter.u_lane0.product_sum[1][5]
+   * - Same, paths into the group_sum registers of edge 8 (176 endpoints)
      - +256.1 ps
-     -
+     - u_filter.u_lane0.group_sum[1][8]
    * - Global route stage, built tree
      - +10.6 ps
      - u_filter.u_lane0.cor_11[8] (edge 11)

@@ -38,6 +38,23 @@ foreach clock {dp_clk adp_clk} {
   puts $handle [format "%-8s worst setup %8.1f  end %s" $clock [sta::time_sta_ui [$path slack]] \
                   [get_full_name [$path pin]]]
 }
+# The filter's coefficient broadcast ends at the product_sum registers of
+# edge 7, and its first tree level at the group_sum registers of edge 8.
+foreach {label pattern} {product_sum u_filter.*product_sum* group_sum u_filter.*group_sum*} {
+  set ends {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet $pattern]] {
+    if {[string match */D [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  if {[llength $ends] == 0} {
+    close $handle
+    error "no register matches $pattern"
+  }
+  set path [find_timing_paths -path_delay max -to $ends -group_path_count 1]
+  puts $handle [format "%-12s worst setup %8.1f  end %s (%d endpoints)" $label [sta::time_sta_ui [$path slack]] \
+                  [get_full_name [$path pin]] [llength $ends]]
+}
 close $handle
 foreach clock {dp_clk adp_clk} {
   report_checks -path_delay max -path_group $clock -format full_clock_expanded -digits 1 \
