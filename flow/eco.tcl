@@ -921,10 +921,15 @@ if {$step eq "route"} {
   set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
   global_route -allow_congestion -verbose
 
-  tee -variable route_log [list detailed_route \
+  # ROUTE_END_ITER as in route.tcl
+  set end_iter {}
+  if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+  }
+  tee -variable route_log [concat [list detailed_route \
     -output_drc [file join $reports eco_r${round}_drc.rpt] \
     -drc_report_iter_step 5 \
-    -verbose 1]
+    -verbose 1] $end_iter]
   set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
   if {![llength $violations]} {
     error "the router reported no violation count"

@@ -18,11 +18,16 @@ if {![grt::have_routes]} {
 
 # ---- Detailed routing ----
 # The router's violation count after each pass goes to the log, and the
-# last one is the stage's.
-tee -variable route_log [list detailed_route \
+# last one is the stage's. ROUTE_END_ITER, where the Makefile sets it, ends
+# the router's passes there (see the Makefile); maribor_hdc sets none.
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+tee -variable route_log [concat [list detailed_route \
   -output_drc [file join $::env(BUILD_DIR) reports route_drc.rpt] \
   -drc_report_iter_step 5 \
-  -verbose 1]
+  -verbose 1] $end_iter]
 set violations [regexp -all -inline {Number of violations = ([0-9]+)} $route_log]
 if {![llength $violations]} {
   error "the router reported no violation count"
