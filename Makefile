@@ -168,11 +168,11 @@ $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt $(BUILD)/5_cts.odb
 # waits for a route of the other: both take one lock file in build/.
 export ROUTE_LOCK := $(abspath build)/.route.lock
 
-# maribor_hdc16's detailed route leaves 57 to 166 violations over the
-# capture row from its 9th pass on, which each further pass hardly lowers
-# while it holds the machine's memory (run R15). Its router stops after
-# pass 16, and the violations left stand in sign-off's routing check.
-# maribor_hdc's route ends clean within that, and its passes are not capped.
+# maribor_hdc16's detailed route fell only from 101 to 57 violations over
+# passes 9 to 16, nearly all over the capture row, and rose to 166 in pass
+# 17, while it held the machine's memory and the lock (run R15). Its router
+# stops at pass 16 (-droute_end_iter), and the violations left stand in
+# sign-off's routing check. maribor_hdc's passes are not capped.
 ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
