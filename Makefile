@@ -177,6 +177,13 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
+# The derivative's first pass runs one ECO round, so that its layout reaches
+# sign-off in the time that the pass had (run R15); what the round leaves
+# stands in the sign-off checks. maribor_hdc keeps three.
+ifeq ($(DESIGN),maribor_hdc16)
+export ECO_ROUNDS := 1
+endif
+
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
 	flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 

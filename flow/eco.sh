@@ -6,7 +6,8 @@
 set -eu -o pipefail
 build=$BUILD_DIR
 openroad="openroad -no_init -exit"
-rounds=3
+# ECO_ROUNDS, where the Makefile sets it, lowers the number of rounds.
+rounds=${ECO_ROUNDS:-3}
 
 run() {
   local log=$1
