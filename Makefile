@@ -177,11 +177,13 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
-# The derivative's first pass runs one ECO round, so that its layout reaches
-# sign-off in the time that the pass had (run R15); what the round leaves
-# stands in the sign-off checks. maribor_hdc keeps three.
+# The derivative's first pass runs no ECO round: with its routes waiting
+# for maribor_hdc's and the reverse, a round did not fit in the time that
+# the pass had (run R15). Its routed database goes on to the final stage,
+# and what the route leaves stands in the sign-off checks. maribor_hdc
+# keeps three rounds.
 ifeq ($(DESIGN),maribor_hdc16)
-export ECO_ROUNDS := 1
+export ECO_ROUNDS := 0
 endif
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
