@@ -451,8 +451,10 @@ a figure, the row names the check that will give it.
      - Bench on maribor_hdc16 at commit 51a5789: latency 12 in every run.
        Run R15: dp_clk setup +47.5 ps placed with ideal clocks, +15.2 ps on
        the trial global route, make grt-trial (product_sum registers at the
-       end of the broadcast +119.3 ps, group_sum of edge 8 +256.1 ps) and +10.6 ps at the global route stage, at SS. Final
-       timing: run R15, sign-off slack.
+       end of the broadcast +119.3 ps, group_sum of edge 8 +256.1 ps) and
+       +10.6 ps at the global route stage, at SS. Run R15, sign-off slack:
+       setup met in every mode and corner, worst +21.9 ps (adp_clk) and
+       dp_clk +30.5 ps at SS, with latency 12.
    * - D2
      - maribor_hdc16 needs changes to rtl/ after the freeze (the define
        HDC_TAPS, the shared top hdc_top.svh, the ID value formed from TAPS),
@@ -469,7 +471,7 @@ a figure, the row names the check that will give it.
      - maribor_hdc at commit 9100b32 against run R14: synthesized netlist
        equal apart from source-line attributes, and 2_floorplan.odb,
        3_scan.odb and 4_place.odb equal byte for byte at eight threads.
-       Run R16, make signoff of maribor_hdc from a clean checkout.
+       Run R16, make signoff of maribor_hdc from a clean checkout: @@R16ROW@@
    * - D3
      - The specification's section 11.3 gave an abutted covariance column
        36 um tall, while section 15.8 takes its 0.576 um gaps from 11.3. The
@@ -482,7 +484,8 @@ a figure, the row names the check that will give it.
        over each gap, as the floorplan script places them.
      - The floorplan script and the floorplan check in CI. Run R15's
        floorplan: column from y = 48.096 to 86.976 um. Router violations at
-       the column: run R15, sign-off routing.
+       the column: run R15, sign-off routing, none at the column (its 73
+       violations lie over the capture row, row D12).
    * - D4
      - maribor_hdc's worst static drop was 1.84% on VSS in run R09. The
        derivative has 14.4% more standard-cell area and 17% more covariance
@@ -492,7 +495,8 @@ a figure, the row names the check that will give it.
      - None ahead of layout, since the figure is a scaled estimate. The drop
        is measured on the derivative's own layout, and its feed points are
        fixed from that run. Release 1.2 reads 1.03% and 1.16% (run R14).
-     - Run R15, sign-off ir.
+     - Run R15, sign-off ir: VDD 0.98%, VSS 1.36%, with maribor_hdc's bump
+       array as feed points.
    * - D5
      - The plan judged the clock tree from release 1.2's, with no trial tree,
        on a die it took as about 4% wider. The die is 5.8% wider and taller
@@ -504,7 +508,8 @@ a figure, the row names the check that will give it.
      - Run R15 at SS, tree stage: dp_clk skew 32.1 ps and insertion 274.1 ps
        over 4,403 sinks, adp_clk 30.3 and 282.3 ps over 4,061. Global route
        stage: 50.6 and 35.0 ps, 300.9 and 293.3 ps, hold at FF +5.2 and
-       +7.3 ps. Final: run R15, make final-reports and sign-off clocks.
+       +7.3 ps. Final, run R15 (make final-reports): dp_clk 47.9 and 274.4
+       ps, adp_clk 42.3 and 285.1 ps.
    * - D6
      - The specification's sections 11.7 and 12 stated no clock-slew limit.
        The scan_clk trunk from the south pin to both controllers and the hclk
@@ -520,6 +525,10 @@ a figure, the row names the check that will give it.
        only and judges no pin inside the tree, an open item of release 1.2,
        so no check holds the scan_clk trunk to 60 ps in shift and capture at
        SS and FF. Run R15, sign-off clocks (register clock pins at TT).
+       Both fail on R15, which ran no ECO round: 8 flop clock pins over 60
+       ps at TT (88.8 ps, 95.0 ps at SS), and sign-off electrical reads
+       484.7 ps at u_hclk_mux.u_mux/B1 on the scan_clk trunk at SS, the
+       trunk named here. Both stand in signoff/pending.
    * - D7
      - In the specification's section 15.5 the row named the last issue,
        L = 268, lies one cycle past the last issue (267). In the issue table
@@ -553,7 +562,7 @@ a figure, the row names the check that will give it.
        limits, 106,000 cells, and the fit: 63,578 cells at synthesis and
        65,039 after global routing.
      - Run R15: synthesis and global route stage reports. Final: run R15,
-       sign-off size.
+       65,146 placed cells, and sign-off size passed.
    * - D10
      - The plan's figures for the derivative differed from the RTL's: "8 x 8,
        every word of the 64" (only Q12 uses all 64 words, Q11 and Q22 use
@@ -581,7 +590,9 @@ a figure, the row names the check that will give it.
        on the trial global route (M2 44.4%, M3 30.0%, M4 14.4%), and +15.2
        and +0.7 ps with its parasitics (make grt-trial).
      - Run R15, placement and global route stage (no overflow, setup +10.6
-       and +9.8 ps at SS). Final: run R15, sign-off routing and slack.
+       and +9.8 ps at SS). Final: run R15, sign-off slack, setup +21.9 ps
+       at SS; sign-off routing fails over the capture row (row D12), not in
+       the bands.
    * - D12
      - At NB = 16 the 60 live write bits of g_ram[3] cross the capture row to
        its east-facing pins, and the nets that cross the row rise from about
@@ -592,7 +603,11 @@ a figure, the row names the check that will give it.
      - Run R15: no overflow on any layer on the trial global route, make
        grt-trial (M2 44.4%, M3 30.0%, M4 14.4%), and at the global route
        stage (M2 47.9%, M3 33.1%, M4 18.1%). Final: run R15, sign-off
-       routing.
+       routing fails: 73 violations, 72 of them over the capture row
+       between crossing signals and the VDD and VSS straps on M4 to M7,
+       which the global routes' track counts did not show. The finding
+       stands and is open for the derivative's next pass (signoff/pending,
+       maribor_hdc16:routing).
 
 The areas, flop and chain sums, the die and core arithmetic, the bands,
 macro positions and channels, the pin counts and pitches, the adder widths

@@ -888,7 +888,13 @@ in maribor_hdc and 0x02 in maribor_hdc16 (Maribor-HDC Interface
 Description, section 4). maribor_hdc16 has COEF registers 0 to 15 at 0x40
 to 0x7C.
 
-The first pass of maribor_hdc16, run R15, is in progress. Its views,
-power, clock figures, scan chain lengths, feed points and static IR drop
-have not been measured yet, so the figures of sections 2 to 9 hold for
-maribor_hdc only.
+The first pass of maribor_hdc16, run R15, reached sign-off without an
+ECO round and does not pass it: its router left 73 violations over the
+capture row, and hold from ports in the test modes and the slew of the
+scan_clk trunk are not repaired (Maribor-HDC Implementation Runs, run
+R15). Its die is 178.2 x 118.8 um, it has 26
+scan chains of at most 338 flops, and sign-off reads 55.89 mW in the
+sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS) with
+maribor_hdc's bump array as feed points. Its views were not written, so
+the figures of sections 2 to 9 hold for maribor_hdc only, and the
+derivative is not ready for integration.

@@ -2867,7 +2867,10 @@ slow corner with OCV and the specification's uncertainty.
      - +10.6 ps
      - u_filter.u_lane0.cor_11[8] (edge 11)
 
-The final timing is sign-off's on the routed layout of run R15.
+Sign-off on the routed layout of run R15, which ran no ECO round, reads
++30.5 ps for dp_clk and +21.9 ps for adp_clk at SS in func and capture,
+from the basis generator's third-order lane and the engine, so the
+broadcast and the trees are not the derivative's worst paths.
 
 15.7 Die and Core
 -----------------
@@ -3012,8 +3015,8 @@ define HDC_TOP and expects the ID of its size (commit 51a5789).
 
 maribor_hdc built from commit 9100b32 was compared with run R14, the
 release run of release 1.2, as listed below. The comparison covers the flow
-up to placement. Run R16 rebuilds maribor_hdc from a clean checkout through
-make signoff and has not been run yet.
+up to placement. Run R16 rebuilt maribor_hdc from a clean checkout through
+make signoff: @@R16SPEC@@
 
 .. list-table::
    :header-rows: 1

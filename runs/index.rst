@@ -190,3 +190,16 @@ the detailed router's violation count.
      - 0
      - 0
      - r14_release.rst, r14_excerpts.txt, r14_layout.png, r13_test_hold_cells.txt
+   * - R15
+     - 9100b32
+     - maribor_hdc16 (TAPS = 4), first full pass to GDS and sign-off: the
+       router stopped at pass 16, no ECO round; sign-off fails routing,
+       drc, lvs, slack (test-mode hold), clocks, electrical and record
+     - 63,578
+     - 8,343
+     - +30.5 / 0 (routed, sign-off)
+     - +21.9 / 0 (routed, sign-off)
+     - func met (+0.7 ps); shift -10.1 ps, capture -12.7 ps (FF)
+     - 0
+     - 57 (router), 73 (sign-off)
+     - r15_derivative.rst, r15_excerpts.txt, r15_layout.png, r15_place.png

@@ -20,7 +20,7 @@ from an empty build folder, beside maribor_hdc's clean rebuild (run R16,
 eight threads). It started at 03:45 UTC from commit 1b7885a. Changes that
 reach only the derivative's later stages were committed while it ran
 (section 5), and make restarted from the stage whose inputs changed, as
-its content stamps decide. @@FINALCOMMIT@@
+its content stamps decide. Every stage of R15 ran with the flow files of commit 68bb35c. The later commits add the pending rows that sign-off reads (section 7) and change no other file that R15's stages read.
 
 An earlier attempt at R15 reached detailed routing with the same inputs.
 Its route was stopped by the kernel's out-of-memory killer in its second
@@ -178,12 +178,92 @@ setup, hold and test-mode repairs are missing from it (section 7).
 6 Final Layout
 ==============
 
-@@FINAL@@
+The routed database went through the final stage, the GDS and make
+final-reports unchanged. Timing below is sign-off's where the row says so,
+and the flow's final reports otherwise (one mode and corner a session, on
+the final extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Run R15
+   * - Cells and utilization
+     - 65,146 placed cells, 9,256.3 um^2 (53.5%), SLVT 3,645 cells (5.6%);
+       sign-off size: 63,568 cells in the synthesized netlist
+   * - Setup at SS (sign-off)
+     - func and capture: adp_clk +21.9 ps (u_rls.stage_a[6][8] to
+       u_rls.u_v_a.entry[0][18]), dp_clk +30.5 ps (u_basis.u_lane0.p3[15]);
+       shift +1,504.4 ps
+   * - Hold at FF (sign-off)
+     - func: adp_clk +0.7 ps (a covariance macro's addr_in[1]), dp_clk +4.0
+       ps, hclk +11.1 ps; shift -10.1 ps (adp_rst_n to
+       u_adp_rst_sync.stage1, 7 endpoints); capture -12.7 ps (hsel to
+       u_ahb.data_phase, 26 endpoints)
+   * - Clock tree at SS (final reports)
+     - dp_clk skew 47.9 ps, insertion 274.4 ps over 4,403 sinks; adp_clk
+       42.3 and 285.1 ps over 4,061; hclk 4.5 and 96.0 ps
+   * - Clock-pin slew at SS, TT and FF (check-clock-pins)
+     - flops 95.0, 88.8 and 87.4 ps (u_observe.g_basis[10].high[3]), over
+       the 60 ps limit; macros 33.3, 24.3 and 19.7 ps
+   * - Power in the sign-off window (sign-off power, TT)
+     - 55.89 mW: macros 33.67 mW, standard cells 22.22 mW, of which clock
+       4.24 mW and leakage 1.37 mW
+   * - Static drop (sign-off ir, the bump array of maribor_hdc)
+     - VDD 0.98%, VSS 1.36% (9.49 mV at a covariance macro), against 2%
+   * - Router violations (sign-off routing)
+     - 73, all but one over the capture row (section 5)
+
+The worst setup paths are those of maribor_hdc's logic, in the engine's
+stage_a products and the basis generator's third-order lane, and the
+broadcast and the adder trees keep more. The worst hold paths in shift and
+capture come from input ports through no ECO repair. The layout picture is
+runs/r15_layout.png, and runs/r15_excerpts.txt holds the worst path of
+each clock, the trial global route's figures, the router's counts, the own
+checks and the sign-off verdicts.
 
 7 Sign-off and Own Checks
 =========================
 
-@@SIGNOFF@@
+`make signoff DESIGN=maribor_hdc16` ran every own check and then
+`signoff run signoff/maribor_hdc16.toml` on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Own check
+     - Run R15
+   * - check-floorplan
+     - passed
+   * - scan-sim-final
+     - passed: 26 chains, 438 shift cycles, spare scan_out 26 to 35 low
+   * - pulse-sim, reset-sim
+     - passed: two fast pulses per pulsing domain and window, none in shift;
+       outputs known from the release of each reset
+   * - check-scan-en
+     - passed: margins 15.31 ns (dp_clk) and 19.05 ns (adp_clk)
+   * - check-clock-pins
+     - failed: flop clock pins up to 95.0 ps at SS, against 60 ps
+   * - idle-power
+     - passed: 5.25% (1.167 against 22.216 mW of standard cells)
+   * - check-shift-d
+     - passed: 8,540 cut pins proved, one master
+
+The sign-off run read SIGNOFF FAIL with 22 checks passed, routing, drc,
+lvs, slack, clocks, electrical and record failed, and frozen, antenna,
+rebuilt, levels and faults not applicable. Bench (18 of 18 items: latency
+12, 2.0 samples per cycle, row time 280 adp_clk cycles), coverage (99.55%
+of lines, 99.30% of branches), mutants (29 of 30 and 19 of 20, survivors 14
+and 108), gatesim, equiv, rtl, crossings, power, ir, the timing checks
+sdc, constrained and exceptions, and goals (4 of 4) passed. Each failed
+check has a row in signoff/pending with its figures. The rows were
+written after the run, and a run of `signoff run --only record` showed
+the record row taken as open; the whole run was not repeated with them, so
+R15's last whole verdict is SIGNOFF FAIL. The derivative's configuration
+sets no setup or hold goal of its own, where maribor_hdc's sets +25 ps and
++8 ps.
 
 8 RTL Freeze
 ============
@@ -196,4 +276,21 @@ specification's section 14.
 9 Open Items and Weaknesses
 ===========================
 
-@@OPEN@@
+- Routing over the capture row (73 violations, and the shorts that lvs
+  and drc read). The next pass needs room for the nets that cross the row:
+  the crossing nets taken round it, or the straps over it cut back (review
+  row D12). The trial global route did not show it.
+- No ECO round ran, so test-mode hold from ports (-10.1 and -12.7 ps), the
+  clock-pin slew of one leaf (95.0 ps) and the scan_clk trunk's slew
+  (484.7 ps at the hclk multiplexer, review row D6) are not repaired.
+- Functional hold is met with +0.7 ps at FF, and setup with +21.9 ps at SS,
+  below maribor_hdc's goals of 8 and 25 ps.
+- The derivative's first pass lowered the router's pass count and ran no
+  ECO round to fit the time of the pass, beside maribor_hdc's rebuild on
+  one machine (section 5).
+- make load-power, make views and make ir-one-point were not run on the
+  derivative. Its power figures are those of the sign-off window only, where
+  the filter multiplies by zero coefficients.
+- The bands are not fenced (section 2).
+- Survivors 14 and 108 of the derivative's mutants stand in
+  signoff/pending, as maribor_hdc's mutant_13 and mutant_109 do.
