@@ -69,8 +69,9 @@ and its bench, coverage (99.55% of lines, 99.30% of branches) and mutants
 (29 of 30, 19 of 20) pass at NB = 16. Its first full pass, run R15, ran
 `make signoff DESIGN=maribor_hdc16` to GDS with its detailed router stopped
 at pass 16 and no ECO round, to fit the time of the pass. It read SIGNOFF
-FAIL: the checks that failed stand in signoff/pending with their figures,
-and every own check passed but check-clock-pins.
+FAIL; the checks that failed then got rows in signoff/pending with their
+figures, and a second `signoff run` of the same layout read SIGNOFF OPEN.
+Every own check passed but check-clock-pins.
 
 CI runs both blocks in four lanes and passed its 16 steps in 1,093 s on a
 clean clone of commit 46106c6, while a detailed route ran beside it.
