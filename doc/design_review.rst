@@ -496,7 +496,8 @@ a figure, the row names the check that will give it.
        is measured on the derivative's own layout, and its feed points are
        fixed from that run. Release 1.2 reads 1.03% and 1.16% (run R14).
      - Run R15, sign-off ir: VDD 0.98%, VSS 1.36%, with maribor_hdc's bump
-       array as feed points.
+       array as feed points; make ir-one-point, one point a bump: VDD
+       1.46%, VSS 1.55%.
    * - D5
      - The plan judged the clock tree from release 1.2's, with no trial tree,
        on a die it took as about 4% wider. The die is 5.8% wider and taller

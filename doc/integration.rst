@@ -895,6 +895,7 @@ scan_clk trunk are not repaired (Maribor-HDC Implementation Runs, run
 R15). Its die is 178.2 x 118.8 um, it has 26
 scan chains of at most 338 flops, and sign-off reads 55.89 mW in the
 sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS) with
-maribor_hdc's bump array as feed points. Its views were not written, so
+maribor_hdc's bump array as feed points (1.46% and 1.55% with one feed
+point a bump). Its views were not written, so
 the figures of sections 2 to 9 hold for maribor_hdc only, and the
 derivative is not ready for integration.

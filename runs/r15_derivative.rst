@@ -212,6 +212,9 @@ the final extraction).
        4.24 mW and leakage 1.37 mW
    * - Static drop (sign-off ir, the bump array of maribor_hdc)
      - VDD 0.98%, VSS 1.36% (9.49 mV at a covariance macro), against 2%
+   * - Static drop, one feed point a bump (make ir-one-point)
+     - VDD 1.46%, VSS 1.55% (10.8 mV at a covariance macro on the east
+       edge)
    * - Router violations (sign-off routing)
      - 73, all but one over the capture row (section 5)
 
@@ -287,9 +290,9 @@ specification's section 14.
 - The derivative's first pass lowered the router's pass count and ran no
   ECO round to fit the time of the pass, beside maribor_hdc's rebuild on
   one machine (section 5).
-- make load-power, make views and make ir-one-point were not run on the
-  derivative. Its power figures are those of the sign-off window only, where
-  the filter multiplies by zero coefficients.
+- make load-power and make views were not run on the derivative. Its
+  power figures are those of the sign-off window only, where the filter
+  multiplies by zero coefficients.
 - The bands are not fenced (section 2).
 - Survivors 14 and 108 of the derivative's mutants stand in
   signoff/pending, as maribor_hdc's mutant_13 and mutant_109 do.

@@ -51,7 +51,7 @@ that rests on their timing or power is an estimate.
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
 | Idle standard-cell power | at most 15% of full load | 4.87% of full load (22.37 mW) | 5.25% of the sign-off window (22.22 mW); full load not measured | idle-power, load-power |
 | Static IR drop per rail | at most 2% | 1.03% (VDD), 1.16% (VSS) | 0.98% (VDD), 1.36% (VSS) | sign-off ir |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, --release 29 checks) | **SIGNOFF FAIL**: 22 checks passed; routing, drc, lvs, slack, clocks, electrical, record failed | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, --release 29 checks) | **not signed off**: SIGNOFF FAIL with 22 checks passed and routing, drc, lvs, slack, clocks, electrical and record failed; SIGNOFF OPEN with those seven as pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
 releases 1.1 and 1.2, and give each release's commits, runs and changes.
@@ -119,8 +119,9 @@ run R15).
   slew and the scan_clk trunk's slew (484.7 ps at the hclk multiplexer) are
   not repaired, and its setup (+21.9 ps) and functional hold (+0.7 ps) lie
   below maribor_hdc's goals, which its configuration does not set.
-- No full-load power, views or one-point drop have been made, and
-  runs/signoff.csv has no row for it.
+- No full-load power or views have been made, and runs/signoff.csv has no
+  row for it. With one feed point a bump (make ir-one-point) its drop is
+  1.46% (VDD) and 1.55% (VSS).
 - Survivors 14 and 108 of its mutants are release 1.2's mutant_13 and
   mutant_109.
 
