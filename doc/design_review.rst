@@ -471,7 +471,9 @@ a figure, the row names the check that will give it.
      - maribor_hdc at commit 9100b32 against run R14: synthesized netlist
        equal apart from source-line attributes, and 2_floorplan.odb,
        3_scan.odb and 4_place.odb equal byte for byte at eight threads.
-       Run R16, make signoff of maribor_hdc from a clean checkout: @@R16ROW@@
+       Run R16, make signoff of maribor_hdc from a clean checkout of commit
+       4dce545: every stage's figures equal run R14's, and SIGNOFF PASS with
+       the record check passed.
    * - D3
      - The specification's section 11.3 gave an abutted covariance column
        36 um tall, while section 15.8 takes its 0.576 um gaps from 11.3. The

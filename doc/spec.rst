@@ -3016,7 +3016,9 @@ define HDC_TOP and expects the ID of its size (commit 51a5789).
 maribor_hdc built from commit 9100b32 was compared with run R14, the
 release run of release 1.2, as listed below. The comparison covers the flow
 up to placement. Run R16 rebuilt maribor_hdc from a clean checkout through
-make signoff: @@R16SPEC@@
+make signoff, from commit 4dce545: every stage's figures equal run R14's,
+and sign-off reads SIGNOFF PASS with its record check passed against
+release 1.2's figures (Maribor-HDC Implementation Runs, run R16).
 
 .. list-table::
    :header-rows: 1

@@ -27,6 +27,12 @@ IDLE_POWER := python3 scripts/idle_power --odb $(POWER_ODB) --spef $(POWER_SPEF)
 # script's default is maribor_hdc's; NB = 16 takes longer rows, so the
 # derivative's periods start later, and LOAD_WINDOW gives its window as
 # FROM_NS TO_NS. The script fails on a window that is not one period.
+# maribor_hdc16's converge run requests captures at 3,920.206, 54,026.574,
+# 104,132.942, 154,239.310 and 204,345.678 ns and ends at 215,780.710 ns
+# (run R15), so its fourth period, the last whole one, is the window.
+ifeq ($(DESIGN),maribor_hdc16)
+LOAD_WINDOW ?= 154239.310 204345.678
+endif
 LOAD_WINDOW ?=
 
 LOAD_POWER := python3 scripts/load_power --odb $(POWER_ODB) --spef $(POWER_SPEF) --vars $(POWER_VARS) \

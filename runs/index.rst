@@ -203,3 +203,16 @@ the detailed router's violation count.
      - 0
      - 57 (router), 73 (sign-off)
      - r15_derivative.rst, r15_excerpts.txt, r15_layout.png, r15_place.png
+   * - R16
+     - c18d734
+     - maribor_hdc rebuilt with one make signoff from a clean checkout of
+       commit 4dce545, beside R15; ECO, GDS and sign-off (SIGNOFF PASS,
+       record check passed); every stage's figures equal R14's
+     - 56,306
+     - 7,294
+     - +35.1 / 0 (after ECO)
+     - +31.5 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +9.5 ps
+     - 0
+     - 0
+     - r16_rebuild.rst, r16_excerpts.txt

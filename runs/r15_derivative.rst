@@ -20,7 +20,7 @@ from an empty build folder, beside maribor_hdc's clean rebuild (run R16,
 eight threads). It started at 03:45 UTC from commit 1b7885a. Changes that
 reach only the derivative's later stages were committed while it ran
 (section 5), and make restarted from the stage whose inputs changed, as
-its content stamps decide. Every stage of R15 ran with the flow files of commit 68bb35c. The later commits add the pending rows that sign-off reads (section 7) and change no other file that R15's stages read.
+its content stamps decide. Every stage of R15 ran with the flow files of commit 68bb35c. The later commits add the pending rows that sign-off reads (section 7) and the derivative's full-load window in flow/power.mk, which no stage of make signoff uses, and change no other file that R15's stages read.
 
 An earlier attempt at R15 reached detailed routing with the same inputs.
 Its route was stopped by the kernel's out-of-memory killer in its second
@@ -212,6 +212,14 @@ the final extraction).
        4.24 mW and leakage 1.37 mW
    * - Static drop (sign-off ir, the bump array of maribor_hdc)
      - VDD 0.98%, VSS 1.36% (9.49 mV at a covariance macro), against 2%
+   * - Full load (make load-power's script, converge run, fourth
+       adaptation period 154,239.3 to 204,345.7 ns)
+     - 59.97 mW: standard cells 26.13 mW (clock 4.17, flops 11.01, other
+       10.95), macros 33.85 mW; idle standard-cell power 4.47% of full load
+       and 5.25% of the sign-off window. The script ran once on maribor_hdc's
+       window, which it rejected as no adaptation period after printing
+       the derivative's capture requests, then with the fourth period and
+       --reuse; flow/power.mk now sets that window for the derivative
    * - Static drop, one feed point a bump (make ir-one-point)
      - VDD 1.46%, VSS 1.55% (10.8 mV at a covariance macro on the east
        edge)
@@ -290,9 +298,7 @@ specification's section 14.
 - The derivative's first pass lowered the router's pass count and ran no
   ECO round to fit the time of the pass, beside maribor_hdc's rebuild on
   one machine (section 5).
-- make load-power and make views were not run on the derivative. Its
-  power figures are those of the sign-off window only, where the filter
-  multiplies by zero coefficients.
+- make views was not run on the derivative.
 - The bands are not fenced (section 2).
 - Survivors 14 and 108 of the derivative's mutants stand in
   signoff/pending, as maribor_hdc's mutant_13 and mutant_109 do.

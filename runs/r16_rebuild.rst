@@ -92,14 +92,67 @@ for hold, 5% OCV), as in run R14's record, section 4.
        cells, none taken out by the guards; 592 nets rerouted, 0
        violations after one more try for a pin without access point;
        shift hold -5.4 ps (FF)
-@@ECO2@@
+   * - ECO round 2, final database
+     - +35.1 / 75.8 ps (+35.1 / 75.8)
+     - +31.5 / 58.1 ps (+31.5 / 58.1)
+     - hold repair only, 20 func and 10 shift cells, as in R14; 87 nets
+       rerouted, 0 violations, no miss; insertion 296.8 and 294.5 ps (296.8
+       and 294.5); hold +10.1, +9.5 and +12.2 ps (FF)
+
+The final database holds 57,682 cells at 53.5% utilization, 1.8% of them
+SLVT, as R14's does, and the clock pins' slew at SS, TT and FF is R14's to
+0.1 ps (flops 47.9, 40.7 and 38.4 ps, macros 32.9, 24.0 and 19.3 ps).
+Every stage's figures above equal R14's, so the run repeats release 1.2
+at eight threads.
 
 3 Sign-off and Own Checks
 =========================
 
-@@SIGNOFF@@
+make signoff ran every own check and then `signoff run
+signoff/maribor_hdc.toml` on R16's layout. It ended at 09:07 UTC, 5 hours
+and 3 minutes after the start, of which R16's routes waited for R15's
+about two hours in all
+(57 minutes before the route, 59 before the ECO's first reroute).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - R16
+     - R14
+   * - Verdict
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed
+   * - Sign-off slack
+     - setup +31.5 ps (func and capture, SS), shift +1,422.0 ps; hold
+       +9.5 ps (FF)
+     - the same
+   * - Goals (10) and record (22 figures against runs/signoff.csv)
+     - passed
+     - passed (record written)
+   * - Power in the sign-off window
+     - 52.70 mW, standard cells 19.65 mW
+     - 52.70 and 19.65 mW
+   * - Static drop
+     - 1.03% (VDD), 1.16% (VSS)
+     - the same
+   * - Own checks
+     - all 8 passed: 23 chains and 430 shift cycles, idle power 5.55%,
+       7,256 cut pins proved, scan_en margins 15.31 and 19.06 ns
+     - the same
+
+lock was not applicable in R16, since the clone has no copy of the
+specification's lock beside it to compare with; the committed limits are
+the same files. The record check compared every recorded figure of
+runs/signoff.csv and found each within 2%. The verdict lines are in
+runs/r16_excerpts.txt.
 
 4 Open Items
 ============
 
-@@OPEN@@
+- R16 ran commit 4dce545, not the job's final commit (section 1): a
+  clean `make signoff` of the final commit would run routing and the later
+  stages again, and has not been run.
+- make views, make load-power and make ir-one-point were not run in R16.
+- Release 1.2's open items stand as listed in the README.

@@ -49,7 +49,7 @@ that rests on their timing or power is an estimate.
 | Signal and power layers | signals M1-M7, M8-M9 power | signals on M2-M6, 0 router violations | **fails**: 73 violations over the capture row | sign-off routing |
 | Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops, shift simulation passed | 26 chains, at most 338 flops, shift simulation passed | scan-sim-final |
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
-| Idle standard-cell power | at most 15% of full load | 4.87% of full load (22.37 mW) | 5.25% of the sign-off window (22.22 mW); full load not measured | idle-power, load-power |
+| Idle standard-cell power | at most 15% of full load | 4.87% of full load (22.37 mW) | 4.47% of full load (26.13 mW), 5.25% of the sign-off window | idle-power, load-power |
 | Static IR drop per rail | at most 2% | 1.03% (VDD), 1.16% (VSS) | 0.98% (VDD), 1.36% (VSS) | sign-off ir |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, --release 29 checks) | **not signed off**: SIGNOFF FAIL with 22 checks passed and routing, drc, lvs, slack, clocks, electrical and record failed; SIGNOFF OPEN with those seven as pending rows | sign-off |
 
@@ -59,7 +59,12 @@ releases 1.1 and 1.2, and give each release's commits, runs and changes.
 ## Status
 
 Release 1.2 of `maribor_hdc` is signed off and released from run R14.
-@@R16README@@ The two surviving mutants of each block stand in
+Run R16 rebuilt it with one `make signoff` from a clean checkout of commit
+4dce545 at eight threads: every stage's figures equal R14's, every own
+check passes, and sign-off reads SIGNOFF PASS with its record check passed
+against runs/signoff.csv. Later commits changed route.tcl, eco.tcl and
+eco.sh for the derivative only, so a clean rebuild of the final commit
+itself has not been run. The two surviving mutants of each block stand in
 signoff/pending. No pending row has a reason starting with 'tool:', so no
 own check stands in for a sign-off check.
 
@@ -119,8 +124,7 @@ run R15).
   slew and the scan_clk trunk's slew (484.7 ps at the hclk multiplexer) are
   not repaired, and its setup (+21.9 ps) and functional hold (+0.7 ps) lie
   below maribor_hdc's goals, which its configuration does not set.
-- No full-load power or views have been made, and runs/signoff.csv has no
-  row for it. With one feed point a bump (make ir-one-point) its drop is
+- No views have been made, and runs/signoff.csv has no row for it. With one feed point a bump (make ir-one-point) its drop is
   1.46% (VDD) and 1.55% (VSS).
 - Survivors 14 and 108 of its mutants are release 1.2's mutant_13 and
   mutant_109.
