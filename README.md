@@ -134,13 +134,16 @@ run R15).
 The make variable `DESIGN` picks the block and defaults to `maribor_hdc`,
 and `make DESIGN=maribor_hdc16 signoff` runs the derivative. Each block
 builds in its own folder, build/maribor_hdc or build/maribor_hdc16, which
-is not part of the repository.
+is not part of the repository. For maribor_hdc16 the Makefile stops the
+detailed router at pass 16 and runs no ECO round (run R15), and sets its
+full-load window.
 
 | Command | What it does |
 |---|---|
 | `make signoff` | the flow to GDS, the final reports and the own checks, then `signoff run` on signoff/DESIGN.toml |
 | `make signoff SIGNOFF_FLAGS=--record` | the same, writing runs/signoff.csv, which later runs are compared against (R14's is committed) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage, rebuilding only stages whose inputs changed |
+| `make grt-trial` | a trial global route of the placed database with ideal clocks: congestion, and the worst setup of each clock, the broadcast and the first tree level |
 | `make eco ECO_FIRST_ROUND=N` | the ECO from round N on, from round N-1's saved database and extraction |
 | `make views`, `views-selftest` | GDS, LEF, Liberty, netlists, SPEF and SDC for hand-off, checked against the routed block |
 | `make final-reports` | figures, worst paths and clock-pin slew of the final database |
