@@ -2,9 +2,9 @@
 .. r16_rebuild.rst : run R16, maribor_hdc rebuilt from a clean checkout
 .. ============================================================================
 
-=========================================================
+==========================================================
 R16 Clean Rebuild of maribor_hdc after the Derivative Work
-=========================================================
+==========================================================
 
 1 Purpose and Start
 ===================
