@@ -18,9 +18,14 @@ that of maribor_hdc, with its own outline and a thread count of six.
 Run R15 is `make signoff DESIGN=maribor_hdc16` in the working checkout,
 from an empty build folder, beside maribor_hdc's clean rebuild (run R16,
 eight threads). It started at 03:45 UTC from commit 1b7885a. Changes that
-reach only the derivative's later stages were committed while it ran
-(section 5), and make restarted from the stage whose inputs changed, as
-its content stamps decide. Every stage of R15 ran with the flow files of commit 68bb35c. The later commits add the pending rows that sign-off reads (section 7) and the derivative's full-load window in flow/power.mk, which no stage of make signoff uses, and change no other file that R15's stages read.
+reach only the derivative's routing and ECO were committed while it ran
+(section 5). Each time, make was stopped by hand, in routing at 05:29 and
+06:09 and at the start of the ECO at 07:13, and started again in the same
+checkout, and it kept the stages before them by their content stamps.
+Every stage of R15 ran with the flow files of commit 68bb35c. The later
+commits add the pending rows that sign-off reads (section 7) and the
+derivative's full-load window in flow/power.mk, which no stage of make
+signoff uses, and change no other file that R15's stages read.
 
 An earlier attempt at R15 reached detailed routing with the same inputs.
 Its route was stopped by the kernel's out-of-memory killer in its second
