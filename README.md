@@ -78,8 +78,11 @@ FAIL; the checks that failed then got rows in signoff/pending with their
 figures, and a second `signoff run` of the same layout read SIGNOFF OPEN.
 Every own check passed but check-clock-pins.
 
-CI runs both blocks in four lanes and passed its 16 steps in 1,093 s on a
-clean clone of commit 46106c6, while a detailed route ran beside it.
+CI runs both blocks in four lanes and passed its 16 steps in 1,149 s on a
+clean clone of commit 1b207e4, whose later commits change documents only.
+The derivative's flow lane binds (placement 1,003 s, then its early
+sign-off and floorplan check), which leaves 51 s of the 20 minutes: CI's
+time is open.
 
 ## Open items
 
