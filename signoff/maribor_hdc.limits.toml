@@ -26,38 +26,38 @@ fakeregfile_128x64 = 4.0
 # Clocks: setup uncertainty 3% of the period, hold 8 ps
 [[timing.clock]]
 name           = ["dp_clk*"]
-modes          = ["func", "capture"]
+modes          = ["func", "capture", "capture_adp"]
 period_ns      = 0.941
 uncertainty_ns = [0.008, 0.0283]
 
 [[timing.clock]]
 name           = ["adp_clk*"]
-modes          = ["func", "capture"]
+modes          = ["func", "capture", "capture_adp"]
 period_ns      = 1.176
 uncertainty_ns = [0.008, 0.0353]
 
 [[timing.clock]]
 name           = ["hclk*"]
-modes          = ["func", "capture"]
+modes          = ["func", "capture", "capture_adp"]
 period_ns      = 2.5
 uncertainty_ns = [0.008, 0.075]
 
 [[timing.clock]]
 name           = ["scan_clk*"]
-modes          = ["shift", "capture"]
+modes          = ["shift", "capture", "capture_adp"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 # West edge: ADC samples, the ADC back end abuts
 [[timing.port]]
 name     = ["adc_*"]
-modes    = ["func", "capture"]
+modes    = ["func", "capture", "capture_adp"]
 input_ns = [0.0, 0.38]
 
 # East edge: corrected samples to the down-converter
 [[timing.port]]
 name      = ["cor_*"]
-modes     = ["func", "capture"]
+modes     = ["func", "capture", "capture_adp"]
 output_ns = [0.0, 0.43]
 
 # North edge: AHB-Lite on hclk
@@ -70,7 +70,7 @@ output_ns = [0.0, 1.25]
 # South edge: scan and test pins, and every port timed on scan_clk in the test modes
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift", "capture"]
+modes     = ["shift", "capture", "capture_adp"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
