@@ -197,6 +197,33 @@ def carry_stream(size, sample0, sample1):
     return first, second
 
 
+# Seed of the restart case. Its block of random codes, run twice at the
+# smallest LAMBDA from the start values, leaves Q indefinite at both sizes,
+# and a denominator that is not positive follows within the first block. Most
+# draws do this only at NB = 16.
+RESTART_SEED = 89
+
+
+def random_stream(seed):
+    """Random codes over the whole 12-bit range on both lanes."""
+    generator = random.Random(seed)
+    sample0 = [generator.randint(-FULL_SCALE - 1, FULL_SCALE) for _ in range(PAIRS)]
+    sample1 = [generator.randint(-FULL_SCALE - 1, FULL_SCALE) for _ in range(PAIRS)]
+    return sample0, sample1
+
+
+def cubic_stream():
+    """Tones at fs/4 + 3 fs/64 and fs/4 + 6 fs/64 with a cubic term of 0.08
+    at full scale, for sample n. The period is 64 samples, so the cubic
+    term's 2 f1 - f2 product lies exactly at fs/4."""
+    values = []
+    for n in range(2 * PAIRS):
+        s = (800 * math.cos(2 * math.pi * 19 * n / 64) +
+             900 * math.cos(2 * math.pi * 22 * n / 64 + 1.0))
+        values.append(round(s + 0.08 * s ** 3 / 2048 ** 2))
+    return values[0::2], values[1::2]
+
+
 # ---- Coefficient sets -------------------------------------------------------
 
 def random_set(size, seed, span):
@@ -289,6 +316,8 @@ def write_size(size):
     full = (full0, full1, [True] * PAIRS)
     carry0, carry1 = carry_stream(size, tone0, tone1)
     carry = (carry0, carry1, [True] * PAIRS)
+    restart = (*random_stream(RESTART_SEED), [True] * PAIRS)
+    cubic = (*cubic_stream(), [True] * PAIRS)
 
     tone_set = [value // 2 for value in target]
     gaps_set = random_set(size, 7, 120)
@@ -299,6 +328,10 @@ def write_size(size):
     write_stimulus(size, "full", full, full_set, "full-scale codes on both lanes")
     write_lines(size, "carry_stim.hex", 7, stim_words(*carry),
                 "the tone stimulus with alternating codes in window 0")
+    write_lines(size, "restart_stim.hex", 7, stim_words(*restart),
+                "random codes over the whole range, every pair valid")
+    write_lines(size, "cubic_stim.hex", 7, stim_words(*cubic),
+                "two tones near fs/4 with a cubic term, every pair valid")
 
     write_case(size, "zero", tone, 0xFD71, None, 2)
     write_case(size, "tone", tone, 0xFD71, tone_set, 5, init_after=2)
@@ -306,6 +339,7 @@ def write_size(size):
     write_case(size, "gaps", gaps, 0xFD71, gaps_set, 2)
     write_case(size, "full", full, 0xFD71, full_set, 1)
     write_case(size, "carry", carry, CARRY[size.taps][2], None, 1)
+    write_case(size, "restart", restart, 0x8000, None, 2)
 
 
 def main():
