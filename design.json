@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=idle",
       "+test=converge",
-      "+test=lambda_min",
+      "+test=lambda_min +then=rls_restart",
       "+test=gaps",
       "+test=fullscale",
       "+test=ahb +phase=0",

@@ -139,6 +139,10 @@ module maribor_hdc_tb;
   int    printed    = 0;
   real   watchdog_us = 200.0;
 
+  // The watchdogs are set for NB = 12 and grow with the block time, which
+  // follows the row time and so NB squared.
+  localparam real WATCHDOG_SCALE = real'(NB * NB) / 144.0;
+
   function automatic void miss(input string text);
     misses++;
     if (printed < 40) begin
@@ -423,6 +427,13 @@ module maribor_hdc_tb;
   bit     rst_before      = 1'b1;
   longint check_from      = -1;
 
+  // fs/4 bin of the corrected output. Lane 0 carries the even samples and
+  // lane 1 the odd ones, so the bin needs only signs.
+  bit     residual_on     = 1'b0;
+  longint residual_re     = 0;
+  longint residual_im     = 0;
+  longint residual_pairs  = 0;
+
   function automatic void push_coefs(input logic [COEF_BITS-1:0] coefs, input bit from_file);
     if (coef_set[(coef_count - 1) % SETS] == coefs && coef_file[(coef_count - 1) % SETS] == from_file)
       return;
@@ -698,6 +709,14 @@ module maribor_hdc_tb;
     ring_out0[slot] = cor_sample0;
     ring_out1[slot] = cor_sample1;
     check_pair(capture_edge);
+
+    if (residual_on) begin
+      longint sign;
+      sign = (capture_edge % 2 == 0) ? 1 : -1;
+      residual_re += sign * longint'(signed'(cor_sample0));
+      residual_im -= sign * longint'(signed'(cor_sample1));
+      residual_pairs++;
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -2441,6 +2460,120 @@ module maribor_hdc_tb;
     check_reset_values();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Run: adaptation after the covariance has lost positive definiteness
+  // --------------------------------------------------------------------------
+
+  localparam int  RESIDUAL_PAIRS = 1024;
+
+  // Zero coefficients leave the cubic term's 2 f1 - f2 product at fs/4,
+  // 0.75 x 800^2 x 900 x 0.08 / 2048^2 = 8.24 codes.
+  localparam real RESIDUAL_CUBIC = 8.24;
+
+  // After the earlier tone blocks a working engine takes about a third off
+  // the residual in each block from zero coefficients, which leaves near a
+  // quarter after four blocks. A stuck engine leaves all of it.
+  localparam int  ZERO_BLOCKS    = 4;
+  localparam real ZERO_SHARE     = 0.5;
+
+  function automatic void watchdog_from_now(input real budget_us);
+    watchdog_us = $realtime / (1000.0 * WATCHDOG_SCALE) + budget_us;
+  endfunction
+
+  // Amplitude of the fs/4 bin of the corrected output, in codes, over a whole
+  // number of tone periods with one coefficient set
+  task automatic measure_residual(output real amplitude);
+    dp_cycles(2 * SPEC_LATENCY + 8);
+    residual_re    = 0;
+    residual_im    = 0;
+    residual_pairs = 0;
+    residual_on    = 1'b1;
+    while (residual_pairs < RESIDUAL_PAIRS)
+      @(posedge dp_clk);
+    residual_on = 1'b0;
+    amplitude = $sqrt(real'(residual_re) ** 2 + real'(residual_im) ** 2) / real'(residual_pairs);
+  endtask
+
+  task automatic sync_blocks();
+    logic [31:0] status;
+    ahb_read(A_STATUS, status);
+    blocks_now = int'(status[31:16]);
+  endtask
+
+  // Blocks of the tones at the reset LAMBDA, with the residual after each.
+  // With every_block set, each block must move the set.
+  task automatic tone_blocks(input string start, input int count, input bit every_block, inout real residual);
+    logic [COEF_BITS-1:0] previous;
+    start_adaptation();
+    for (int block = 1; block <= count; block++) begin
+      previous = shadow_now;
+      follow_blocks(blocks_now + 1, 36.0 * WATCHDOG_SCALE, 1'b0);
+      if (every_block && shadow_now === previous)
+        miss($sformatf("block %0d from the %s left every coefficient as it was, with %0.3f codes at fs/4", block,
+                       start, residual));
+      measure_residual(residual);
+      note($sformatf("block %0d from the %s: fs/4 residual %0.3f codes", block, start, residual));
+    end
+    write_ctrl(CTRL_CORR);
+    settle_engine();
+    sync_blocks();
+  endtask
+
+  task automatic rls_restart();
+    real start;
+    real residual;
+    watchdog_from_now(60.0 + 36.0 * (ZERO_BLOCKS + 8));
+
+    // Start values and zero coefficients
+    write_ctrl(CTRL_CORR);
+    settle_engine();
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    read_after_reset(A_STATUS, 32'h0, 1'b0);
+
+    // Two blocks of random codes at the smallest lambda. Each block is the
+    // same draw, so the rows follow the model whatever ran before.
+    load_stimulus("restart");
+    load_case("restart");
+    write_lambda_burst(case_lambda);
+    stim_mode = STIM_FILE;
+    dp_cycles(BLOCK_CYCLES);
+    start_adaptation();
+    follow_blocks(case_blocks, 72.0 * WATCHDOG_SCALE);
+
+    // Normal lambda and the tones. The random blocks leave most coefficients
+    // at a limit that the tones push against, where a working engine need
+    // not lower the residual, so these blocks are not judged.
+    write_ctrl(CTRL_CORR);
+    ahb_write(A_LAMBDA, 32'(LAMBDA_RESET));
+    load_stimulus("cubic");
+    settle_engine();
+    sync_blocks();
+    measure_residual(start);
+    residual = start;
+    note($sformatf("fs/4 residual %0.3f codes from the random blocks' set", start));
+    tone_blocks("random blocks' set", 3, 1'b0, residual);
+
+    // Adaptation from zero coefficients. A COEF write sets w and dw alone,
+    // so it cannot repair Q.
+    write_coefs('0, 1'b0);
+    wait_load_done();
+    set_floor();
+    measure_residual(start);
+    residual = start;
+    note($sformatf("fs/4 residual %0.3f codes from zero coefficients", start));
+    if (start < 0.95 * RESIDUAL_CUBIC || start > 1.05 * RESIDUAL_CUBIC)
+      miss($sformatf("bench limit: zero coefficients leave %0.3f codes at fs/4, not %0.2f", start, RESIDUAL_CUBIC));
+    tone_blocks("zero set", ZERO_BLOCKS, 1'b1, residual);
+    if (residual > ZERO_SHARE * start)
+      miss($sformatf("fs/4 residual %0.3f codes after %0d blocks from zero coefficients, above %0.2f of the %0.3f at the start",
+                     residual, ZERO_BLOCKS, ZERO_SHARE, start));
+  endtask
+
+  task automatic run_rls_restart();
+    power_up();
+    rls_restart();
+  endtask
+
   `include "reset_sweep.svh"
 
   // --------------------------------------------------------------------------
@@ -2448,6 +2581,7 @@ module maribor_hdc_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_selected();
+    string next_test;
     case (test_name)
       "workload":   run_workload();
       "idle":       run_idle();
@@ -2461,19 +2595,26 @@ module maribor_hdc_tb;
       "reset_h":    run_reset_h();
       "reset_all":  run_reset_all();
       "reset_sweep": run_reset_sweep();
+      "rls_restart": run_rls_restart();
       default:      miss($sformatf("unknown run %s", test_name));
     endcase
     sweep_after_run();
+
+    // +then runs another test from the state that the first one leaves
+    if ($value$plusargs("then=%s", next_test)) begin
+      case (next_test)
+        "rls_restart": rls_restart();
+        default:       miss($sformatf("unknown test %s after %s", next_test, test_name));
+      endcase
+    end
     finish_run();
   endtask
 
-  // The watchdogs are set for NB = 12 and grow with the block time, which
-  // follows the row time and so NB squared.
-  localparam real WATCHDOG_SCALE = real'(NB * NB) / 144.0;
-
+  // A test that follows another moves the limit on
   initial begin : watchdog
     #1;
-    #(watchdog_us * WATCHDOG_SCALE * 1000.0);
+    while ($realtime < watchdog_us * WATCHDOG_SCALE * 1000.0)
+      #(watchdog_us * WATCHDOG_SCALE * 1000.0 - $realtime);
     $display("BENCH FAIL: watchdog after %0.0f us in run %s", watchdog_us * WATCHDOG_SCALE, test_name);
     $finish;
   end
