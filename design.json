@@ -90,7 +90,7 @@
       "+test=lambda_min +then=rls_restart",
       "+test=gaps",
       "+test=fullscale",
-      "+test=ahb +phase=0",
+      "+test=ahb +phase=0 +then=coef_order",
       "+test=ahb +phase=2",
       "+test=reset_dp +phase=1 +sweep_transfer=coef_load,block_full +sweep_stride=12",
       "+test=reset_adp +phase=3 +sweep_transfer=ctrl,release +sweep_stride=12",

@@ -2574,6 +2574,89 @@ module maribor_hdc_tb;
     rls_restart();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Run: back-to-back COEF writes
+  // --------------------------------------------------------------------------
+
+  localparam int ORDER_BURSTS = 400;
+
+  // The bursts come from a generator of the bench's own, so they repeat
+  // whatever seed the simulator has
+  int unsigned order_state = 32'h2545_F491;
+
+  function automatic int order_draw(input int low, input int high);
+    order_state ^= order_state << 13;
+    order_state ^= order_state >> 17;
+    order_state ^= order_state << 5;
+    return low + int'(order_state % 32'(high - low + 1));
+  endfunction
+
+  // Every corrected pair must match the start set with a prefix of the
+  // burst applied, a later prefix than the pairs before it, and once
+  // LOAD_PENDING reads 0 the whole burst. Full-range samples in every cycle
+  // give each basis value enough weight to show a missing write.
+  task automatic coef_order();
+    logic [COEF_BITS-1:0] coefs;
+    longint               writes;
+    int                   failed;
+    watchdog_from_now(40.0 + 0.5 * ORDER_BURSTS);
+    stim_mode = STIM_RANDOM;
+    random_valid_pct = 100;
+    gap_force = 1'b0;
+    write_ctrl(CTRL_CORR);
+    settle_engine();
+
+    // Nonzero start set
+    for (int i = 0; i < NB; i++)
+      coefs[i*COEF_W +: COEF_W] = 10'(order_draw(1, 1023));
+    write_coefs(coefs, 1'b0);
+    wait_load_done();
+    set_floor();
+
+    writes = 0;
+    failed = 0;
+    for (int burst = 0; burst < ORDER_BURSTS; burst++) begin
+      int    count;
+      int    before_burst;
+      string text;
+      count = order_draw(3, 16);
+      before_burst = misses;
+      text = "";
+      for (int write = 0; write < count; write++) begin
+        int          index;
+        logic [9:0]  code;
+        index = order_draw(0, NB - 1);
+        code  = 10'(order_draw(0, 1023));
+        shadow_now[index*COEF_W +: COEF_W] = code;
+        push_coefs(shadow_now, 1'b0);
+        void'(ahb_queue(1'b1, A_COEF + 8'(4 * index), {22'(order_draw(0, 1023)), code}, OKAY,
+                        (write == 0) ? order_draw(0, 40) : 0));
+        text = {text, $sformatf(" %0d:%0d", index, signed'(code))};
+      end
+      writes += count;
+      ahb_drain();
+      wait_load_done();
+      set_floor();
+      if (misses != before_burst) begin
+        failed++;
+        if (failed <= 4)
+          note($sformatf("burst %0d (index:code%s) gave pairs that no prefix of it explains", burst, text));
+      end
+    end
+
+    read_coefs(coefs);
+    if (coefs !== shadow_now)
+      miss($sformatf("COEF reads%s after the bursts, the writes give%s", coef_text(coefs), coef_text(shadow_now)));
+    note($sformatf("%0d bursts of %0d COEF writes, %0d of them with a set out of bus order", ORDER_BURSTS, writes,
+                   failed));
+    dp_cycles(4 * SPEC_LATENCY);
+  endtask
+
+  task automatic run_coef_order();
+    power_up();
+    coef_order();
+  endtask
+
   `include "reset_sweep.svh"
 
   // --------------------------------------------------------------------------
@@ -2596,6 +2679,7 @@ module maribor_hdc_tb;
       "reset_all":  run_reset_all();
       "reset_sweep": run_reset_sweep();
       "rls_restart": run_rls_restart();
+      "coef_order": run_coef_order();
       default:      miss($sformatf("unknown run %s", test_name));
     endcase
     sweep_after_run();
@@ -2604,6 +2688,7 @@ module maribor_hdc_tb;
     if ($value$plusargs("then=%s", next_test)) begin
       case (next_test)
         "rls_restart": rls_restart();
+        "coef_order":  coef_order();
         default:       miss($sformatf("unknown test %s after %s", next_test, test_name));
       endcase
     end
