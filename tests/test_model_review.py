@@ -221,3 +221,55 @@ def test_saturated_coefficient_settles(taps):
 def test_saturated_coefficient_winds_up_without_correction(taps):
     history = run_saturated(taps, 40, dw_from_applied=False)
     assert max(errors[SATURATED_INDEX] for _, errors in history) > W_TOLERANCE
+
+
+# ---- Adaptation after Q has lost positive definiteness ----------------------
+
+sys.path.insert(0, str(ROOT / "tests"))
+import gen_cases  # noqa: E402
+
+# Zero coefficients leave the cubic term's 2 f1 - f2 product at fs/4,
+# 0.75 x 800^2 x 900 x 0.08 / 2048^2 = 8.24 codes. One code of the largest
+# coefficient moves that bin by about 0.05 codes.
+CUBIC_PRODUCT = 8.24
+RESIDUAL_FLOOR = 1.0
+
+
+def fs4_residual(taps, sample0, sample1, coefs):
+    """Amplitude of the fs/4 bin of the corrected output over one period."""
+    pairs = observe.BLOCK_PAIRS
+    stream = datapath.corrected_stream(sample0 * 2, sample1 * 2, [True] * (2 * pairs), coefs,
+                                       taps=taps)[pairs:]
+    real = sum((-1) ** t * cor0 for t, (cor0, _, _) in enumerate(stream))
+    imag = -sum((-1) ** t * cor1 for t, (_, cor1, _) in enumerate(stream))
+    return math.hypot(real, imag) / pairs
+
+
+def block_rows(taps, sample0, sample1, state):
+    block = observe.periodic_block(sample0, sample1, state["shadow"], taps=taps)
+    return [(list(phi), d) for phi, d in block.rows]
+
+
+def run_restart(taps, blocks):
+    """Two random blocks at the smallest lambda, then zero coefficients and
+    blocks of the cubic tones at the reset LAMBDA. Returns the applied set and
+    the residual before each tone block and after the last."""
+    nb = datapath.basis_count(taps)
+    random0, random1 = gen_cases.random_stream(gen_cases.RESTART_SEED)
+    cubic0, cubic1 = gen_cases.cubic_stream()
+    state = rls.init_state(nb)
+    for _ in range(2):
+        rls.process_block(state, block_rows(taps, random0, random1, state), LAMBDA_MIN)
+    rls.write_coefs(state, [0] * nb)
+    history = [(rls.applied_coefs(state), fs4_residual(taps, cubic0, cubic1, state["shadow"]))]
+    for _ in range(blocks):
+        applied = rls.process_block(state, block_rows(taps, cubic0, cubic1, state), LAMBDA_RESET)
+        history.append((applied, fs4_residual(taps, cubic0, cubic1, applied)))
+    return history
+
+
+def test_adaptation_resumes_after_lost_definiteness(taps):
+    history = run_restart(taps, 2)
+    assert abs(history[0][1] - CUBIC_PRODUCT) < 0.1
+    assert history[1][0] != history[0][0]
+    assert history[-1][1] < RESIDUAL_FLOOR
