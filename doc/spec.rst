@@ -1001,7 +1001,10 @@ head of its ring, within H cycles. A write during a block freezes dw_i
 until the next block starts, so the rows still in progress leave that
 coefficient alone. The written code reaches the shadow, and so the COEF
 reads, in the next send. That send starts as soon as the engine is idle and
-no load is outstanding, or at the end of the block in progress.
+no load is outstanding, or at the end of the block in progress. A write taken
+during a send sets its shadow entry to the code at once, with dw_i = 0, and
+goes with that send, so every set that dp loads holds a prefix of the writes
+in bus order.
 
 In maribor_hdc the COEF offsets of indices 12 to 15 (0x70 to 0x7C) are
 unmapped, so an access there ends with ERROR and has no effect (Interface
@@ -1049,8 +1052,11 @@ A row with phi = 0 gives v = 0, x = lambda^n and k = 0, so Q and dw stay as
 they are and only the forgetting acts. A constant input repeats the same rows,
 so P grows in the directions they do not excite until the regularization or
 the forgetting hold bounds it. A denominator that is not positive, which only
-a Q that has lost positive definiteness can give, sets r = 0 and the row then
-changes nothing but lambda^n.
+a Q that has lost positive definiteness can give, sets r = 0, so the row
+changes neither dw nor Q. At the end of such a row the engine restores the
+start values of Q, the exponents, the normalizing shifts and L, as INIT does
+(section 6.9), and keeps w and ROWCYC. The next row reads the start matrix,
+so adaptation goes on within the same block.
 
 6.11 Row Schedule
 -----------------

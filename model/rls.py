@@ -386,11 +386,13 @@ def update_partitions(state, k_mant, k_exp, v_mant, v_exp):
     state["norm"] = {p: smallest[p] - 1 for p in PARTITIONS}
 
 
-def update_row(state, phi, d, lam, regularising=False, forgetting_hold=True):
+def update_row(state, phi, d, lam, regularising=False, forgetting_hold=True,
+               restart=True):
     """One rank-one update. Returns a dict of the row's intermediate values.
 
-    forgetting_hold=False removes the forgetting hold, to show in tests what
-    the hold prevents.
+    forgetting_hold=False removes the forgetting hold, and restart=False the
+    restart after a denominator that is not positive, to show in tests what
+    each prevents.
     """
     hold = forgetting_hold and max(state["exp"].values()) >= EXP_HOLD
     factor = UNITY_LAMBDA if regularising or hold else lam
@@ -421,6 +423,10 @@ def update_row(state, phi, d, lam, regularising=False, forgetting_hold=True):
     shift_up = 1 if l_next < L_HALF else 0
     state["l"] = l_next << shift_up
     state["exp"] = {p: clamp_exp(e + shift_up) for p, e in state["exp"].items()}
+
+    # Q has lost positive definiteness, so the row ends with INIT's start values
+    if restart and x_mant <= 0:
+        start_q(state)
 
     return {"v": list(zip(v_mant, v_exp)), "x": (x_mant, x_exp),
             "l_next": l_next,

@@ -443,11 +443,17 @@ module hdc_rls
   endfunction
 
   logic row_shift;
+  logic restart;
 
   assign row_shift = ~l_next[26];
 
+  // A denominator that is not positive means Q has lost positive
+  // definiteness, which every later row would keep. The row ends with the
+  // start values of INIT, so adaptation goes on from the next row.
+  assign restart = row_end & (x_mant[27] | (x_mant == '0));
+
   always_ff @(posedge clk_scalar) begin
-    if (rst || init_apply) begin
+    if (rst || init_apply || restart) begin
       l_mant  <= L_START;
       q_start <= 1'b1;
       for (int p = 0; p < 3; p++) begin
@@ -1309,6 +1315,8 @@ module hdc_rls
         if (shadow_reset_age[SHADOW_CLEAR_EDGE-2]) begin
           coef[i] <= '0;
         end
+      end else if (rebase && coef_apply && 4'(i) == pending_index) begin
+        coef[i] <= pending_data;
       end else if (rebase && 4'(i) == rebase_entry) begin
         coef[i] <= rebase_new;
       end
@@ -1330,11 +1338,15 @@ module hdc_rls
   logic        tail_we_b;
   logic [27:0] tail_data_a;
   logic [27:0] tail_data_b;
+  logic [27:0] write_dw;
 
   assign send_a    = rebase & ~rebase_high;
   assign send_b    = rebase & rebase_high;
   assign write_a   = coef_apply & ~pending_high;
   assign write_b   = coef_apply & pending_high;
+  // A write taken during a send goes into the shadow at once with a zero
+  // dw, so the send carries every write taken before its end, in bus order.
+  assign write_dw  = rebase ? '0 : coef_dw;
   assign tail_we_a = rst | send_a | write_a;
   assign tail_we_b = rst | send_b | write_b;
 
@@ -1343,8 +1355,8 @@ module hdc_rls
       tail_data_a = '0;
       tail_data_b = '0;
     end else begin
-      tail_data_a = send_a ? rebase_dw : coef_dw;
-      tail_data_b = send_b ? rebase_dw : coef_dw;
+      tail_data_a = send_a ? rebase_dw : write_dw;
+      tail_data_b = send_b ? rebase_dw : write_dw;
     end
   end
 
