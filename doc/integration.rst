@@ -372,7 +372,9 @@ sets at most one of test_occ_dp and test_occ_adp. The pattern then runs as
 follows.
 
 1. Shift. scan_en is high and scan_clk shifts the chains. The fast clocks
-   reach no flop in shift, and the macros stay idle.
+   reach no flop in shift, and the macros stay idle. The fast clock of the
+   pulsing domain must give at least four edges while scan_en is high before
+   it falls, and run on through the capture window.
 2. Capture. scan_en falls and scan_clk is stopped for three of its periods
    (30 ns). The fast clock of the selected domain must run, and its
    controller passes two pulses of it, launch and capture, one fast period

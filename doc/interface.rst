@@ -152,6 +152,7 @@ driven from it.
      - 32
      - hclk
      - Read data. It is zero except in the last cycle of an OKAY read.
+       When hresetn falls, hrdata is zero from the next hclk edge.
    * - hreadyout
      - out
      - 1
@@ -302,8 +303,11 @@ The test pins select the mode as follows.
      - 1
      - 0
      - at most one high
-     - the selected domain gets two pulses of its own clock, starting 16
-       cycles after scan_en is seen low, and the rest capture on scan_clk
+     - The selected domain gets two pulses of its own clock, starting 16
+       cycles after scan_en is seen low, and the rest capture on scan_clk.
+       The fast clock of the pulsing domain must give at least four edges
+       while scan_en is high before it falls, and run on through the
+       capture window.
 
 The functional outputs are not gated in test mode. After a scan shift,
 hreadyout, hresp and hrdata carry no transfer until hresetn falls, and the
@@ -446,12 +450,14 @@ The fields of each register are listed below.
      - 0xFF7C
      - Forgetting factor, unsigned Q0.16 (0xFF7C is 0.998). Reads return
        the value written. The engine uses 0x8000 for any value below 0x8000.
+       Adaptation converges for LAMBDA from 0xF800 up. A smaller value is
+       accepted, and the coefficients then follow the noise of the rows.
    * - CMD
      - 0
      - INIT
      - 0
-     - Writing 1 sets Q and lambda^n to their start values and dw to zero,
-       and keeps w. Writing 0 has no effect.
+     - Writing 1 sets Q and lambda^n to their start values and keeps w,
+       shadow and dw alike. Writing 0 has no effect.
    * - STATUS
      - 0
      - BUSY

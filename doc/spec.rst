@@ -451,7 +451,7 @@ saturation logic.
 A window is discarded when the history bit of any of its 32 pairs is low.
 The history bit covers the pair and the pairs that its taps reach back to, so
 a window can be discarded although all of its own pairs are valid. A single
-invalid pair at index p clears the history bits of pairs p, p + 1 and p + 2.
+invalid pair at index p clears the history bits of pairs p to p + TAPS - 2.
 The table gives the windows lost to one invalid pair near the boundary
 between windows W - 1 and W.
 
@@ -465,7 +465,10 @@ between windows W - 1 and W.
    * - t = 29 of W - 1
      - discarded
      - kept
-   * - t = 30 or 31 of W - 1
+   * - t = 30 of W - 1
+     - discarded
+     - discarded at TAPS = 4, kept at TAPS = 3
+   * - t = 31 of W - 1
      - discarded
      - discarded
    * - t = 0, 1 or 2 of W
@@ -1252,12 +1255,13 @@ A block starts when the capture buffer signals a full block while ADAPT_EN is
 1. The engine reads row 0 (2 cycles), runs up to 128 rows and the NB
 regularization updates, waits until no coefficient load is outstanding, sends
 the shadow (NB cycles), waits for the acknowledge and only then releases the
-buffer. A block takes about 40,400 cycles (48 us) at NB = 16 and about 26,100
-cycles (31 us) at NB = 12. The next row is chosen when it is fetched (section
-6.11). If adp holds ADAPT_EN = 0 in that cycle, the row in progress is the
-block's last row of data, and the regularization, send and release follow, so
-a block that has started processes at least row 0. A full block found while
-ADAPT_EN is 0 is released unprocessed.
+buffer. The rows are taken in address order and the regularization updates
+in index order. A block takes about 40,400 cycles (48 us) at NB = 16 and
+about 26,100 cycles (31 us) at NB = 12. The next row is chosen when it is
+fetched (section 6.11). If adp holds ADAPT_EN = 0 in that cycle, the row in
+progress is the block's last row of data, and the regularization, send and
+release follow, so a block that has started processes at least row 0. A full
+block found while ADAPT_EN is 0 is released unprocessed.
 
 6.13 Clocking and Handshakes
 ----------------------------
@@ -1394,7 +1398,7 @@ bound they have in func.
 ---------------------
 
 Each fast domain has its own controller (hdc_clock_ctrl). It holds two
-integrated clock gates (ICGx4_ASAP7_75t_SL), an OR2x2_ASAP7_75t_SL that joins
+integrated clock gates (ICGx4_ASAP7_75t_SL), an OR2x6_ASAP7_75t_SL that joins
 their outputs, a two-flop synchronizer for scan_en, a five-bit pulse counter
 and a pulse register. The fast gate passes the fast clock and the scan gate
 passes scan_clk. The synchronizer, the counter and the pulse register run on
@@ -2227,7 +2231,7 @@ at most 80 ps. The budget is split as follows.
      - Cells
    * - Controller
      - 55 ps
-     - ICGx4 and OR2x2, SLVT
+     - ICGx4 and OR2x6, SLVT
    * - Root gate
      - 25 ps
      - ICGx4, SLVT
