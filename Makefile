@@ -94,10 +94,10 @@ $(BUILD)/stamps/grt: $(BUILD)/stamps/cts FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/grt.tcl flow/shift_repair.tcl flow/mode_check.tcl
 
 $(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/route.tcl
+	@STAMP_SETTINGS='$(ROUTE_END_ITER)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/route.tcl
 
 $(BUILD)/stamps/eco: $(BUILD)/stamps/route FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl flow/eco.sh
+	@STAMP_SETTINGS='$(ECO_ROUNDS)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl flow/eco.sh
 
 $(BUILD)/stamps/final: $(BUILD)/stamps/eco FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/final.tcl
