@@ -29,6 +29,13 @@ RTL   := rtl/hdc_pkg.sv $(filter-out rtl/hdc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 MODES := func shift capture
 SDC   := $(foreach mode,$(MODES),constraints/maribor_hdc_$(mode).sdc) constraints/maribor_hdc_environment.sdc
 
+# maribor_hdc16's crossing nets over the capture row are kept off M6 and M7
+# there (flow/floorplan.tcl, run R15). maribor_hdc routes that row clean
+# without it.
+ifeq ($(DESIGN),maribor_hdc16)
+export CAPTURE_ROW_OBSTRUCT := M6 M7
+endif
+
 # ---- ORFS synthesis ----
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 has no scan twin, and the SDFH flops come in by odb later.
@@ -73,7 +80,7 @@ $(BUILD)/stamps/synth: FORCE
 	@STAMP_SETTINGS='$(DONT_USE) $(DESIGN)' $(FINGERPRINT) $@ flow/config.mk flow/synth_canonicalize.tcl $(RTL)
 
 $(BUILD)/stamps/floorplan: $(BUILD)/stamps/synth FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/floorplan.tcl flow/outline.tcl
+	@STAMP_SETTINGS='$(CAPTURE_ROW_OBSTRUCT)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/floorplan.tcl flow/outline.tcl
 
 $(BUILD)/stamps/scan: $(BUILD)/stamps/floorplan FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/scan.tcl

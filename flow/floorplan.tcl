@@ -331,6 +331,27 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# Where CAPTURE_ROW_OBSTRUCT names layers, signals are kept off them over
+# the capture macros. The supply straps cover about three-quarters of M6 and
+# M7 there, and crossing nets left in the gaps could not clear their spacing
+# to the straps in maribor_hdc16's route (run R15). The global route counts
+# tracks, not that spacing, so it is told by obstruction. The obstructions
+# follow pdngen, which would take them for blocked strap channels.
+if {[info exists ::env(CAPTURE_ROW_OBSTRUCT)] && $::env(CAPTURE_ROW_OBSTRUCT) ne ""} {
+  set tech [ord::get_db_tech]
+  foreach inst $capture_rams {
+    set box [$inst getBBox]
+    foreach name $::env(CAPTURE_ROW_OBSTRUCT) {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        error "CAPTURE_ROW_OBSTRUCT: no layer $name"
+      }
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  puts "capture row: $::env(CAPTURE_ROW_OBSTRUCT) obstructed over [llength $capture_rams] macros"
+}
+
 # ---- Record ----
 set report [open [file join $::env(BUILD_DIR) reports floorplan.txt] w]
 puts $report [format "%-22s %10.3f x %.3f um" die $die_w $die_h]
