@@ -1,5 +1,5 @@
 # ============================================================================
-# maribor_hdc_capture.sdc : at-speed capture mode constraints
+# maribor_hdc_capture.sdc : at-speed capture, dp_clk pattern
 # ============================================================================
 
 # Times in ps and loads in fF, the units of the kit's Liberty.
@@ -21,21 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ---- Test pins ----
-# The scan gate of each controller is the clock gate fed by scan_clk alone.
-# It is found before case analysis hides the path.
-set scan_gates {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" {u_dp_ctrl* u_adp_ctrl*}] {
-  set clock_pin [get_pins [get_full_name $gate]/CLK]
-  set sources [lmap pin [get_fanin -to $clock_pin -flat -startpoints_only] { get_full_name $pin }]
-  if {$sources eq "scan_clk"} {
-    lappend scan_gates $gate
-  }
-}
-
-# test_mode high with scan_en low lets each controller issue its two fast
-# pulses, and sets the hclk test mux to scan_clk.
-set_case_analysis 1 [get_ports {test_mode test_occ_dp test_occ_adp}]
-set_case_analysis 0 [get_ports scan_en]
+# A pattern pulses one fast domain. Here dp_clk pulses through u_dp_ctrl,
+# and u_adp_ctrl passes scan_clk, so the adp_clk flops capture on scan_clk
+# with the hclk flops. The other pattern is the capture_adp mode.
+set_case_analysis 1 [get_ports {test_mode test_occ_dp}]
+set_case_analysis 0 [get_ports {test_occ_adp scan_en}]
 
 # hclk is defined as in func mode, but the hclk test mux selects scan_clk
 # while test_mode is high, so hclk reaches no register in this mode.
@@ -44,10 +34,28 @@ set_case_analysis 0 [get_ports scan_en]
 # on scan_in reaches no register.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# The scan gates are closed in capture mode, since their enable is low while
-# scan_en is low and test_occ high. The timer can't see through the gate's
-# latch, so the outputs are held low to keep scan_clk off the fast domains.
-set_case_analysis 0 [get_pins [lmap gate $scan_gates { string cat [get_full_name $gate] /GCLK }]]
+# ---- Closed controller gates ----
+# Each controller gate is known by the clock port behind its CLK pin, found
+# before the case analysis hides the path.
+set closed_gates {}
+foreach {controller source} {u_dp_ctrl scan_clk u_adp_ctrl adp_clk} {
+  foreach gate [get_cells -filter "ref_name =~ ICG*" $controller*] {
+    set clock_pin [get_pins [get_full_name $gate]/CLK]
+    set sources [lmap pin [get_fanin -to $clock_pin -flat -startpoints_only] { get_full_name $pin }]
+    if {$sources eq $source} {
+      lappend closed_gates [get_full_name $gate]/GCLK
+    }
+  }
+}
+if {[llength $closed_gates] != 2} {
+  error "closed controller gates: found $closed_gates, expected two"
+}
+
+# u_dp_ctrl's scan gate is closed, since its enable is low while scan_en is
+# low and test_occ_dp high. u_adp_ctrl's fast gate is closed, since its pulse
+# register loads 0 while test_occ_adp is low. The timer sees through neither
+# the gate's latch nor the register, so both outputs are held low.
+set_case_analysis 0 [get_pins $closed_gates]
 
 source [file join [file dirname [info script]] maribor_hdc_environment.sdc]
 
@@ -73,12 +81,12 @@ set_output_delay {*}$scan_port_clock -max 4000 $scan_outputs
 set_output_delay {*}$scan_port_clock -min 0    $scan_outputs
 
 # ---- Asynchronous inputs ----
-# The resets stay asynchronous in capture mode, since a fast domain samples
-# them between scan_clk edges. Each enters its domain's two-flop synchronizer
-# and is bounded to the period of the clock that samples it.
+# The resets stay asynchronous in capture mode, since each domain samples its
+# reset between tester edges. Each enters its domain's two-flop synchronizer
+# and is bounded to the period of the clock that samples it there, scan_clk
+# for adp_rst_n and hresetn.
 set_max_delay 941   -ignore_clock_latency -from [get_ports dp_rst_n]
-set_max_delay 1176  -ignore_clock_latency -from [get_ports adp_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks scan_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {adp_rst_n hresetn}] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_ports {dp_rst_n adp_rst_n hresetn}]
 
 # While hresetn is low, hreadyout is high and hresp OKAY through gates alone,
@@ -86,21 +94,17 @@ set_false_path -hold -from [get_ports {dp_rst_n adp_rst_n hresetn}]
 # bounded to one period of scan_clk, which clocks the hclk flops here.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
 
-# ---- Crossings between dp_clk and adp_clk ----
-# A pattern pulses one fast domain only, so these paths get no at-speed
-# check. They keep the functional bound of one capturing period, with hold
-# not checked, because every crossing is a synchronized toggle or held data.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks dp_clk]  -to [get_clocks adp_clk]
-set_max_delay 941  -ignore_clock_latency -from [get_clocks adp_clk] -to [get_clocks dp_clk]
-set_false_path -hold -from [get_clocks dp_clk]  -to [get_clocks adp_clk]
-set_false_path -hold -from [get_clocks adp_clk] -to [get_clocks dp_clk]
-
-# ---- Crossings between scan_clk and the fast clocks ----
-# The hclk flops run on scan_clk here. Their links and reset flags reach the
-# fast domains through two-flop synchronizers with held data, so each path is
-# bounded to the capturing clock's period with hold not checked.
+# ---- Crossings between dp_clk and scan_clk ----
+# The hclk and adp_clk flops run on scan_clk here, and the dp_clk pulses come
+# between two tester edges. Every link, reset flag, coefficient load and
+# block handshake between them is a toggle through a two-flop synchronizer
+# or data held while its toggle passes, so each path is bounded to the
+# capturing clock's period and hold is not checked.
 set_max_delay 941   -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dp_clk]
-set_max_delay 1176  -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks adp_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks {dp_clk adp_clk}] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {dp_clk adp_clk}]
-set_false_path -hold -from [get_clocks {dp_clk adp_clk}] -to [get_clocks scan_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks dp_clk]   -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dp_clk]
+set_false_path -hold -from [get_clocks dp_clk]   -to [get_clocks scan_clk]
+
+# The links between the hclk and adp_clk flops launch and capture on the
+# same scan_clk edge in this pattern, so they keep their setup and hold
+# checks and take no exception.

@@ -22,9 +22,14 @@ set_case_analysis 1 [get_ports {test_mode scan_en}]
 # No capture window is requested while shifting.
 set_case_analysis 0 [get_ports {test_occ_dp test_occ_adp}]
 
-# The tester holds the functional clocks low while shifting. This stops the
-# controllers' pulse counters and scan_en synchronizers, which are not scanned
-# and are timed in the other modes.
+# The fast clocks are held low here, and hclk, which the hclk test mux does
+# not select. While scan_en is high the pulse register stays low and the
+# fast gate passes nothing, so a fast clock reaches only its controller's
+# pulse counter and scan_en synchronizer, which are not scanned and are
+# timed in the other modes. The tester still runs the selected domain's fast
+# clock, because its controller gives no capture pulse unless that clock has
+# given at least four edges while scan_en was high and runs on through the
+# capture window.
 set_case_analysis 0 [get_ports {dp_clk adp_clk hclk}]
 
 source [file join [file dirname [info script]] maribor_hdc_environment.sdc]

@@ -14,9 +14,15 @@ sdc  = ["constraints/maribor_hdc_func.sdc"]
 name = "shift"
 sdc  = ["constraints/maribor_hdc_shift.sdc"]
 
+# At-speed capture, one mode a pattern. dp_clk pulses in capture and adp_clk
+# in capture_adp, and the other fast domain captures on scan_clk.
 [[mode]]
 name = "capture"
 sdc  = ["constraints/maribor_hdc_capture.sdc"]
+
+[[mode]]
+name = "capture_adp"
+sdc  = ["constraints/maribor_hdc_capture_adp.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port drivers and loads
@@ -63,8 +69,8 @@ reason = "each reset pin enters only the two plain flops of its own hdc_reset_sy
 [[crossing]]
 scheme = "reset"
 from   = ["dp_rst_n", "adp_rst_n", "hresetn"]
-modes  = ["capture"]
-reason = "the synchronizers stay in the reset path in capture, with hresetn sampled on scan_clk"
+modes  = ["capture", "capture_adp"]
+reason = "the synchronizers stay in the reset path in both capture patterns, with hresetn and the reset of the domain that does not pulse sampled on scan_clk"
 
 # Peer reset flags
 [[crossing]]
@@ -72,7 +78,9 @@ scheme = "synchroniser"
 from   = ["u_dp_rst_sync.rst", "u_adp_rst_sync.rst", "u_h_rst_sync.rst"]
 reason = "each synchronized reset is held for the reset and enters an hdc_sync in both other domains"
 
-# Register channels, hclk to adp_clk and dp_clk
+# Register channels, hclk to adp_clk and dp_clk. In a capture pattern the
+# domain that does not pulse runs on scan_clk with the hclk flops, so its
+# channel and reset flags are timed paths there and no crossing.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.adp_req", "u_regs.dp_req"]
@@ -133,8 +141,8 @@ reason = "set before a pattern and held through it, and constant in every mode"
 scheme = "other"
 from   = ["*"]
 to     = ["scan_out"]
-modes  = ["capture"]
-reason = "chain tails of the fast domains drive scan_out, which the tester strobes only in shift on scan_clk"
+modes  = ["capture", "capture_adp"]
+reason = "chain tails of the pulsing fast domain drive scan_out, which the tester strobes only in shift on scan_clk"
 
 # ----------------------------------------------------------------------------
 # Unread AHB-Lite inputs

@@ -97,5 +97,9 @@ figure = "setup_slack_capture_SS_ns"
 min    = 0.025
 
 [[goal]]
+figure = "setup_slack_capture_adp_SS_ns"
+min    = 0.025
+
+[[goal]]
 figure = "hold_slack_ns"
 min    = 0.008

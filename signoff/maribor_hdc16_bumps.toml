@@ -29,6 +29,10 @@ sdc  = ["constraints/maribor_hdc_shift.sdc"]
 name = "capture"
 sdc  = ["constraints/maribor_hdc_capture.sdc"]
 
+[[mode]]
+name = "capture_adp"
+sdc  = ["constraints/maribor_hdc_capture_adp.sdc"]
+
 [[timing.port]]
 name    = ["adc_*", "cor_*", "h*", "scan_*", "test_*", "dp_rst_n", "adp_rst_n", "dp_clk", "adp_clk"]
 driver  = "BUFx4_ASAP7_75t_R"
