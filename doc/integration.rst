@@ -382,6 +382,10 @@ follows.
    scan_en is low.
 3. scan_en rises again for the next shift.
 
+Sign-off times the dp_clk pattern as the mode capture and the adp_clk
+pattern as the mode capture_adp, so in each the paths between the hclk flops
+and the fast domain on scan_clk are checked for setup and hold.
+
 The controller waits for the synchronized scan_en before it pulses, which
 gives the times below after scan_en falls at the pin.
 
@@ -643,7 +647,8 @@ make views applies to them (section 8.4).
    * - maribor_hdc_slow.spef, maribor_hdc_fast.spef
      - Parasitics of the final stage
      - None
-   * - maribor_hdc_func.sdc, maribor_hdc_shift.sdc, maribor_hdc_capture.sdc
+   * - maribor_hdc_func.sdc, maribor_hdc_shift.sdc, maribor_hdc_capture.sdc,
+       maribor_hdc_capture_adp.sdc
      - Constraints of each mode, read on the layout and written back
      - Read with the other views
 

@@ -1365,14 +1365,14 @@ each one reaches its flops. The hold uncertainty of every clock is 8 ps.
      - 28.3 ps
      - controller u_dp_ctrl, then one of g_dp_base, g_dp_pipe, g_dp_obs,
        g_dp_coef
-     - func, capture
+     - func, capture, capture_adp
    * - adp_clk
      - 850 MHz
      - 1.176 ns
      - 35.3 ps
      - controller u_adp_ctrl, then one of g_adp_base, g_adp_rls, g_adp_cap,
        g_adp_scalar, g_adp_shadow, g_adp_k and the six g_adp_cov gates
-     - func, capture
+     - func, capture, capture_adp
    * - hclk
      - 400 MHz
      - 2.5 ns
@@ -1384,15 +1384,16 @@ each one reaches its flops. The hold uncertainty of every clock is 8 ps.
      - 10 ns
      - 300 ps
      - both controllers and u_hclk_mux
-     - shift, capture
+     - shift, capture, capture_adp
 
-Three modes are signed off. In func, test_mode is 0 and the three functional
+Four modes are signed off. In func, test_mode is 0 and the three functional
 clocks run the logic. In shift, test_mode and scan_en are 1 and every flop
-shifts on scan_clk. In capture, test_mode is 1 and scan_en is 0. The domain
-selected by its test_occ pin then gets two pulses of its own clock, and the
-other flops capture on scan_clk. A pattern pulses only one domain, so
-dp_clk-to-adp_clk paths get no at-speed check in capture mode and keep the
-bound they have in func.
+shifts on scan_clk. In capture and capture_adp, test_mode is 1 and scan_en is
+0. The domain selected by its test_occ pin then gets two pulses of its own
+clock, and the other flops capture on scan_clk (section 8.2). A pattern
+pulses only one domain, so paths between the two fast domains get no
+at-speed check. Like every path between the pulsing domain and the scan_clk
+flops, they are bounded to the period of the clock that captures them.
 
 8.2 Clock Controllers
 ---------------------
@@ -1461,7 +1462,10 @@ u_adp_ctrl.
 
 A pattern sets at most one of test_occ_dp and test_occ_adp, so only one
 domain pulses. The other fast domain captures on scan_clk, as the hclk flops
-do.
+do. Sign-off times both kinds of pattern, the dp_clk pattern as the mode
+capture and the adp_clk pattern as the mode capture_adp. In each, the links
+between the hclk flops and the fast domain on scan_clk launch and capture on
+the same scan_clk edge, and their setup and hold are checked.
 
 8.3 Capture Pulses
 ------------------
