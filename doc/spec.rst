@@ -1118,8 +1118,8 @@ multiplexers. The row's issue cycles are listed below for both sizes.
      - e = d - phi^T dw on lane B
      - B
      - 16, 12
-     - (16)
-     - (12)
+     - \(16)
+     - \(12)
    * - 147 to 169
      - 88 to 110
      - normalization of x, seed, two Newton iterations on lane A
