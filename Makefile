@@ -26,7 +26,7 @@ endif
 
 # Both blocks share one RTL source and one set of constraints.
 RTL   := rtl/hdc_pkg.sv $(filter-out rtl/hdc_pkg.sv,$(sort $(wildcard rtl/*.sv))) rtl/hdc_top.svh
-MODES := func shift capture
+MODES := func shift capture capture_adp
 SDC   := $(foreach mode,$(MODES),constraints/maribor_hdc_$(mode).sdc) constraints/maribor_hdc_environment.sdc
 
 # maribor_hdc16's crossing nets over the capture row are kept off M6 and M7
@@ -95,10 +95,10 @@ $(BUILD)/stamps/stitch: $(BUILD)/stamps/place FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/scan_stitch.tcl
 
 $(BUILD)/stamps/cts: $(BUILD)/stamps/stitch FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/cts.tcl flow/shift_repair.tcl flow/mode_check.tcl
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/cts.tcl flow/test_repair.tcl flow/mode_check.tcl
 
 $(BUILD)/stamps/grt: $(BUILD)/stamps/cts FORCE
-	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/grt.tcl flow/shift_repair.tcl flow/mode_check.tcl
+	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/grt.tcl flow/test_repair.tcl flow/mode_check.tcl
 
 $(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
 	@STAMP_SETTINGS='$(ROUTE_END_ITER)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/route.tcl
@@ -127,11 +127,13 @@ $(BUILD)/3_scan.odb: $(BUILD)/stamps/scan $(BUILD)/2_floorplan.odb
 
 # The flow through placement fails on an unconstrained endpoint, a query that
 # matches nothing, an illegal macro or an open supply, in every mode. The
-# three modes are checked at once, two threads each.
+# modes are checked at once, sharing the threads.
+CHECK_THREADS := $(shell echo $$(( $(NUM_CORES) / $(words $(MODES)) > 1 ? $(NUM_CORES) / $(words $(MODES)) : 1 )))
+
 $(BUILD)/4_place.odb: $(BUILD)/stamps/place $(BUILD)/3_scan.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
 	for mode in $(MODES); do \
-	  CHECK_ODB=$@ CHECK_SDC=constraints/maribor_hdc_$$mode.sdc NUM_CORES=2 \
+	  CHECK_ODB=$@ CHECK_SDC=constraints/maribor_hdc_$$mode.sdc NUM_CORES=$(CHECK_THREADS) \
 	    $(OPENROAD) scripts/check_unconstrained.tcl > $(BUILD)/logs/4_check_$$mode.log 2>&1 & \
 	done; \
 	failed=0; \
@@ -159,16 +161,45 @@ $(BUILD)/4_stitch.odb: $(BUILD)/stamps/stitch $(BUILD)/4_place.odb
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/4_stitch.log
 
 # Each stage after the tree repairs the functional mode first, then hold in
-# shift mode in a session of its own, and records functional timing last.
+# each test mode in a session of its own. capture is repaired a second time
+# after capture_adp, because the links of both patterns share drivers in
+# hdc_regs. In a trial tree of maribor_hdc, capture_adp's buffers took load
+# off u_regs.cmd_data_q[1] and left its capture path at 7.3 ps, under the
+# 10 ps margin. A functional session then takes out the test-mode cells
+# that cost functional setup and records functional timing, and each test
+# mode is timed once more at the end, three sessions at once.
+export TEST_MODES := $(filter-out func,$(MODES))
+TEST_THREADS := $(shell echo $$(( $(NUM_CORES) / $(words $(TEST_MODES)) > 1 ? $(NUM_CORES) / $(words $(TEST_MODES)) : 1 )))
+
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts $(BUILD)/4_stitch.odb
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
-	STAGE=cts STAGE_IN=5_1_cts.odb STAGE_OUT=5_cts.odb $(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_shift.log
+	STAGE=cts TEST_MODE=shift       STAGE_IN=5_1_cts.odb STAGE_OUT=5_2_cts.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_shift.log
+	STAGE=cts TEST_MODE=capture     STAGE_IN=5_2_cts.odb STAGE_OUT=5_3_cts.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_capture.log
+	STAGE=cts TEST_MODE=capture_adp STAGE_IN=5_3_cts.odb STAGE_OUT=5_4_cts.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_capture_adp.log
+	STAGE=cts TEST_MODE=capture TEST_PASS=2 STAGE_IN=5_4_cts.odb STAGE_OUT=5_cts.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/5_cts_capture_pass2.log
 	STAGE=cts STAGE_OUT=5_cts.odb $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/logs/5_cts_check.log
+	for mode in $(TEST_MODES); do \
+	  STAGE=cts STAGE_OUT=5_cts.odb CHECK_MODE=$$mode NUM_CORES=$(TEST_THREADS) \
+	    $(OPENROAD) flow/mode_check.tcl > $(BUILD)/logs/5_cts_check_$$mode.log 2>&1 & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	exit $$failed
 
 $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt $(BUILD)/5_cts.odb
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/6_grt.log
-	STAGE=grt STAGE_IN=6_1_grt.odb STAGE_OUT=6_grt.odb $(OPENROAD) flow/shift_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_shift.log
+	STAGE=grt TEST_MODE=shift       STAGE_IN=6_1_grt.odb STAGE_OUT=6_2_grt.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_shift.log
+	STAGE=grt TEST_MODE=capture     STAGE_IN=6_2_grt.odb STAGE_OUT=6_3_grt.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_capture.log
+	STAGE=grt TEST_MODE=capture_adp STAGE_IN=6_3_grt.odb STAGE_OUT=6_4_grt.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_capture_adp.log
+	STAGE=grt TEST_MODE=capture TEST_PASS=2 STAGE_IN=6_4_grt.odb STAGE_OUT=6_grt.odb $(OPENROAD) flow/test_repair.tcl 2>&1 | tee $(BUILD)/logs/6_grt_capture_pass2.log
 	STAGE=grt STAGE_OUT=6_grt.odb $(OPENROAD) flow/mode_check.tcl 2>&1 | tee $(BUILD)/logs/6_grt_check.log
+	for mode in $(TEST_MODES); do \
+	  STAGE=grt STAGE_OUT=6_grt.odb CHECK_MODE=$$mode NUM_CORES=$(TEST_THREADS) \
+	    $(OPENROAD) flow/mode_check.tcl > $(BUILD)/logs/6_grt_check_$$mode.log 2>&1 & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	exit $$failed
 
 # Detailed routing of either block takes over half of the machine's memory
 # (26 GB for maribor_hdc, 28 GB for maribor_hdc16), so a route of one block
@@ -197,7 +228,7 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
 	flock $(ROUTE_LOCK) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/7_route.log
 
 # ---- ECO, fill and GDS ----
-# Each ECO round repairs the routed database in func, shift and capture,
+# Each ECO round repairs the routed database in func and each test mode,
 # reroutes the touched nets and checks every mode at three corners on the
 # new extraction. A second round runs only where the first left a miss.
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco $(BUILD)/7_route.odb

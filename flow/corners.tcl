@@ -74,6 +74,34 @@ proc report_corner_timing {file mode} {
   close $report
 }
 
+# Worst hold endpoints of each clock at the fast corner with their start
+# points, then the worst path in full
+proc report_worst_hold {file mode {count 5}} {
+  set report [open $file w]
+  puts $report "mode $mode, worst hold endpoints at the fast corner (ps), parasitics from $::parasitics"
+  puts $report [format "%-9s %-9s %9s  %s" launch capture slack_ps "startpoint, endpoint"]
+  set worst ""
+  foreach clock [all_clocks] {
+    foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count $count -endpoint_path_count 1 \
+                   -path_group [get_full_name $clock]] {
+      set slack [sta::time_sta_ui [$end slack]]
+      puts $report [format "%-9s %-9s %9.1f  %s, %s" [get_full_name [get_property $end startpoint_clock]] \
+                      [get_full_name $clock] $slack [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [$end pin]]
+      }
+    }
+  }
+  if {$worst ne ""} {
+    suppress_message STA 1010
+    tee -quiet -variable path_text [list report_checks -path_delay min -scenes fast -to [lindex $worst 1] \
+      -format full_clock_expanded -digits 1]
+    puts $report ""
+    puts $report $path_text
+  }
+  close $report
+}
+
 # ---- Clock tree ----
 # Latest arrival of the clock's own rising edge at a pin, at the slow corner.
 # The pin's arrival property is not used, because test_mode is free in the
@@ -148,8 +176,8 @@ proc estimate_stage_parasitics {} {
 }
 
 # ---- Test-mode repair guard ----
-# Hold repair in shift or capture sees only its own mode, where every path
-# has nanoseconds of setup. In release 1.1 a shift hold buffer sat on the
+# Hold repair in a test mode sees only its own mode, where most paths have
+# nanoseconds of setup. In release 1.1 a shift hold buffer sat on the
 # functional path into u_basis.u_lane0.p2[0] and cost dp_clk 20 ps. Each
 # cell that such a repair added is timed in func at SS and taken out again
 # if a functional path through it is under the setup margin, or if a shift

@@ -8,6 +8,7 @@ build=$BUILD_DIR
 openroad="openroad -no_init -exit"
 # ECO_ROUNDS, where the Makefile sets it, lowers the number of rounds.
 rounds=${ECO_ROUNDS:-3}
+modes="func shift capture capture_adp"
 
 run() {
   local log=$1
@@ -55,7 +56,7 @@ for round in $(seq "$first" $rounds); do
   # check had left no miss; its shift repair ran through.
   input=$odb
   step=1
-  for mode in func shift capture; do
+  for mode in $modes; do
     output=8_r${round}_${step}.odb
     misses=$build/eco_r$((round - 1))_misses_${mode}.txt
     if [ "$round" -gt 1 ] && [ ! -f "$misses" ]; then
@@ -74,6 +75,7 @@ for round in $(seq "$first" $rounds); do
       fi
     fi
     input=$output
+    last=$step
     step=$((step + 1))
   done
 
@@ -83,7 +85,7 @@ for round in $(seq "$first" $rounds); do
   : > "$extra"
   for attempt in 1 2 3; do
     if run_locked 8_eco_r${round}_route ECO_STEP=route ECO_ROUND=$round ECO_EXTRA=$extra \
-         ECO_IN=8_r${round}_3.odb ECO_OUT=8_r${round}.odb; then
+         ECO_IN=8_r${round}_${last}.odb ECO_OUT=8_r${round}.odb; then
       break
     fi
     pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
@@ -95,11 +97,11 @@ for round in $(seq "$first" $rounds); do
     echo "eco: $pin had no access point, its nets are rerouted too"
     echo "$pin" >> "$build/eco_r${round}_access_pins.txt"
     ECO_STEP=pin_nets ECO_ROUND=$round ECO_PIN="$pin" ECO_EXTRA=$extra \
-      ECO_IN=8_r${round}_3.odb ECO_OUT=8_r${round}_3.odb $openroad flow/eco.tcl
+      ECO_IN=8_r${round}_${last}.odb ECO_OUT=8_r${round}_${last}.odb $openroad flow/eco.tcl
   done
 
   # ---- Check in every mode ----
-  for mode in func shift capture; do
+  for mode in $modes; do
     run 8_eco_r${round}_check_$mode ECO_STEP=check ECO_ROUND=$round ECO_MODE=$mode \
       ECO_SPEF=8_r${round}.spef ECO_IN=8_r${round}.odb ECO_OUT=8_r${round}.odb
   done

@@ -22,11 +22,11 @@ set reports   [file join $::env(BUILD_DIR) reports]
 # The repair aims inside the limits, so that the reroute of the touched nets
 # and the change from the flow's extraction to the final one stay within
 # them. The check asks for another round below the final margins, which are
-# the project's goals of 25 ps of setup at SS in func and capture and 8 ps
-# of hold at FF.
+# the project's goals of 25 ps of setup at SS in func and both capture modes
+# and 8 ps of hold at FF.
 set slew_margin_pct   10
 set setup_margin_ps   35
-set hold_margin_ps    [dict create func 10 capture 10 shift 10]
+set hold_margin_ps    [dict create func 10 shift 10 capture 10 capture_adp 10]
 set final_setup_ps    25
 set final_hold_ps     8
 set final_slew_pct    2

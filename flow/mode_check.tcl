@@ -1,31 +1,46 @@
 # ============================================================================
-# mode_check.tcl : functional timing of a stage's final database
+# mode_check.tcl : timing of a stage's final database in one mode
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
 set stage $::env(STAGE)
+set mode  [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 load_corner_stage [file join $::env(BUILD_DIR) $::env(STAGE_OUT)]
 set ::clock_tree_built 1
-read_flow_constraints $::env(SDC_FUNC)
+read_flow_constraints constraints/maribor_hdc_$mode.sdc
 estimate_stage_parasitics
 
-# ---- Shift repair guard ----
-# The cells that the stage's shift repair added are timed here in func, and
-# any on a functional path under 20 ps of setup, or on a D input, goes.
-set added_list [file join $::env(BUILD_DIR) ${stage}_shift_added.txt]
-if {![file exists $added_list]} {
-  error "$added_list not found"
+# ---- Test modes ----
+# Each test mode is timed again once every repair and the guard below have
+# run, so that a repair in one mode that breaks another shows here. Nothing
+# is changed.
+if {$mode ne "func"} {
+  report_corner_timing [file join $::env(BUILD_DIR) reports ${stage}_${mode}_timing_final.txt] $mode
+  report_worst_hold [file join $::env(BUILD_DIR) reports ${stage}_${mode}_hold_final.txt] $mode
+  exit
 }
-set handle [open $added_list]
-set added [lsearch -all -inline -not -exact [split [read $handle] \n] ""]
-close $handle
+
+# ---- Test repair guard ----
+# The cells that the stage's test-mode repairs added are timed here in
+# func, and any on a functional path under 20 ps of setup, or a shift
+# buffer on a D input, goes.
 if {$::parasitics eq "global_routing"} {
   global_route -start_incremental
 }
-set removed [guard_test_cells $added shift 20 [file join $::env(BUILD_DIR) reports ${stage}_shift_guard.txt] \
-               "stage $stage, $::parasitics"]
+set removed {}
+foreach tested $::env(TEST_MODES) {
+  set added_list [file join $::env(BUILD_DIR) ${stage}_${tested}_added.txt]
+  if {![file exists $added_list]} {
+    error "$added_list not found"
+  }
+  set handle [open $added_list]
+  set added [lsearch -all -inline -not -exact [split [read $handle] \n] ""]
+  close $handle
+  lappend removed {*}[guard_test_cells $added $tested 20 \
+                        [file join $::env(BUILD_DIR) reports ${stage}_${tested}_guard.txt] "stage $stage, $::parasitics"]
+}
 if {$::parasitics eq "global_routing"} {
   global_route -end_incremental -allow_congestion
 }
