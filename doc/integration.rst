@@ -372,13 +372,19 @@ sets at most one of test_occ_dp and test_occ_adp. The pattern then runs as
 follows.
 
 1. Shift. scan_en is high and scan_clk shifts the chains. The fast clocks
-   reach no flop in shift, and the macros stay idle.
+   reach no flop in shift, and the macros stay idle. The fast clock of the
+   pulsing domain must give at least four edges while scan_en is high before
+   it falls, and run on through the capture window.
 2. Capture. scan_en falls and scan_clk is stopped for three of its periods
    (30 ns). The fast clock of the selected domain must run, and its
    controller passes two pulses of it, launch and capture, one fast period
    apart. The flops of the other domains capture on a scan_clk edge while
    scan_en is low.
 3. scan_en rises again for the next shift.
+
+Sign-off times the dp_clk pattern as the mode capture and the adp_clk
+pattern as the mode capture_adp, so in each the paths between the hclk flops
+and the fast domain on scan_clk are checked for setup and hold.
 
 The controller waits for the synchronized scan_en before it pulses, which
 gives the times below after scan_en falls at the pin.
@@ -641,7 +647,8 @@ make views applies to them (section 8.4).
    * - maribor_hdc_slow.spef, maribor_hdc_fast.spef
      - Parasitics of the final stage
      - None
-   * - maribor_hdc_func.sdc, maribor_hdc_shift.sdc, maribor_hdc_capture.sdc
+   * - maribor_hdc_func.sdc, maribor_hdc_shift.sdc, maribor_hdc_capture.sdc,
+       maribor_hdc_capture_adp.sdc
      - Constraints of each mode, read on the layout and written back
      - Read with the other views
 

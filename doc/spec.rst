@@ -451,7 +451,7 @@ saturation logic.
 A window is discarded when the history bit of any of its 32 pairs is low.
 The history bit covers the pair and the pairs that its taps reach back to, so
 a window can be discarded although all of its own pairs are valid. A single
-invalid pair at index p clears the history bits of pairs p, p + 1 and p + 2.
+invalid pair at index p clears the history bits of pairs p to p + TAPS - 2.
 The table gives the windows lost to one invalid pair near the boundary
 between windows W - 1 and W.
 
@@ -465,7 +465,10 @@ between windows W - 1 and W.
    * - t = 29 of W - 1
      - discarded
      - kept
-   * - t = 30 or 31 of W - 1
+   * - t = 30 of W - 1
+     - discarded
+     - discarded at TAPS = 4, kept at TAPS = 3
+   * - t = 31 of W - 1
      - discarded
      - discarded
    * - t = 0, 1 or 2 of W
@@ -1001,7 +1004,10 @@ head of its ring, within H cycles. A write during a block freezes dw_i
 until the next block starts, so the rows still in progress leave that
 coefficient alone. The written code reaches the shadow, and so the COEF
 reads, in the next send. That send starts as soon as the engine is idle and
-no load is outstanding, or at the end of the block in progress.
+no load is outstanding, or at the end of the block in progress. A write taken
+during a send sets its shadow entry to the code at once, with dw_i = 0, and
+goes with that send, so every set that dp loads holds a prefix of the writes
+in bus order.
 
 In maribor_hdc the COEF offsets of indices 12 to 15 (0x70 to 0x7C) are
 unmapped, so an access there ends with ERROR and has no effect (Interface
@@ -1049,8 +1055,11 @@ A row with phi = 0 gives v = 0, x = lambda^n and k = 0, so Q and dw stay as
 they are and only the forgetting acts. A constant input repeats the same rows,
 so P grows in the directions they do not excite until the regularization or
 the forgetting hold bounds it. A denominator that is not positive, which only
-a Q that has lost positive definiteness can give, sets r = 0 and the row then
-changes nothing but lambda^n.
+a Q that has lost positive definiteness can give, sets r = 0, so the row
+changes neither dw nor Q. At the end of such a row the engine restores the
+start values of Q, the exponents, the normalizing shifts and L, as INIT does
+(section 6.9), and keeps w and ROWCYC. The next row reads the start matrix,
+so adaptation goes on within the same block.
 
 6.11 Row Schedule
 -----------------
@@ -1109,8 +1118,8 @@ multiplexers. The row's issue cycles are listed below for both sizes.
      - e = d - phi^T dw on lane B
      - B
      - 16, 12
-     - (16)
-     - (12)
+     - \(16)
+     - \(12)
    * - 147 to 169
      - 88 to 110
      - normalization of x, seed, two Newton iterations on lane A
@@ -1246,12 +1255,13 @@ A block starts when the capture buffer signals a full block while ADAPT_EN is
 1. The engine reads row 0 (2 cycles), runs up to 128 rows and the NB
 regularization updates, waits until no coefficient load is outstanding, sends
 the shadow (NB cycles), waits for the acknowledge and only then releases the
-buffer. A block takes about 40,400 cycles (48 us) at NB = 16 and about 26,100
-cycles (31 us) at NB = 12. The next row is chosen when it is fetched (section
-6.11). If adp holds ADAPT_EN = 0 in that cycle, the row in progress is the
-block's last row of data, and the regularization, send and release follow, so
-a block that has started processes at least row 0. A full block found while
-ADAPT_EN is 0 is released unprocessed.
+buffer. The rows are taken in address order and the regularization updates
+in index order. A block takes about 40,400 cycles (48 us) at NB = 16 and
+about 26,100 cycles (31 us) at NB = 12. The next row is chosen when it is
+fetched (section 6.11). If adp holds ADAPT_EN = 0 in that cycle, the row in
+progress is the block's last row of data, and the regularization, send and
+release follow, so a block that has started processes at least row 0. A full
+block found while ADAPT_EN is 0 is released unprocessed.
 
 6.13 Clocking and Handshakes
 ----------------------------
@@ -1355,14 +1365,14 @@ each one reaches its flops. The hold uncertainty of every clock is 8 ps.
      - 28.3 ps
      - controller u_dp_ctrl, then one of g_dp_base, g_dp_pipe, g_dp_obs,
        g_dp_coef
-     - func, capture
+     - func, capture, capture_adp
    * - adp_clk
      - 850 MHz
      - 1.176 ns
      - 35.3 ps
      - controller u_adp_ctrl, then one of g_adp_base, g_adp_rls, g_adp_cap,
        g_adp_scalar, g_adp_shadow, g_adp_k and the six g_adp_cov gates
-     - func, capture
+     - func, capture, capture_adp
    * - hclk
      - 400 MHz
      - 2.5 ns
@@ -1374,21 +1384,22 @@ each one reaches its flops. The hold uncertainty of every clock is 8 ps.
      - 10 ns
      - 300 ps
      - both controllers and u_hclk_mux
-     - shift, capture
+     - shift, capture, capture_adp
 
-Three modes are signed off. In func, test_mode is 0 and the three functional
+Four modes are signed off. In func, test_mode is 0 and the three functional
 clocks run the logic. In shift, test_mode and scan_en are 1 and every flop
-shifts on scan_clk. In capture, test_mode is 1 and scan_en is 0. The domain
-selected by its test_occ pin then gets two pulses of its own clock, and the
-other flops capture on scan_clk. A pattern pulses only one domain, so
-dp_clk-to-adp_clk paths get no at-speed check in capture mode and keep the
-bound they have in func.
+shifts on scan_clk. In capture and capture_adp, test_mode is 1 and scan_en is
+0. The domain selected by its test_occ pin then gets two pulses of its own
+clock, and the other flops capture on scan_clk (section 8.2). A pattern
+pulses only one domain, so paths between the two fast domains get no
+at-speed check. Like every path between the pulsing domain and the scan_clk
+flops, they are bounded to the period of the clock that captures them.
 
 8.2 Clock Controllers
 ---------------------
 
 Each fast domain has its own controller (hdc_clock_ctrl). It holds two
-integrated clock gates (ICGx4_ASAP7_75t_SL), an OR2x2_ASAP7_75t_SL that joins
+integrated clock gates (ICGx4_ASAP7_75t_SL), an OR2x6_ASAP7_75t_SL that joins
 their outputs, a two-flop synchronizer for scan_en, a five-bit pulse counter
 and a pulse register. The fast gate passes the fast clock and the scan gate
 passes scan_clk. The synchronizer, the counter and the pulse register run on
@@ -1451,7 +1462,10 @@ u_adp_ctrl.
 
 A pattern sets at most one of test_occ_dp and test_occ_adp, so only one
 domain pulses. The other fast domain captures on scan_clk, as the hclk flops
-do.
+do. Sign-off times both kinds of pattern, the dp_clk pattern as the mode
+capture and the adp_clk pattern as the mode capture_adp. In each, the links
+between the hclk flops and the fast domain on scan_clk launch and capture on
+the same scan_clk edge, and their setup and hold are checked.
 
 8.3 Capture Pulses
 ------------------
@@ -2221,7 +2235,7 @@ at most 80 ps. The budget is split as follows.
      - Cells
    * - Controller
      - 55 ps
-     - ICGx4 and OR2x2, SLVT
+     - ICGx4 and OR2x6, SLVT
    * - Root gate
      - 25 ps
      - ICGx4, SLVT
