@@ -80,8 +80,10 @@ The table below lists them.
      - One ordered channel per destination domain, and hreadyout held low on
        an access behind a crossing until the previous acknowledge has returned.
      - Bench runs ``ahb`` at two clock phase offsets (back-to-back writes,
-       writes followed at once by reads) and ``converge`` (back-to-back
-       LAMBDA writes with no torn value).
+       writes followed at once by reads), ``converge`` (back-to-back
+       LAMBDA writes with no torn value) and ``coef_order`` (chained after
+       ``ahb`` at phase 0: 400 bursts of back-to-back COEF writes, every set
+       at the ports a prefix of the burst in bus order).
    * - R7
      - From a random start with the g_dp_pipe enable at 0, dp_rst_n resets
        the leaf flops but the gate passes no edge, so stale valid bits survive.
@@ -148,10 +150,16 @@ The table below lists them.
      - serious
      - After each block, one extra update per basis index with phi = epsilon
        in that position only, without forgetting and with dw unchanged. This
-       bounds Q in every direction.
+       bounds Q in every direction. The 28-bit update can still leave Q
+       indefinite, so a row whose denominator is not positive ends with the
+       start values of Q and lambda^n, as INIT does.
      - tests/test_model_review.py (model runs over 2,000 rows with the
-       64-sample pilot and with a constant input); bench runs ``converge`` and
-       ``lambda_min``, in which the regularization updates end every block.
+       64-sample pilot and with a constant input, and two random blocks at
+       LAMBDA 0x8000 followed by tone blocks); bench runs ``converge`` and
+       ``lambda_min``, in which the regularization updates end every block,
+       and ``rls_restart`` (chained after ``lambda_min``), in which Q loses
+       positive definiteness and every later block must move the
+       coefficients and lower the fs/4 residual.
    * - R14
      - The error is measured with the saturated 10-bit coefficients while dw
        is added to the unsaturated w, so w winds up past the largest code and
