@@ -4,7 +4,7 @@
 
 SCAN_EN_ODB    ?= $(BUILD)/final.odb
 SCAN_EN_SPEF   ?= $(BUILD)/final.spef
-SCAN_EN_REPORT ?= $(BUILD)/reports/scan_en.txt
+SCAN_EN_REPORT ?= $(BUILD)/reports/scan_en
 SCAN_EN_FAULTS ?= $(BUILD)/faults/scan_en
 
 # The final stage writes its SPEF beside the database.
@@ -13,13 +13,17 @@ $(BUILD)/final.spef: $(BUILD)/final.odb
 .PHONY: check-scan-en check-scan-en-selftest
 
 # ---- Launch timing ----
-# The check passes only on its own closing PASS line, so a session that
-# stops early without an error code still fails.
+# Each capture pattern is checked for its own pulsing domain, dp_clk in
+# capture and adp_clk in capture_adp. The check passes only on its own
+# closing PASS line, so a session that stops early without an error code
+# still fails.
 check-scan-en: $(SCAN_EN_ODB) $(SCAN_EN_SPEF) scripts/check_scan_en.tcl $(STAGE_TCL) $(SDC)
 	mkdir -p $(dir $(SCAN_EN_REPORT))
-	CHECK_ODB=$(SCAN_EN_ODB) CHECK_SPEF=$(SCAN_EN_SPEF) \
-	  $(OPENROAD) scripts/check_scan_en.tcl 2>&1 | tee $(SCAN_EN_REPORT)
-	grep -q '^PASS scan_en launch timing' $(SCAN_EN_REPORT)
+	for mode in capture capture_adp; do \
+	  CHECK_ODB=$(SCAN_EN_ODB) CHECK_SPEF=$(SCAN_EN_SPEF) CHECK_SDC=constraints/maribor_hdc_$$mode.sdc \
+	    $(OPENROAD) scripts/check_scan_en.tcl 2>&1 | tee $(SCAN_EN_REPORT)_$$mode.txt; \
+	  grep -q '^PASS scan_en launch timing' $(SCAN_EN_REPORT)_$$mode.txt; \
+	done
 
 # ---- Self-test ----
 # The check must reject a scan_en port cut from its buffer tree, and a tree

@@ -126,10 +126,14 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: constraints/maribor_hdc_%.sdc $(VIEW_ODB) $(VIEW_SP
 # The abstract, one corner's two models, the netlist and one mode's
 # constraints are read into one session, which fails on a name that matches nothing. A
 # warning of any kind while they are read fails it too.
+# The stem is MODE_CORNER, and a mode's name can hold an underscore.
+load_corner = $(lastword $(subst _, ,$*))
+load_mode   = $(patsubst %_$(load_corner),%,$*)
+
 $(VIEW_DIR)/load_%.txt: $(VIEW_SDCS) $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_EARLY) $(VIEW_NETLIST) flow/views_load.tcl $(STAGE_TCL)
-	VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(lastword $(subst _, ,$*)).lib \
-	VIEW_LIB_EARLY=$(VIEW_DIR)/$(DESIGN)_$(lastword $(subst _, ,$*))_early.lib \
-	VIEW_MODE_SDC=$(VIEW_DIR)/$(DESIGN)_$(firstword $(subst _, ,$*)).sdc VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) \
+	VIEW_CORNER=$(load_corner) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(load_corner).lib \
+	VIEW_LIB_EARLY=$(VIEW_DIR)/$(DESIGN)_$(load_corner)_early.lib \
+	VIEW_MODE_SDC=$(VIEW_DIR)/$(DESIGN)_$(load_mode).sdc VIEW_LEF=$(VIEW_LEF) VIEW_NETLIST=$(VIEW_NETLIST) \
 	  $(OPENROAD) flow/views_load.tcl 2>&1 | tee $@.tmp
 	if grep -n WARNING $@.tmp; then echo "warnings while the views were read"; exit 1; fi
 	mv $@.tmp $@

@@ -45,14 +45,15 @@ proc ps {seconds} {
 # clock latency, hold time and hold uncertainty less the fall's least delay.
 set cycles [expr {[info exists ::env(CHECK_SCAN_EN_CYCLES)] ? $::env(CHECK_SCAN_EN_CYCLES) : 16}]
 
-# Fast clocks of the specification, in ps, with the controller of each
+# Fast clocks of the specification, in ps, with the controller and the
+# test_occ pin of each
 set domains [dict create \
-  dp_clk  {period 941  controller u_dp_ctrl} \
-  adp_clk {period 1176 controller u_adp_ctrl}]
+  dp_clk  {period 941  controller u_dp_ctrl  occ test_occ_dp} \
+  adp_clk {period 1176 controller u_adp_ctrl occ test_occ_adp}]
 
 # ---- Design ----
-# The capture constraints set the pins as a pulsing pattern does, with
-# scan_en left free. Only the slow corner is loaded.
+# The capture constraints of one pattern set the pins as that pattern does,
+# with scan_en left free. Only the slow corner is loaded.
 load_stage $::env(CHECK_ODB)
 read_spef -corner slow $::env(CHECK_SPEF)
 set ::clock_tree_built 1
@@ -89,6 +90,24 @@ foreach clock [dict keys $domains] {
   }
 }
 
+# ---- Pulsing domain ----
+# A pattern pulses the domain whose test_occ pin it holds high, and only
+# that domain's launch is judged here. The other fast domain captures on
+# scan_clk, so its sinks are listed with the scan_clk ones.
+sta::worst_slack_cmd max
+set pulsing {}
+dict for {clock spec} $domains {
+  if {[sta::pin_sim_logic_value [sta::find_pin [dict get $spec occ]]] eq "1"} {
+    lappend pulsing $clock
+  }
+}
+if {[llength $pulsing] != 1} {
+  fail "$sdc holds [llength $pulsing] test_occ pins high, not one"
+  finish
+}
+set domains [dict filter $domains key [lindex $pulsing 0]]
+puts "pattern of $sdc: [lindex $pulsing 0] pulses"
+
 # ---- Sinks ----
 # Every endpoint that scan_en reaches: scan flop and root gate test
 # enables, macro enables, the synchronizers and the scan gates.
@@ -111,9 +130,47 @@ proc kind_of {pin} {
   return other
 }
 
+# A gate whose outputs the pattern holds constant ends the fanout at an
+# input without a check. The scan gate enable of the controller that does
+# not pulse is such a gate, and its inputs are no sinks.
+proc has_check {pin} {
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "setup"} {
+        $edges finish
+        return 1
+      }
+    }
+    $edges finish
+  }
+  return 0
+}
+
+proc held_gate_input {pin} {
+  set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+  if {![llength $outputs] || [has_check $pin]} {
+    return 0
+  }
+  foreach output $outputs {
+    if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set sinks [dict create]
+set held {}
 foreach pin [get_fanout -from $port -flat -endpoints_only] {
-  dict set sinks [get_full_name $pin] [list $pin [kind_of $pin]]
+  if {[held_gate_input $pin]} {
+    lappend held [get_full_name $pin]
+  } else {
+    dict set sinks [get_full_name $pin] [list $pin [kind_of $pin]]
+  }
+}
+if {[llength $held]} {
+  puts "held by the pattern, no sink: [some [lmap name $held { expr {"$name ([get_property [get_cells -of_objects [get_pins $name]] ref_name])"} }]]"
 }
 
 # Every scan flop's SE pin and every macro enable that shift_en gates must
