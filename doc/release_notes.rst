@@ -403,6 +403,34 @@ Two items were closed in release 1.2. The macro clock pins switch within
 release 1.1 up to 146.9 ps at SS), and the shift repair no longer delays
 functional paths.
 
+3.6 Faults Found after Release
+------------------------------
+
+Three faults of release 1.2 were found after its release. The repository
+mends them, and the mended block has not been released.
+
+- The RLS engine stops adapting for good once Q loses positive
+  definiteness. A row whose denominator is not positive changes nothing but
+  lambda^n, and so does every later row, while STATUS, ROWCYC and CAPSTAT
+  read normal. Random full-scale input at LAMBDA 0x8000, and full-scale
+  square waves at LAMBDA from 0xC000 to 0xF400, give such rows. A CMD.INIT
+  write restores adaptation. In the mended design such a row ends with the
+  start values of INIT (Maribor-HDC Block Specification, section 6.10).
+- A COEF write taken in the second half of a send is left out of that send
+  while a later write can go with it, so dp can load a set out of bus
+  order. At NB = 12 the half is shorter than the spacing of two writes at
+  the rated clocks, so release 1.2 shows no such set. The mended design
+  sends every write taken during a send with it (section 6.8).
+- Capture-mode hold from the hclk flops into the fast domain that captures
+  on scan_clk was timed in no mode, because the capture constraints set
+  both test_occ pins high, which no pattern does. Sign-off now times the
+  dp_clk pattern as mode capture and the adp_clk pattern as mode
+  capture_adp. Before repair, the tree of run R17 read -76.0 ps (capture,
+  u_regs.adp_req to u_link_adp.u_req_sync.stage1) and -49.7 ps
+  (capture_adp, u_regs.dp_req to u_link_dp.u_req_sync.stage1), so release
+  1.2's at-speed patterns can fail on good dies unless ATPG masks the
+  capturing flops of u_link_adp and u_link_dp.
+
 4 Release 1.1
 =============
 
