@@ -215,13 +215,11 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
-# The derivative's first pass runs no ECO round: with its routes waiting
-# for maribor_hdc's and the reverse, a round did not fit in the time that
-# the pass had (run R15). Its routed database goes on to the final stage,
-# and what the route leaves stands in the sign-off checks. maribor_hdc
-# keeps three rounds.
+# The derivative runs one ECO round. Its routes and maribor_hdc's take one
+# lock, and a second round of each would not fit in the time of the pass
+# (run R18). maribor_hdc keeps three rounds.
 ifeq ($(DESIGN),maribor_hdc16)
-export ECO_ROUNDS := 0
+export ECO_ROUNDS := 1
 endif
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
