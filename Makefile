@@ -215,11 +215,14 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
-# The derivative runs one ECO round. Its routes and maribor_hdc's take one
-# lock, and a second round of each would not fit in the time of the pass
-# (run R18). maribor_hdc keeps three rounds.
+# The derivative runs no ECO round. Its routes and maribor_hdc's take one
+# lock, and in run R18 its first round's reroute took the lock between two
+# tries of maribor_hdc's, which would have put maribor_hdc's ECO past the
+# time of the pass, so the round was stopped. Its routed database goes on
+# to the final stage, and what the route leaves stands in the sign-off
+# checks. maribor_hdc keeps three rounds.
 ifeq ($(DESIGN),maribor_hdc16)
-export ECO_ROUNDS := 1
+export ECO_ROUNDS := 0
 endif
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
