@@ -43,6 +43,8 @@ else
   done
 fi
 
+stopped=0
+rm -f "$build/reports/eco_stopped.txt"
 for round in $(seq "$first" $rounds); do
 
   # ---- Repairs, one mode a session ----
@@ -66,6 +68,21 @@ for round in $(seq "$first" $rounds); do
     if [ "$round" -gt 1 ] && ! grep -q . "$misses"; then
       echo "eco: round $round leaves $mode alone, since round $((round - 1)) left no miss in it"
       cp "$build/$input" "$build/$output"
+    elif [ "$round" -gt 1 ]; then
+      # OpenROAD's setup repair stops on segmentation faults in later rounds
+      # (runs R13, R14 and R17). The round before then stands, with the
+      # misses that its check wrote.
+      if ! run 8_eco_r${round}_${mode} ECO_STEP=repair ECO_ROUND=$round ECO_MODE=$mode ECO_SPEF=$spef \
+             ECO_IN=$input ECO_OUT=$output; then
+        echo "eco: round $round's $mode repair stopped (logs/8_eco_r${round}_${mode}.log); round $((round - 1)) stands" \
+          | tee "$build/reports/eco_stopped.txt"
+        stopped=1
+        break
+      fi
+      if [ "$mode" != func ]; then
+        run 8_eco_r${round}_${mode}_guard ECO_STEP=guard ECO_ROUND=$round ECO_TEST_MODE=$mode ECO_SPEF=$spef \
+          ECO_IN=$output ECO_OUT=$output
+      fi
     else
       run 8_eco_r${round}_${mode} ECO_STEP=repair ECO_ROUND=$round ECO_MODE=$mode ECO_SPEF=$spef \
         ECO_IN=$input ECO_OUT=$output
@@ -78,6 +95,9 @@ for round in $(seq "$first" $rounds); do
     last=$step
     step=$((step + 1))
   done
+  if [ "$stopped" -eq 1 ]; then
+    break
+  fi
 
   # ---- Route ----
   # A pin left without an access point names its nets for one more try.
