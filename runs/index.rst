@@ -216,3 +216,30 @@ the detailed router's violation count.
      - 0
      - 0
      - r16_rebuild.rst, r16_excerpts.txt
+   * - R17
+     - cc61604
+     - maribor_hdc with the RLS, COEF and capture-mode repairs, to GDS and
+       sign-off: ECO round 2 stopped on a segmentation fault in OpenROAD's
+       setup repair, and the final stage ran on round 1's database
+     - 56,191
+     - 7,269
+     - +35.7 / 0 (after ECO)
+     - +22.0 / 0 (after ECO)
+     - met in every mode and corner (flow), worst +2.4 ps
+     - 0
+     - 0
+     - r17_repairs.rst, r17_excerpts.txt, r17_layout.png
+   * - R18
+     - cc61604
+     - maribor_hdc16 with the repairs and M6 and M7 obstructed over the
+       capture macros, to GDS and sign-off; router stopped at pass 16, no
+       ECO round; sign-off fails routing, slack, clocks, electrical and
+       record
+     - 63,587
+     - 8,346
+     - +35.5 / 0 (routed, sign-off)
+     - +13.6 / 0 (routed, sign-off)
+     - func, capture and capture_adp -2.9 ps, shift -16.3 ps (FF)
+     - 27
+     - 2 (router and sign-off)
+     - r18_derivative.rst, r18_excerpts.txt, r18_layout.png
