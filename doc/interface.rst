@@ -450,8 +450,12 @@ The fields of each register are listed below.
      - 0xFF7C
      - Forgetting factor, unsigned Q0.16 (0xFF7C is 0.998). Reads return
        the value written. The engine uses 0x8000 for any value below 0x8000.
-       Adaptation converges for LAMBDA from 0xF800 up. A smaller value is
-       accepted, and the coefficients then follow the noise of the rows.
+       Adaptation converges for LAMBDA from 0xF800 up, from the zero set
+       of reset. A smaller value is accepted, and the coefficients then
+       follow the noise of the rows. From coefficients left at their
+       largest codes, by a smaller value or by COEF writes, adaptation can
+       stop short of the optimum at any LAMBDA until every COEF is written
+       to zero and INIT is written.
    * - CMD
      - 0
      - INIT
