@@ -215,14 +215,11 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
-# The derivative runs no ECO round. Its routes and maribor_hdc's take one
-# lock, and in run R18 its first round's reroute took the lock between two
-# tries of maribor_hdc's, which would have put maribor_hdc's ECO past the
-# time of the pass, so the round was stopped. Its routed database goes on
-# to the final stage, and what the route leaves stands in the sign-off
-# checks. maribor_hdc keeps three rounds.
+# The derivative runs one ECO round, maribor_hdc up to three. The two
+# blocks' routes take one lock, and the derivative's reroute alone takes
+# about as long as two of maribor_hdc's, so a second round is left out.
 ifeq ($(DESIGN),maribor_hdc16)
-export ECO_ROUNDS := 0
+export ECO_ROUNDS := 1
 endif
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb

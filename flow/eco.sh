@@ -69,9 +69,10 @@ for round in $(seq "$first" $rounds); do
       echo "eco: round $round leaves $mode alone, since round $((round - 1)) left no miss in it"
       cp "$build/$input" "$build/$output"
     elif [ "$round" -gt 1 ]; then
-      # OpenROAD's setup repair stops on segmentation faults in later rounds
-      # (runs R13, R14 and R17). The round before then stands, with the
-      # misses that its check wrote.
+      # OpenROAD's setup repair stopped on segmentation faults in later
+      # rounds (runs R13, R14 and R17), which therefore repair setup by Vt
+      # (flow/eco.tcl). A later session that stops all the same leaves the
+      # round before as the result, with the misses that its check wrote.
       if ! run 8_eco_r${round}_${mode} ECO_STEP=repair ECO_ROUND=$round ECO_MODE=$mode ECO_SPEF=$spef \
              ECO_IN=$input ECO_OUT=$output; then
         echo "eco: round $round's $mode repair stopped (logs/8_eco_r${round}_${mode}.log); round $((round - 1)) stands" \
@@ -100,10 +101,20 @@ for round in $(seq "$first" $rounds); do
   fi
 
   # ---- Route ----
+  # A round that touched no net and changed no cell's outline or place (Vt
+  # swaps only) keeps every wire, so its database and extraction pass on
+  # without a reroute.
   # A pin left without an access point names its nets for one more try.
   extra=$build/eco_r${round}_extra.txt
   : > "$extra"
-  for attempt in 1 2 3; do
+  attempts="1 2 3"
+  if ! cat "$build/eco_r${round}_nets.txt" "$build/eco_r${round}_cells.txt" 2>/dev/null | grep -q .; then
+    echo "eco: round $round touched no net and moved no cell, so nothing is rerouted"
+    cp "$build/8_r${round}_${last}.odb" "$build/8_r${round}.odb"
+    cp "$build/$spef" "$build/8_r${round}.spef"
+    attempts=""
+  fi
+  for attempt in $attempts; do
     if run_locked 8_eco_r${round}_route ECO_STEP=route ECO_ROUND=$round ECO_EXTRA=$extra \
          ECO_IN=8_r${round}_${last}.odb ECO_OUT=8_r${round}.odb; then
       break

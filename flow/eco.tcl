@@ -670,6 +670,158 @@ proc keep_margins {swaps limit} {
   return $swaps
 }
 
+# ---- Setup repair by Vt ----
+# From the second round on, OpenROAD's setup repair stops on a segmentation
+# fault on every rerouted database that it was given (runs R13, R14 and
+# R17: grt::GlobalRouter under rebuffering, pin swaps, sizing and Vt swaps,
+# with and without the saved global routes and the power recovery), while
+# replace_cell from Tcl runs through. A later round therefore repairs setup
+# by Vt alone: the logic cells of each path under the setup margin are
+# tried on a lower Vt, next flavour first, and a try stays if the path's
+# endpoint gains, every path through the cell keeps the hold floor, and its
+# driven pins keep the slew margin. A Vt swap keeps outline, pins and wires,
+# so nothing is rerouted and the extraction stays true. Registers keep
+# their Vt, since a faster clock-to-output cuts the hold of the next scan
+# input in shift mode, which this session does not time. The clock network,
+# the clock gates, the macros and the test pin cones are left alone.
+set speed_hold_floor_ps 15.0
+
+proc faster_masters {master} {
+  if {![regexp {^([A-Z0-9]+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive suffix flavour]} {
+    return {}
+  }
+  set found {}
+  foreach candidate [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
+    set name ${family}x${drive}${suffix}_ASAP7_75t_$candidate
+    if {[get_lib_cells -quiet */$name] eq ""} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc worst_hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+proc speed_up_setup {} {
+  set held [dict merge [clock_network_cells] [test_pin_cells]]
+  set limit [expr {(1.0 - $::slew_margin_pct / 100.0) * [sta::time_sta_ui [rsz::default_max_slew]]}]
+  if {![info exists ::slew_before]} {
+    set ::slew_before [dict create]
+  }
+  set tried [dict create]
+  set swapped [dict create]
+  set start [worst_slack -max]
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $::setup_margin_ps \
+                 -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      break
+    }
+    # The path objects do not outlive a swap, so their endpoints and cells
+    # are read out first.
+    set work {}
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        if {[dict exists $held $name] || [[$inst getMaster] isSequential] || [dict exists $tried $name]} {
+          continue
+        }
+        lappend cells [get_full_name $cell]
+      }
+      lappend work [list $endpoint $cells]
+    }
+    set gained 0
+    foreach item $work {
+      lassign $item endpoint_name cell_names
+      set endpoint [get_pins $endpoint_name]
+      set cells {}
+      foreach cell_name $cell_names {
+        if {![dict exists $tried $cell_name]} {
+          lappend cells [get_cells $cell_name]
+        }
+      }
+      foreach cell $cells {
+        set slack [pin_setup_slack $endpoint]
+        if {$slack >= $::setup_margin_ps} {
+          break
+        }
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set candidates [faster_masters $master]
+        if {![llength $candidates]} {
+          dict set tried $name 1
+          continue
+        }
+        foreach pin [driven_pins $cell] {
+          set pin_name [get_full_name $pin]
+          if {![dict exists $::slew_before $pin_name]} {
+            dict set ::slew_before $pin_name [get_property $pin slew_max]
+          }
+        }
+        set hold_before [worst_hold_slack $cell]
+        set hold_floor [expr {min($hold_before, $::speed_hold_floor_ps)}]
+        replace_cell $cell [lindex $candidates 0]
+        if {[pin_setup_slack $endpoint] > $slack + 0.1 && [worst_hold_slack $cell] >= $hold_floor
+            && [slew_ok $cell $limit]} {
+          if {![dict exists $swapped $name]} {
+            dict set swapped $name $master
+          }
+          incr gained
+          if {[llength $candidates] == 1} {
+            dict set tried $name 1
+          }
+        } else {
+          replace_cell $cell $master
+          dict set tried $name 1
+        }
+      }
+    }
+    puts "setup by Vt: pass $pass, [llength $paths] paths under the margin, $gained swaps kept"
+    if {!$gained} {
+      break
+    }
+  }
+  set end [worst_slack -max]
+  format "func     setup by Vt: %d cells on a lower Vt, worst setup slack %.1f ps before and %.1f ps after" \
+    [dict size $swapped] $start $end
+}
+
 # Recovery runs first in each functional session, while every net still
 # has the round's extracted parasitics. In run R12 it ran after repair,
 # whose buffers split nets that then kept the parasitics of the whole old
@@ -773,10 +925,8 @@ proc recover_power {} {
 # the scan_clk port buffer. Slew and capacitance are repaired in func only,
 # because every mode has the same nets and limits. From the second round
 # on, a session repairs only the kinds of miss that the round before left
-# in its mode. In runs R13 and R14 the second round's setup repair stopped
-# on segmentation faults in OpenROAD (grt::GlobalRouter, and
-# rsz::BufferMove under repairEndpoint) on a database whose check had left
-# hold misses only, while hold repair ran through.
+# in its mode, and setup by Vt alone (speed_up_setup), while hold repair
+# stays with repair_timing, which ran through in every later round.
 if {$step eq "repair"} {
   set kinds {setup hold slew}
   if {$round > 1} {
@@ -813,8 +963,10 @@ if {$step eq "repair"} {
     set notes [concat $notes [size_macro_clock_drivers]]
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
   }
-  if {$mode eq "func" && "setup" in $kinds} {
+  if {$mode eq "func" && "setup" in $kinds && $round == 1} {
     repair_timing -setup -setup_margin $setup_margin_ps -max_utilization 62
+  } elseif {$mode eq "func" && "setup" in $kinds} {
+    lappend notes [speed_up_setup]
   }
   # Hold cells go only where functional setup keeps 30 ps, since in R14's
   # first round the worst dp_clk setup path held 8.4 ps of hold at FF.
