@@ -431,6 +431,67 @@ mends them, and the mended block has not been released.
   1.2's at-speed patterns can fail on good dies unless ATPG masks the
   capturing flops of u_link_adp and u_link_dp.
 
+3.7 Repaired Block, Run R19
+---------------------------
+
+The repaired ``maribor_hdc`` (RTL of commit cc61604, flow of commit
+71046dc) is signed off from run R19 and not released. Run R19 is one
+``make signoff SIGNOFF_FLAGS=--record`` at eight threads: make kept the
+databases to routing of run R17, whose inputs are byte-equal, and ran the
+ECO from its first round, the final stage, the GDS, the final reports,
+every own check and ``signoff run``. From its second round on the ECO
+repairs setup by Vt swaps, since OpenROAD's setup repair stops on a
+segmentation fault on a rerouted database (R19 maribor_hdc with the
+Repairs, Signed Off, section 2). Its figures against release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - R19 (repaired block)
+     - R14 (release 1.2)
+   * - Sign-off
+     - SIGNOFF PASS, 28 checks passed, 11 of 11 goals
+     - SIGNOFF PASS, 28 checks passed
+   * - Setup at SS, func, capture and capture_adp
+     - +35.1 ps (adp_clk), dp_clk +35.7 ps
+     - +31.5 ps (adp_clk), dp_clk +35.1 ps (func and capture)
+   * - Hold at FF, every mode
+     - +9.1 ps
+     - +9.5 ps
+   * - Timed endpoints, exceptions, excepted endpoints
+     - 60,100, 51, 8,687 (four modes)
+     - 45,069, 45, 8,359 (three modes)
+   * - Cells, utilization, SLVT share
+     - 58,127, 53.6%, 1.9%
+     - 57,682, 53.5%, 1.8%
+   * - Insertion, skew
+     - dp_clk 281.6 and 54.8 ps, adp_clk 270.2 and 37.8 ps
+     - dp_clk 296.8 and 75.8 ps, adp_clk 294.5 and 58.1 ps
+   * - Clock pins at SS, TT and FF
+     - flops 51.1, 41.4 and 39.0 ps, macros 33.0, 24.0 and 19.4 ps
+     - flops 47.9, 40.7 and 38.4 ps, macros 32.9, 24.0 and 19.3 ps
+   * - Power in the sign-off window, standard cells
+     - 52.61 mW, 19.57 mW
+     - 52.70 mW, 19.65 mW
+   * - Idle standard-cell power
+     - 5.65% of the sign-off window
+     - 5.55% of the sign-off window
+   * - Worst static drop
+     - 1.16% (VSS), 0.90% (VDD)
+     - 1.16% (VSS), 1.03% (VDD)
+   * - Router violations, drc, lvs
+     - 0, passed, passed
+     - 0, passed, passed
+   * - Scan chains
+     - 23 chains, at most 330 flops, 430 shift cycles
+     - 23 chains, at most 330 flops
+
+runs/signoff.csv holds R19's figures. ``signoff run --release``, make
+views, make load-power and make ir-one-point were not run on R19, so the
+repaired block has no release, no hand-off views and no full-load figure.
+
 4 Release 1.1
 =============
 

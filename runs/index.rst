@@ -243,3 +243,28 @@ the detailed router's violation count.
      - 27
      - 2 (router and sign-off)
      - r18_derivative.rst, r18_excerpts.txt, r18_layout.png
+   * - R19
+     - cc61604
+     - maribor_hdc with the repairs, one make signoff of commit 71046dc on
+       R17's databases to routing: ECO rounds 1 and 2 (setup by Vt), GDS
+       and sign-off (SIGNOFF PASS, record renewed)
+     - 56,191
+     - 7,269
+     - +35.7 / 0 (after ECO)
+     - +35.1 / 0 (after ECO)
+     - met in every mode and corner (sign-off), worst +9.1 ps
+     - 0
+     - 0
+     - r19_signoff.rst, r19_excerpts.txt, r19_layout.png
+   * - R20
+     - cc61604
+     - maribor_hdc16 with one ECO round on R18's databases to routing, GDS
+       and sign-off; sign-off open on routing, slack and record
+     - 63,587
+     - 8,346
+     - +34.6 / 0 (after ECO, sign-off)
+     - +22.6 / 0 (after ECO, sign-off)
+     - -2.2 ps at one scan input in every mode (FF)
+     - 27
+     - 2 (router and sign-off)
+     - r20_derivative.rst, r20_excerpts.txt, r20_layout.png

@@ -12,111 +12,99 @@ modes func, shift, capture (the dp_clk at-speed pattern) and capture_adp
 (the adp_clk pattern) at every corner.
 
 The repository builds two blocks from the same RTL, bench and scripts.
-`maribor_hdc` has three taps per order (TAPS = 3, 12 basis functions);
-its release 1.2 was signed off from run R14. The derivative
-`maribor_hdc16` has four (TAPS = 4, 16 basis functions, 32 filter
-multipliers). Since release 1.2 the RTL and constraints of both blocks
-carry three repairs (Maribor-HDC Release Notes, section 3.6): the RLS
-engine restarts from INIT's start values after a denominator that is not
-positive, a COEF write taken during a send goes with that send, and both
-capture patterns are timed. Both blocks were laid out again with them, as
-runs R17 and R18, and neither new layout is signed off.
+`maribor_hdc` has three taps per order (TAPS = 3, 12 basis functions).
+The derivative `maribor_hdc16` has four (TAPS = 4, 16 basis functions, 32
+filter multipliers). Both carry the repairs that followed release 1.2
+(Maribor-HDC Release Notes, section 3.6): the RLS engine restarts from
+INIT's start values after a denominator that is not positive, a COEF
+write taken during a send goes with that send, and both capture patterns
+are timed. `maribor_hdc` with the repairs is signed off from run R19. The
+derivative is not signed off; its layout is run R20's.
 
-<img src="runs/r17_layout.png" width="480" alt="Final layout of run R17">
+<img src="runs/r19_layout.png" width="480" alt="Final layout of run R19">
 
-Final layout of `maribor_hdc` from run R17 (flow files of commit
-83be6f7, RTL of commit cc61604): standard cells coloured by unit, the four
-capture and six covariance macros, and the M8 and M9 straps of each
-supply. The derivative's layout from run R18 is runs/r18_layout.png.
+Final layout of `maribor_hdc` from run R19 (commit 71046dc): standard
+cells coloured by unit, the four capture and six covariance macros, and
+the M8 and M9 straps of each supply. The derivative's layout from run R20
+is runs/r20_layout.png.
 
 ## Targets
 
-The specification's targets are compared below with the figures of the
-new layouts. Those of `maribor_hdc` come from run R17 and those of
-`maribor_hdc16` from run R18, whose stages ran the flow files of commit
-83be6f7 on the RTL of commit cc61604 (runs/r17_repairs.rst,
-runs/r18_derivative.rst). Timing is sign-off's, on extracted parasitics
-with 5% OCV, unless the source says the flow. The macros have typical
-views only, so every figure that rests on their timing or power is an
-estimate. Release 1.2's figures (run R14) stand in the Release Notes.
+The specification's targets are compared below with the figures of run
+R19 (`maribor_hdc`) and run R20 (`maribor_hdc16`), both made with the flow
+of commit 71046dc (runs/r19_signoff.rst, runs/r20_derivative.rst). Timing
+is sign-off's, on extracted parasitics with 5% OCV, unless the source says
+the flow. The macros have typical views only, so every figure that rests
+on their timing or power is an estimate. Release 1.2's figures (run R14)
+stand in the Release Notes.
 
-| Target | Limit | maribor_hdc (R17) | maribor_hdc16 (R18) | Source |
+| Target | Limit | maribor_hdc (R19) | maribor_hdc16 (R20) | Source |
 |---|---|---|---|---|
 | Cells, first synthesis | about 53,000 | 56,191 | 63,587 | synthesis |
 | Corrected samples per dp_clk cycle | at least 2 | 2.0 | 2.0 | bench run workload |
 | Latency, ADC port to output | at most 14 cycles, fixed | 12 in every run | 12 in every run | bench, all runs |
 | RLS row time | at most 300 adp_clk cycles | 186 | 280 | bench (ROWCYC) |
-| Setup, every mode and corner | no negative slack (goal +25 ps in func and both capture patterns at SS) | met: worst +22.0 ps (adp_clk, func and capture_adp, SS), dp_clk +35.7 ps; **goal missed** (25 ps) | met: worst +13.6 ps (adp_clk), dp_clk +35.5 ps (func and capture, SS); no goal set | sign-off slack and goals |
-| Hold, every mode and corner | no negative slack (goal +8 ps) | met: worst +2.4 ps (FF); **goal missed** (8 ps) | **fails** (no ECO round): func, capture and capture_adp -2.9 ps, shift -16.3 ps (FF) | sign-off slack |
-| Insertion delay from the port | at most 350 ps | dp_clk 281.5 ps, adp_clk 270.2 ps | dp_clk 282.9 ps, adp_clk 305.3 ps | flow, final reports |
-| Skew per fast domain | at most 80 ps | dp_clk 54.7 ps, adp_clk 37.9 ps | dp_clk 50.0 ps, adp_clk 56.8 ps | flow, final reports |
-| Clock-pin slew at SS, TT and FF | at most 60 ps | flow: flops 51.1, 41.4 and 39.0 ps, macros 33.0, 24.0 and 19.4 ps | **fails**: flops 80.9, 72.4 and 69.2 ps, macros 33.3, 24.4 and 19.8 ps | check-clock-pins |
-| SLVT share of cells | at most 35% | 1.9% | 5.6% | flow, final reports |
+| Setup, every mode and corner | no negative slack (goal +25 ps in func and both capture patterns at SS) | met: worst +35.1 ps (adp_clk, func and capture_adp, SS), dp_clk +35.7 ps; goal met | met: worst +22.6 ps (adp_clk, SS), dp_clk +34.6 ps; no goal set | sign-off slack and goals |
+| Hold, every mode and corner | no negative slack (goal +8 ps) | met: worst +9.1 ps (FF); goal met | **fails**: -2.2 ps (FF) at one scan input in func, shift, capture and capture_adp | sign-off slack |
+| Insertion delay from the port | at most 350 ps | dp_clk 281.6 ps, adp_clk 270.2 ps | dp_clk 306.9 ps, adp_clk 309.2 ps | flow, final reports |
+| Skew per fast domain | at most 80 ps | dp_clk 54.8 ps, adp_clk 37.8 ps | dp_clk 73.6 ps, adp_clk 60.5 ps | flow, final reports |
+| Clock-pin slew at SS, TT and FF | at most 60 ps | flops 51.1, 41.4 and 39.0 ps, macros 33.0, 24.0 and 19.4 ps | flops 49.0, 40.2 and 36.8 ps, macros 33.3, 24.4 and 19.8 ps | check-clock-pins |
+| SLVT share of cells | at most 35% | 1.9% | 1.9% | flow, final reports |
 | Outline and starting utilization | 1.5:1, 53% | 1.5:1 (168.48 x 112.32 um), 52.7% at the floorplan, 53.6% final | 1.5:1 (178.2 x 118.8 um), 52.8% at the floorplan, 53.7% final | check-floorplan, final reports |
-| Signal and power layers | signals M1-M7, M8-M9 power | 0 router violations | **fails**: 2 violations on M4 at capture macro 1's east edge (R15: 73) | sign-off routing |
+| Signal and power layers | signals M1-M7, M8-M9 power | 0 router violations | **fails**: 2 violations on M4 at capture macro 1's east edge | sign-off routing |
 | Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops, shift simulation passed | 26 chains, at most 338 flops, shift simulation passed | scan-sim-final |
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
-| Idle standard-cell power | at most 15% of full load | not run on R17 (release 1.2: 4.87% of full load) | 5.30% of the sign-off window | idle-power |
+| Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window | 5.18% of the sign-off window | idle-power |
+| Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
-| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF FAIL with 27 checks passed; goals (setup 22.0 ps, hold 2.4 ps) and record (the new mode's endpoints and exceptions against release 1.2's record) failed | **not signed off**: SIGNOFF FAIL with 22 checks passed; routing, slack, clocks, electrical and record open in pending rows | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **not signed off**: routing, slack and record open in pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
-releases 1.1 and 1.2, and give each release's commits, runs and changes.
+releases 1.1 and 1.2, and give each release's commits, runs and changes;
+section 3.7 gives run R19's figures.
 
 ## Status
 
-Release 1.2 of `maribor_hdc` stays signed off from run R14, with the
-faults that its Release Notes list in section 3.6. The mended design is
-not released and not signed off.
+Release 1.2 of `maribor_hdc` was signed off from run R14 and has the
+faults that its Release Notes list in section 3.6. The repaired
+`maribor_hdc` is signed off from run R19: one `make signoff
+SIGNOFF_FLAGS=--record` of commit 71046dc read SIGNOFF PASS with 28 checks
+passed and all 11 goals met, every own check passed on that layout, and
+runs/signoff.csv holds its figures. The make kept R17's databases to
+routing, whose inputs are byte-equal, and ran the ECO, the final stage and
+every later step afresh. It is not released: `signoff run --release`,
+make views, make load-power and make ir-one-point were not run on it.
 
-`maribor_hdc` run R17 meets setup and hold in all four modes at every
-corner, with 0 router violations, lvs and drc clean, power 52.61 mW in the
-sign-off window and a worst static drop of 1.16%. Its ECO's round 2
-stopped on a segmentation fault in OpenROAD's setup repair, so the final
-layout is round 1's, copied by hand (runs/r17_repairs.rst, section 3),
-and it falls short of the project's goals: adp_clk setup +22.0 ps against
-25 ps and hold +2.4 ps against 8 ps. `signoff run` read SIGNOFF FAIL with
-27 checks passed and goals and record failed; the record check compares
-against release 1.2's runs/signoff.csv, which has fewer timed endpoints
-and exceptions than the four-mode constraints, and was not renewed since
-the run does not pass. Of the own checks, check-floorplan, scan-sim-final
-and pulse-sim passed; make signoff was stopped at reset-sim, which had
-begun to rebuild the ECO after the eco.sh commit, so reset-sim,
-check-scan-en, check-clock-pins, idle-power and check-shift-d were not run
-on R17.
+`maribor_hdc16` is not signed off. Run R20 ran one ECO round, which
+repaired the clock-pin and scan_clk trunk slew and brought hold to -2.2 ps
+at one scan input in every mode (R18: func -2.9 ps, shift -16.3 ps).
+Every own check passed on its layout. make signoff read SIGNOFF FAIL with
+24 checks passed, clocks and electrical failing only on their R18 pending
+rows, which were removed; routing, slack and record stand in
+signoff/pending with R20's figures. Its func hold miss goes beyond the
+derivative's listed misses (run R15: func met at +0.7 ps).
 
-`maribor_hdc16` is not signed off. Run R18 obstructed M6 and M7 over its
-capture macros (commit 69bfcaf), which took the route over the capture row
-from 57 router violations (run R15) to 2, both pin-access faults at
-capture macro 1's east edge, and lvs and drc now pass. Its ECO round was
-stopped so that maribor_hdc's could finish, so its hold, ten clock leaves'
-slew and the scan_clk trunk's slew are not repaired. make signoff read
-SIGNOFF FAIL with 22 checks passed: drc and lvs failed only on their R15
-pending rows, which no longer matched and were removed, and routing,
-slack, clocks, electrical and record stand in signoff/pending with R18's
-figures. Every own check passed but check-clock-pins.
-
-The bench gained the runs rls_restart (chained after lambda_min) and
-coef_order (chained after ahb at phase 0), since the bench holds twelve
-runs at most. rls_restart failed on the RTL before the repair at both
-sizes, coef_order at NB = 16, and both pass after it; the bench passes 18
-of 18 at both sizes, with coverage and mutants passing. CI passed its 16
-steps in 1,180 s on a clean clone of commit 24c5315, with the derivative's
-detailed route running beside it; later commits change the Makefile's
-derivative ECO setting (back to no round), eco.sh's handling of a
-stopped round (commit 6187c32, which CI does not run), documents, records
-and signoff/pending. No pending row has a reason starting with 'tool:', so no
-own check stands in for a sign-off check.
+The ECO repairs setup from its second round on by Vt swaps from Tcl,
+since OpenROAD's setup repair stops on a segmentation fault on every
+rerouted database that it was given (runs R13, R14 and R17). CI passed
+its 16 steps in 1,162 s on a clean clone of commit 71046dc, with the
+derivative's ECO reroute running beside it; later commits change records
+and documents only. No pending row has a reason starting with 'tool:',
+so no own check stands in for a sign-off check.
 
 ## Open items
 
-- maribor_hdc's ECO: round 2's setup repair stopped on a segmentation
-  fault in OpenROAD (rsz::RepairSetup, as in runs R13 and R14), and R17's
-  final stage ran on round 1's database, copied by hand. eco.sh now ends
-  at the last completed round in that case (commit 6187c32), and a make of
-  the final commit, which reruns the ECO, has not been run. Round 1 leaves
-  adp_clk setup at +22.0 ps against the 25 ps goal and hold at +2.4 ps
-  against the 8 ps goal.
+- maribor_hdc16's func hold: -2.2 ps at the scan input of
+  u_basis.g_back.back14[36], whose flop the ECO moved behind a clock split
+  buffer; the repair session had no extracted parasitics for the new net.
+  A second ECO round repaired it on round 1's database, but its reroute
+  (about 40 minutes at 27 GB) was killed by the machine's memory limit
+  while both blocks' sign-off ran, and did not run again. The Makefile
+  keeps one round for the derivative.
+- maribor_hdc16: the 2 pin-access violations at capture macro 1, views
+  and a row in runs/signoff.csv.
+- Release of the repaired maribor_hdc: `signoff run --release`, views,
+  make load-power and make ir-one-point on R19.
 - The surviving mutants (mutant_13 and mutant_109 of maribor_hdc, 14 and
   108 of maribor_hdc16) stand in signoff/pending: only the design's
   inside or its idle power shows them, and the bench may not read inside
@@ -132,19 +120,17 @@ own check stands in for a sign-off check.
 - 13 of the 36 scan pairs of maribor_hdc carry no chain (Maribor-HDC
   Interface Description, section 3).
 - The specification's power window lies in the first adaptation block,
-  before the first coefficient load. make load-power gives full load; it
-  was not run on R17 or R18.
+  before the first coefficient load.
 - The macros have typical views only, so their timing, power and IR share
   are estimates. The abstract LEF has no antenna data, and the timing
   models carry no OCV derate.
 - The bench's run fullscale checks every corrected pair against the
   bench's own filter model, but 0 of them against the model's full-scale
   expected file, at both sizes. The cause has not been traced.
-- maribor_hdc16: the ECO round, the 2 pin-access violations at capture
-  macro 1, its own setup and hold goals, views and a row in
-  runs/signoff.csv are open (runs/r18_derivative.rst, section 5).
-- Views, make load-power and make ir-one-point were not run on R17 or R18.
-- CI's time: 1,180 s of the aimed 20 minutes.
+- The ECO's first reroute try on maribor_hdc stops on DRT-1231 at the
+  same pin in every run (u_filter.u_lane0.replica[61]/SE), and the
+  derivative's at u_rls.u_v_a.entry[5][4]/SI, each costing one reroute.
+- CI's time: 1,162 s of the aimed 20 minutes.
 
 ## Use
 
@@ -153,7 +139,8 @@ and `make DESIGN=maribor_hdc16 signoff` runs the derivative. Each block
 builds in its own folder, build/maribor_hdc or build/maribor_hdc16, which
 is not part of the repository. For maribor_hdc16 the Makefile obstructs
 M6 and M7 over the capture macros, stops the detailed router at pass 16,
-runs no ECO round (runs R15 and R18), and sets its full-load window.
+runs one ECO round (maribor_hdc up to three), and sets its full-load
+window.
 
 | Command | What it does |
 |---|---|
