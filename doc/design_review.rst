@@ -532,14 +532,15 @@ a figure, the row names the check that will give it.
        and macro clock pin at SS, TT and FF. The scan_clk trunk and the
        padding are not changed ahead of the tree, and the final layout is
        measured.
-     - Run R15, make check-clock-pins at SS, TT and FF. It times func mode
-       only and judges no pin inside the tree, an open item of release 1.2,
-       so no check holds the scan_clk trunk to 60 ps in shift and capture at
-       SS and FF. Run R15, sign-off clocks (register clock pins at TT).
-       Both fail on R15, which ran no ECO round: 8 flop clock pins over 60
-       ps at TT (88.8 ps, 95.0 ps at SS), and sign-off electrical reads
-       484.7 ps at u_hclk_mux.u_mux/B1 on the scan_clk trunk at SS, the
-       trunk named here. Both stand in signoff/pending.
+     - Run R20, make check-clock-pins at SS, TT and FF: every flop and
+       macro clock pin at or below 60 ps (flops 49.0, 40.2 and 36.8 ps),
+       and sign-off clocks and electrical pass, after the ECO sized the
+       scan_clk port buffer and split slow clock leaves. check-clock-pins
+       times func mode only and judges no pin inside the tree, an open item
+       of release 1.2, so no own check holds the scan_clk trunk to 60 ps in
+       shift and capture; sign-off electrical holds it to the 320 ps signal
+       limit. Run R15, which ran no ECO round, failed both (88.8 ps at TT,
+       and 484.7 ps at u_hclk_mux.u_mux/B1).
    * - D7
      - In the specification's section 15.5 the row named the last issue,
        L = 268, lies one cycle past the last issue (267). In the issue table
@@ -616,9 +617,10 @@ a figure, the row names the check that will give it.
        stage (M2 47.9%, M3 33.1%, M4 18.1%). Final: run R15, sign-off
        routing fails: 73 violations, 72 of them over the capture row
        between crossing signals and the VDD and VSS straps on M4 to M7,
-       which the global routes' track counts did not show. The finding
-       stands and is open for the derivative's next pass (signoff/pending,
-       maribor_hdc16:routing).
+       which the global routes' track counts did not show. Runs R18 and
+       R20 obstruct M6 and M7 over the capture macros: sign-off routing
+       reads 2 violations, both on M4 at capture macro 1's east edge. The
+       finding is open (signoff/pending, maribor_hdc16:routing).
 
 The areas, flop and chain sums, the die and core arithmetic, the bands,
 macro positions and channels, the pin counts and pitches, the adder widths
