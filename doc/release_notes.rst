@@ -479,8 +479,8 @@ Repairs, Signed Off, section 2). Its figures against release 1.2's:
      - 5.65% of the sign-off window
      - 5.55% of the sign-off window
    * - Worst static drop
-     - 1.16% (VSS), 0.90% (VDD)
-     - 1.16% (VSS), 1.03% (VDD)
+     - 1.16% (VSS), 0.90% (VDD); 1.34% and 1.33% with one feed point a bump
+     - 1.16% (VSS), 1.03% (VDD); 1.34% and 1.33% with one feed point a bump
    * - Router violations, drc, lvs
      - 0, passed, passed
      - 0, passed, passed

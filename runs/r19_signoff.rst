@@ -170,11 +170,15 @@ four-mode constraints time 60,100 endpoints (45,069), with 51 exceptions
 checks' summary and the worst paths are in runs/r19_excerpts.txt, the
 layout in runs/r19_layout.png.
 
+make ir-one-point (`signoff run signoff/maribor_hdc_bumps.toml --only
+power,ir`, one feed point a bump) read 1.33% on VDD and 1.34% on VSS, as
+release 1.2 did.
+
 5 Open Items
 ============
 
-- make views, make views-selftest, make load-power, make ir-one-point and
-  `signoff run --release` were not run on R19.
+- make views, make views-selftest and `signoff run --release` were not
+  run on R19.
 - The ECO's first reroute try stops on DRT-1231 at the same pin in every
   run of this database (u_filter.u_lane0.replica[61]/SE), which costs one
   reroute of about 23 minutes.

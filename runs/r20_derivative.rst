@@ -102,7 +102,9 @@ FF), idle-power (5.18% of sustained standard-cell power) and check-shift-d.
 `signoff run signoff/maribor_hdc16.toml` read SIGNOFF FAIL with 24 checks
 passed. Clocks and electrical failed only because their pending rows of
 run R18 no longer match a miss, so those rows were removed. Routing,
-slack and record are open with R20's figures in signoff/pending:
+slack and record are open with R20's figures in signoff/pending, and
+`signoff run` with those rows read SIGNOFF OPEN with 26 checks passed and
+routing, slack and record open:
 
 .. list-table::
    :header-rows: 1

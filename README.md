@@ -57,7 +57,7 @@ stand in the Release Notes.
 | Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window | 5.18% of the sign-off window | idle-power |
 | Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **not signed off**: routing, slack and record open in pending rows | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **not signed off**: SIGNOFF OPEN, 26 checks passed; routing, slack and record open in pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
 releases 1.1 and 1.2, and give each release's commits, runs and changes;
@@ -81,7 +81,8 @@ at one scan input in every mode (R18: func -2.9 ps, shift -16.3 ps).
 Every own check passed on its layout. make signoff read SIGNOFF FAIL with
 24 checks passed, clocks and electrical failing only on their R18 pending
 rows, which were removed; routing, slack and record stand in
-signoff/pending with R20's figures. Its func hold miss goes beyond the
+signoff/pending with R20's figures, and `signoff run` with those rows
+reads SIGNOFF OPEN with 26 checks passed. Its func hold miss goes beyond the
 derivative's listed misses (run R15: func met at +0.7 ps).
 
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
