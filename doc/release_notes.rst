@@ -475,9 +475,12 @@ Repairs, Signed Off, section 2). Its figures against release 1.2's:
    * - Power in the sign-off window, standard cells
      - 52.61 mW, 19.57 mW
      - 52.70 mW, 19.65 mW
+   * - Power at full load, one instance
+     - 55.79 mW (22.33 mW of standard cells), 446.3 mW for eight
+     - 55.84 mW (22.37 mW of standard cells), 446.7 mW for eight
    * - Idle standard-cell power
-     - 5.65% of the sign-off window
-     - 5.55% of the sign-off window
+     - 5.65% of the sign-off window, 4.95% of full load
+     - 5.55% of the sign-off window, 4.87% of full load
    * - Worst static drop
      - 1.16% (VSS), 0.90% (VDD); 1.34% and 1.33% with one feed point a bump
      - 1.16% (VSS), 1.03% (VDD); 1.34% and 1.33% with one feed point a bump
@@ -488,9 +491,11 @@ Repairs, Signed Off, section 2). Its figures against release 1.2's:
      - 23 chains, at most 330 flops, 430 shift cycles
      - 23 chains, at most 330 flops
 
-runs/signoff.csv holds R19's figures. ``signoff run --release``, make
-views, make load-power and make ir-one-point were not run on R19, so the
-repaired block has no release, no hand-off views and no full-load figure.
+runs/signoff.csv holds R19's figures. Full-load power is make
+load-power's and the drop with one feed point a bump make ir-one-point's,
+both on R19's layout. ``signoff run --release``, make views and make
+views-selftest were not run on R19, so the repaired block has no release
+and no hand-off views.
 
 4 Release 1.1
 =============

@@ -172,7 +172,9 @@ layout in runs/r19_layout.png.
 
 make ir-one-point (`signoff run signoff/maribor_hdc_bumps.toml --only
 power,ir`, one feed point a bump) read 1.33% on VDD and 1.34% on VSS, as
-release 1.2 did.
+release 1.2 did. make load-power gave 55.79 mW per instance at full load
+(standard cells 22.33 mW, macros 33.46 mW; 446.3 mW for eight), and idle
+standard-cell power 4.95% of full load.
 
 5 Open Items
 ============

@@ -54,7 +54,7 @@ stand in the Release Notes.
 | Signal and power layers | signals M1-M7, M8-M9 power | 0 router violations | **fails**: 2 violations on M4 at capture macro 1's east edge | sign-off routing |
 | Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops, shift simulation passed | 26 chains, at most 338 flops, shift simulation passed | scan-sim-final |
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
-| Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window | 5.18% of the sign-off window | idle-power |
+| Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.18% of the sign-off window | idle-power, load-power |
 | Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **not signed off**: SIGNOFF OPEN, 26 checks passed; routing, slack and record open in pending rows | sign-off |
@@ -72,8 +72,10 @@ SIGNOFF_FLAGS=--record` of commit 71046dc read SIGNOFF PASS with 28 checks
 passed and all 11 goals met, every own check passed on that layout, and
 runs/signoff.csv holds its figures. The make kept R17's databases to
 routing, whose inputs are byte-equal, and ran the ECO, the final stage and
-every later step afresh. It is not released: `signoff run --release`,
-make views, make load-power and make ir-one-point were not run on it.
+every later step afresh. At full load one instance draws 55.79 mW
+(make load-power), and with one feed point a bump the worst static drop
+is 1.34% (make ir-one-point). It is not released: `signoff run
+--release`, make views and make views-selftest were not run on it.
 
 `maribor_hdc16` is not signed off. Run R20 ran one ECO round, which
 repaired the clock-pin and scan_clk trunk slew and brought hold to -2.2 ps
@@ -104,8 +106,8 @@ so no own check stands in for a sign-off check.
   keeps one round for the derivative.
 - maribor_hdc16: the 2 pin-access violations at capture macro 1, views
   and a row in runs/signoff.csv.
-- Release of the repaired maribor_hdc: `signoff run --release`, views,
-  make load-power and make ir-one-point on R19.
+- Release of the repaired maribor_hdc: `signoff run --release`, make
+  views and make views-selftest on R19.
 - The surviving mutants (mutant_13 and mutant_109 of maribor_hdc, 14 and
   108 of maribor_hdc16) stand in signoff/pending: only the design's
   inside or its idle power shows them, and the bench may not read inside
