@@ -452,8 +452,9 @@ Repairs, Signed Off, section 2). Its figures against release 1.2's:
      - R19 (repaired block)
      - R14 (release 1.2)
    * - Sign-off
-     - SIGNOFF PASS, 28 checks passed, 11 of 11 goals
-     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 28 checks passed, 11 of 11 goals (with --record);
+       29 with the record compared
+     - SIGNOFF PASS, 28 checks passed (with --record)
    * - Setup at SS, func, capture and capture_adp
      - +35.1 ps (adp_clk), dp_clk +35.7 ps
      - +31.5 ps (adp_clk), dp_clk +35.1 ps (func and capture)

@@ -164,7 +164,11 @@ applicable. Its goals check passed all 11 goals.
      - passed
      - passed
 
-runs/signoff.csv now holds R19's figures. Against release 1.2's row the
+runs/signoff.csv now holds R19's figures. A second make signoff, with
+commit ad034fb, which commits that record, rebuilt no stage, since every
+stage's inputs were unchanged; every own check passed again and `signoff
+run` read SIGNOFF PASS with 29 checks passed, the record compared (22 of
+22 items) among them. Against release 1.2's row the
 four-mode constraints time 60,100 endpoints (45,069), with 51 exceptions
 (45) and 8,687 excepted endpoints (8,359). The verdict lines, the own
 checks' summary and the worst paths are in runs/r19_excerpts.txt, the

@@ -57,7 +57,7 @@ stand in the Release Notes.
 | Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.18% of the sign-off window | idle-power, load-power |
 | Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | **not signed off**: SIGNOFF OPEN, 26 checks passed; routing, slack and record open in pending rows | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared | **not signed off**: SIGNOFF OPEN, 26 checks passed; routing, slack and record open in pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
 releases 1.1 and 1.2, and give each release's commits, runs and changes;
@@ -70,7 +70,9 @@ faults that its Release Notes list in section 3.6. The repaired
 `maribor_hdc` is signed off from run R19: one `make signoff
 SIGNOFF_FLAGS=--record` of commit 71046dc read SIGNOFF PASS with 28 checks
 passed and all 11 goals met, every own check passed on that layout, and
-runs/signoff.csv holds its figures. The make kept R17's databases to
+runs/signoff.csv holds its figures. make signoff with commit ad034fb,
+which commits that record, rebuilt no stage and read SIGNOFF PASS with 29
+checks passed, the record check among them. The make kept R17's databases to
 routing, whose inputs are byte-equal, and ran the ECO, the final stage and
 every later step afresh. At full load one instance draws 55.79 mW
 (make load-power), and with one feed point a bump the worst static drop
