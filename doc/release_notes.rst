@@ -494,9 +494,9 @@ Repairs, Signed Off, section 2). Its figures against release 1.2's:
 
 runs/signoff.csv holds R19's figures. Full-load power is make
 load-power's and the drop with one feed point a bump make ir-one-point's,
-both on R19's layout. ``signoff run --release``, make views and make
-views-selftest were not run on R19, so the repaired block has no release
-and no hand-off views.
+both on R19's layout. make views and make views-selftest passed on R19.
+``signoff run --release`` on R19 read SIGNOFF PASS with 29 checks passed.
+The repaired block has no release number yet.
 
 4 Release 1.1
 =============

@@ -178,13 +178,16 @@ make ir-one-point (`signoff run signoff/maribor_hdc_bumps.toml --only
 power,ir`, one feed point a bump) read 1.33% on VDD and 1.34% on VSS, as
 release 1.2 did. make load-power gave 55.79 mW per instance at full load
 (standard cells 22.33 mW, macros 33.46 mW; 446.3 mW for eight), and idle
-standard-cell power 4.95% of full load.
+standard-cell power 4.95% of full load. make views and make
+views-selftest passed: the abstract's 217 signal pins and 2 supply pins
+equal release 1.0's, and a top reading the slow or fast models times
+every port arc within 3 ps of the block.
 
 5 Open Items
 ============
 
-- make views, make views-selftest and `signoff run --release` were not
-  run on R19.
+- `signoff run --release` on R19 read SIGNOFF PASS with 29 checks passed,
+  run after the record was committed; no release number is given to it.
 - The ECO's first reroute try stops on DRT-1231 at the same pin in every
   run of this database (u_filter.u_lane0.replica[61]/SE), which costs one
   reroute of about 23 minutes.

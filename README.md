@@ -70,14 +70,15 @@ faults that its Release Notes list in section 3.6. The repaired
 `maribor_hdc` is signed off from run R19: one `make signoff
 SIGNOFF_FLAGS=--record` of commit 71046dc read SIGNOFF PASS with 28 checks
 passed and all 11 goals met, every own check passed on that layout, and
-runs/signoff.csv holds its figures. make signoff with commit ad034fb,
-which commits that record, rebuilt no stage and read SIGNOFF PASS with 29
-checks passed, the record check among them. The make kept R17's databases to
+runs/signoff.csv holds its figures. That make kept R17's databases to
 routing, whose inputs are byte-equal, and ran the ECO, the final stage and
-every later step afresh. At full load one instance draws 55.79 mW
+every later step afresh. make signoff with commit ad034fb, which commits
+that record, rebuilt no stage and read SIGNOFF PASS with 29 checks
+passed, the record check among them. At full load one instance draws 55.79 mW
 (make load-power), and with one feed point a bump the worst static drop
-is 1.34% (make ir-one-point). It is not released: `signoff run
---release`, make views and make views-selftest were not run on it.
+is 1.34% (make ir-one-point). make views and make views-selftest
+passed on it, and `signoff run --release` read SIGNOFF PASS with 29
+checks passed; no release number is given to it yet.
 
 `maribor_hdc16` is not signed off. Run R20 ran one ECO round, which
 repaired the clock-pin and scan_clk trunk slew and brought hold to -2.2 ps
@@ -108,8 +109,6 @@ so no own check stands in for a sign-off check.
   keeps one round for the derivative.
 - maribor_hdc16: the 2 pin-access violations at capture macro 1, views
   and a row in runs/signoff.csv.
-- Release of the repaired maribor_hdc: `signoff run --release`, make
-  views and make views-selftest on R19.
 - The surviving mutants (mutant_13 and mutant_109 of maribor_hdc, 14 and
   108 of maribor_hdc16) stand in signoff/pending: only the design's
   inside or its idle power shows them, and the bench may not read inside
