@@ -215,11 +215,14 @@ ifeq ($(DESIGN),maribor_hdc16)
 export ROUTE_END_ITER := 16
 endif
 
-# The derivative runs one ECO round, maribor_hdc up to three. The two
-# blocks' routes take one lock, and the derivative's reroute alone takes
-# about as long as two of maribor_hdc's, so a second round is left out.
+# The derivative runs up to two ECO rounds, maribor_hdc up to three. The
+# two blocks' routes take one lock, and the derivative's reroute alone
+# takes about as long as two of maribor_hdc's, so a third round is left
+# out. A round moves flops behind clock split buffers whose nets are first
+# extracted after its reroute, so hold on those flops is repaired in the
+# next round.
 ifeq ($(DESIGN),maribor_hdc16)
-export ECO_ROUNDS := 1
+export ECO_ROUNDS := 2
 endif
 
 $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
