@@ -532,7 +532,7 @@ a figure, the row names the check that will give it.
        and macro clock pin at SS, TT and FF. The scan_clk trunk and the
        padding are not changed ahead of the tree, and the final layout is
        measured.
-     - Run R20, make check-clock-pins at SS, TT and FF: every flop and
+     - Run R21, make check-clock-pins at SS, TT and FF: every flop and
        macro clock pin at or below 60 ps (flops 49.0, 40.2 and 36.8 ps),
        and sign-off clocks and electrical pass, after the ECO sized the
        scan_clk port buffer and split slow clock leaves. check-clock-pins
@@ -617,8 +617,8 @@ a figure, the row names the check that will give it.
        stage (M2 47.9%, M3 33.1%, M4 18.1%). Final: run R15, sign-off
        routing fails: 73 violations, 72 of them over the capture row
        between crossing signals and the VDD and VSS straps on M4 to M7,
-       which the global routes' track counts did not show. Runs R18 and
-       R20 obstruct M6 and M7 over the capture macros: sign-off routing
+       which the global routes' track counts did not show. Runs R18, R20
+       and R21 obstruct M6 and M7 over the capture macros: sign-off routing
        reads 2 violations, both on M4 at capture macro 1's east edge. The
        finding is open (signoff/pending, maribor_hdc16:routing).
 

@@ -268,3 +268,16 @@ the detailed router's violation count.
      - 27
      - 2 (router and sign-off)
      - r20_derivative.rst, r20_excerpts.txt, r20_layout.png
+   * - R21
+     - cc61604
+     - maribor_hdc16 with ECO round 2 on R20's round 1 database (the
+       Makefile's two rounds), GDS and sign-off; sign-off open on routing
+       and record
+     - 63,587
+     - 8,346
+     - +35.0 / 0 (after ECO, sign-off)
+     - +33.3 / 0 (after ECO, sign-off)
+     - met in every mode and corner (sign-off), worst +8.4 ps
+     - 27
+     - 2 (router and sign-off)
+     - r21_derivative.rst, r21_excerpts.txt, r21_layout.png

@@ -19,45 +19,46 @@ filter multipliers). Both carry the repairs that followed release 1.2
 INIT's start values after a denominator that is not positive, a COEF
 write taken during a send goes with that send, and both capture patterns
 are timed. `maribor_hdc` with the repairs is signed off from run R19. The
-derivative is not signed off; its layout is run R20's.
+derivative is not signed off; its layout is run R21's.
 
 <img src="runs/r19_layout.png" width="480" alt="Final layout of run R19">
 
 Final layout of `maribor_hdc` from run R19 (commit 71046dc): standard
 cells coloured by unit, the four capture and six covariance macros, and
-the M8 and M9 straps of each supply. The derivative's layout from run R20
-is runs/r20_layout.png.
+the M8 and M9 straps of each supply. The derivative's layout from run R21
+is runs/r21_layout.png.
 
 ## Targets
 
 The specification's targets are compared below with the figures of run
-R19 (`maribor_hdc`) and run R20 (`maribor_hdc16`), both made with the flow
-of commit 71046dc (runs/r19_signoff.rst, runs/r20_derivative.rst). Timing
+R19 (`maribor_hdc`, flow of commit 71046dc) and run R21 (`maribor_hdc16`,
+commit 6b7df9e, whose flow scripts are 71046dc's) (runs/r19_signoff.rst,
+runs/r21_derivative.rst). Timing
 is sign-off's, on extracted parasitics with 5% OCV, unless the source says
 the flow. The macros have typical views only, so every figure that rests
 on their timing or power is an estimate. Release 1.2's figures (run R14)
 stand in the Release Notes.
 
-| Target | Limit | maribor_hdc (R19) | maribor_hdc16 (R20) | Source |
+| Target | Limit | maribor_hdc (R19) | maribor_hdc16 (R21) | Source |
 |---|---|---|---|---|
 | Cells, first synthesis | about 53,000 | 56,191 | 63,587 | synthesis |
 | Corrected samples per dp_clk cycle | at least 2 | 2.0 | 2.0 | bench run workload |
 | Latency, ADC port to output | at most 14 cycles, fixed | 12 in every run | 12 in every run | bench, all runs |
 | RLS row time | at most 300 adp_clk cycles | 186 | 280 | bench (ROWCYC) |
-| Setup, every mode and corner | no negative slack (goal +25 ps in func and both capture patterns at SS) | met: worst +35.1 ps (adp_clk, func and capture_adp, SS), dp_clk +35.7 ps; goal met | met: worst +22.6 ps (adp_clk, SS), dp_clk +34.6 ps; no goal set | sign-off slack and goals |
-| Hold, every mode and corner | no negative slack (goal +8 ps) | met: worst +9.1 ps (FF); goal met | **fails**: -2.2 ps (FF) at one scan input in func, shift, capture and capture_adp | sign-off slack |
-| Insertion delay from the port | at most 350 ps | dp_clk 281.6 ps, adp_clk 270.2 ps | dp_clk 306.9 ps, adp_clk 309.2 ps | flow, final reports |
-| Skew per fast domain | at most 80 ps | dp_clk 54.8 ps, adp_clk 37.8 ps | dp_clk 73.6 ps, adp_clk 60.5 ps | flow, final reports |
+| Setup, every mode and corner | no negative slack (goal +25 ps in func and both capture patterns at SS) | met: worst +35.1 ps (adp_clk, func and capture_adp, SS), dp_clk +35.7 ps; goal met | met: worst +33.3 ps (adp_clk, SS), dp_clk +35.0 ps; no goal set | sign-off slack and goals |
+| Hold, every mode and corner | no negative slack (goal +8 ps) | met: worst +9.1 ps (FF); goal met | met: worst +8.4 ps (FF); no goal set | sign-off slack |
+| Insertion delay from the port | at most 350 ps | dp_clk 281.6 ps, adp_clk 270.2 ps | dp_clk 303.3 ps, adp_clk 309.0 ps | flow, final reports |
+| Skew per fast domain | at most 80 ps | dp_clk 54.8 ps, adp_clk 37.8 ps | dp_clk 73.0 ps, adp_clk 60.9 ps | flow, final reports |
 | Clock-pin slew at SS, TT and FF | at most 60 ps | flops 51.1, 41.4 and 39.0 ps, macros 33.0, 24.0 and 19.4 ps | flops 49.0, 40.2 and 36.8 ps, macros 33.3, 24.4 and 19.8 ps | check-clock-pins |
-| SLVT share of cells | at most 35% | 1.9% | 1.9% | flow, final reports |
+| SLVT share of cells | at most 35% | 1.9% | 1.8% | flow, final reports |
 | Outline and starting utilization | 1.5:1, 53% | 1.5:1 (168.48 x 112.32 um), 52.7% at the floorplan, 53.6% final | 1.5:1 (178.2 x 118.8 um), 52.8% at the floorplan, 53.7% final | check-floorplan, final reports |
 | Signal and power layers | signals M1-M7, M8-M9 power | 0 router violations | **fails**: 2 violations on M4 at capture macro 1's east edge | sign-off routing |
 | Scan chains | at most 350 flops, one domain each | 23 chains, at most 330 flops, shift simulation passed | 26 chains, at most 338 flops, shift simulation passed | scan-sim-final |
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
-| Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.18% of the sign-off window | idle-power, load-power |
-| Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW (no goal set) | sign-off power and goals |
+| Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.17% of the sign-off window | idle-power, load-power |
+| Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW, standard cells 22.19 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared | **not signed off**: SIGNOFF OPEN, 26 checks passed; routing, slack and record open in pending rows | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared | **not signed off**: SIGNOFF OPEN, 27 checks passed; routing and record open in pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
 releases 1.1 and 1.2, and give each release's commits, runs and changes;
@@ -80,15 +81,16 @@ is 1.34% (make ir-one-point). make views and make views-selftest
 passed on it, and `signoff run --release` read SIGNOFF PASS with 29
 checks passed; no release number is given to it yet.
 
-`maribor_hdc16` is not signed off. Run R20 ran one ECO round, which
-repaired the clock-pin and scan_clk trunk slew and brought hold to -2.2 ps
-at one scan input in every mode (R18: func -2.9 ps, shift -16.3 ps).
-Every own check passed on its layout. make signoff read SIGNOFF FAIL with
-24 checks passed, clocks and electrical failing only on their R18 pending
-rows, which were removed; routing, slack and record stand in
-signoff/pending with R20's figures, and `signoff run` with those rows
-reads SIGNOFF OPEN with 26 checks passed. Its func hold miss goes beyond the
-derivative's listed misses (run R15: func met at +0.7 ps).
+`maribor_hdc16` is not signed off. The Makefile gives it two ECO rounds
+(commit 6b7df9e). Run R21 kept R20's databases to ECO round 1, whose
+inputs are byte-equal, and ran round 2 (`make eco DESIGN=maribor_hdc16
+ECO_FIRST_ROUND=2`) and make signoff. Setup and hold are met in every
+mode and corner (setup +33.3 ps at SS, hold +8.4 ps at FF), and every own
+check passed on its layout. The first make signoff read SIGNOFF FAIL
+with 26 checks passed, slack failing only on its pending row of R20,
+which was removed. A second make signoff rebuilt no stage and read
+SIGNOFF OPEN with 27 checks passed: routing (2 router violations at
+capture macro 1) and record stand in signoff/pending with R21's figures.
 
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
 since OpenROAD's setup repair stops on a segmentation fault on every
@@ -100,15 +102,8 @@ so no own check stands in for a sign-off check.
 
 ## Open items
 
-- maribor_hdc16's func hold: -2.2 ps at the scan input of
-  u_basis.g_back.back14[36], whose flop the ECO moved behind a clock split
-  buffer; the repair session had no extracted parasitics for the new net.
-  A second ECO round repaired it on round 1's database, but its reroute
-  (about 40 minutes at 27 GB) was killed by the machine's memory limit
-  while both blocks' sign-off ran, and did not run again. The Makefile
-  keeps one round for the derivative.
-- maribor_hdc16: the 2 pin-access violations at capture macro 1, views
-  and a row in runs/signoff.csv.
+- maribor_hdc16: the 2 router violations on M4 at capture macro 1's
+  east edge, views, make load-power and a row in runs/signoff.csv.
 - The surviving mutants (mutant_13 and mutant_109 of maribor_hdc, 14 and
   108 of maribor_hdc16) stand in signoff/pending: only the design's
   inside or its idle power shows them, and the bench may not read inside
@@ -131,9 +126,11 @@ so no own check stands in for a sign-off check.
 - The bench's run fullscale checks every corrected pair against the
   bench's own filter model, but 0 of them against the model's full-scale
   expected file, at both sizes. The cause has not been traced.
-- The ECO's first reroute try on maribor_hdc stops on DRT-1231 at the
-  same pin in every run (u_filter.u_lane0.replica[61]/SE), and the
-  derivative's at u_rls.u_v_a.entry[5][4]/SI, each costing one reroute.
+- The ECO's first reroute try stops on DRT-1231 at a pin that the round
+  did not touch: on maribor_hdc at the same pin in every run
+  (u_filter.u_lane0.replica[61]/SE), on the derivative at
+  u_rls.u_v_a.entry[5][4]/SI in round 1 and u_rls.u_k_a.entry[1][9]/SE in
+  round 2, each costing one reroute.
 - CI's time: 1,162 s of the aimed 20 minutes.
 
 ## Use
