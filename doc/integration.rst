@@ -895,14 +895,13 @@ in maribor_hdc and 0x02 in maribor_hdc16 (Maribor-HDC Interface
 Description, section 4). maribor_hdc16 has COEF registers 0 to 15 at 0x40
 to 0x7C.
 
-The first pass of maribor_hdc16, run R15, reached sign-off without an
-ECO round and does not pass it: its router left 73 violations over the
-capture row, and hold from ports in the test modes and the slew of the
-scan_clk trunk are not repaired (Maribor-HDC Implementation Runs, run
-R15). Its die is 178.2 x 118.8 um, it has 26
-scan chains of at most 338 flops, and sign-off reads 55.89 mW in the
-sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS) with
-maribor_hdc's bump array as feed points (1.46% and 1.55% with one feed
-point a bump). Its views were not written, so
-the figures of sections 2 to 9 hold for maribor_hdc only, and the
-derivative is not ready for integration.
+The derivative's layout, run R21, does not pass sign-off: its router
+leaves 2 violations on M4 at capture macro 1's east edge (Maribor-HDC
+Implementation Runs, run R21). Its setup and hold are met in every mode
+and corner (+33.3 ps at SS, +8.4 ps at FF). Its die is 178.2 x 118.8 um,
+it has 26 scan chains of at most 338 flops, and sign-off reads 55.85 mW
+in the sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS)
+with maribor_hdc's bump array as feed points (1.46% and 1.55% with one
+feed point a bump, make ir-one-point). Its views were not written, so the
+figures of sections 2 to 9 hold for maribor_hdc only, and the derivative
+is not ready for integration.

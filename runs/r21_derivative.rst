@@ -157,7 +157,9 @@ read SIGNOFF OPEN with 27 checks passed and routing and record open.
      - passed
 
 The derivative's configuration sets no slack goal, so its goals check
-holds four items. The verdict lines, the own checks' summary and the
+holds four items. make ir-one-point (`signoff run
+signoff/maribor_hdc16_bumps.toml --only power,ir`, one feed point a bump)
+read 1.46% on VDD and 1.55% on VSS, with power and ir passed, as on R15. The verdict lines, the own checks' summary and the
 worst paths are in runs/r21_excerpts.txt, the layout in
 runs/r21_layout.png.
 

@@ -57,7 +57,7 @@ stand in the Release Notes.
 | Capture pulses | exactly two per window, none in shift | passed on the final netlist | passed on the final netlist | pulse-sim |
 | Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.17% of the sign-off window | idle-power, load-power |
 | Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW, standard cells 22.19 mW (no goal set) | sign-off power and goals |
-| Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% | sign-off ir |
+| Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% (1.55% with one feed point a bump) | sign-off ir |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared | **not signed off**: SIGNOFF OPEN, 27 checks passed; routing and record open in pending rows | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
