@@ -95,9 +95,8 @@ capture macro 1) and record stand in signoff/pending with R21's figures.
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
 since OpenROAD's setup repair stops on a segmentation fault on every
 rerouted database that it was given (runs R13, R14 and R17). CI passed
-its 16 steps in 1,162 s on a clean clone of commit 71046dc, with the
-derivative's ECO reroute running beside it; later commits change records
-and documents only. No pending row has a reason starting with 'tool:',
+its 16 steps in 1,442 s on a clean clone of commit bc3aa28; the later
+commit changes records and documents only. No pending row has a reason starting with 'tool:',
 so no own check stands in for a sign-off check.
 
 ## Open items
@@ -131,7 +130,7 @@ so no own check stands in for a sign-off check.
   (u_filter.u_lane0.replica[61]/SE), on the derivative at
   u_rls.u_v_a.entry[5][4]/SI in round 1 and u_rls.u_k_a.entry[1][9]/SE in
   round 2, each costing one reroute.
-- CI's time: 1,162 s of the aimed 20 minutes.
+- CI's time: 1,442 s, over the aimed 20 minutes.
 
 ## Use
 
