@@ -186,9 +186,13 @@ every port arc within 3 ps of the block.
 5 Open Items
 ============
 
+- make signoff with commit 30fb3eb, whose Makefile changes only the
+  derivative's ECO rounds, rebuilt no stage of R19, every own check passed,
+  and `signoff run` read SIGNOFF PASS with 29 checks passed.
 - `signoff run --release` on R19 read SIGNOFF PASS with 29 checks passed,
   run after the record was committed; no release number is given to it.
 - The ECO's first reroute try stops on DRT-1231 at the same pin in every
   run of this database (u_filter.u_lane0.replica[61]/SE), which costs one
   reroute of about 23 minutes.
-- The derivative's run R20 is recorded in runs/r20_derivative.rst.
+- The derivative's runs R20 and R21 are recorded in runs/r20_derivative.rst
+  and runs/r21_derivative.rst.

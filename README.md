@@ -79,7 +79,10 @@ passed, the record check among them. At full load one instance draws 55.79 mW
 (make load-power), and with one feed point a bump the worst static drop
 is 1.34% (make ir-one-point). make views and make views-selftest
 passed on it, and `signoff run --release` read SIGNOFF PASS with 29
-checks passed; no release number is given to it yet.
+checks passed; no release number is given to it yet. make signoff with
+commit 30fb3eb, whose Makefile changes only the derivative's ECO rounds,
+again rebuilt no stage of `maribor_hdc`, every own check passed, and it
+read SIGNOFF PASS with 29 checks passed.
 
 `maribor_hdc16` is not signed off. The Makefile gives it two ECO rounds
 (commit 6b7df9e). Run R21 kept R20's databases to ECO round 1, whose
