@@ -98,8 +98,8 @@ capture macro 1) and record stand in signoff/pending with R21's figures.
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
 since OpenROAD's setup repair stops on a segmentation fault on every
 rerouted database that it was given (runs R13, R14 and R17). CI passed
-its 16 steps in 1,442 s on a clean clone of commit bc3aa28; the later
-commit changes records and documents only. No pending row has a reason starting with 'tool:',
+its 16 steps in 1,442 s on a clean clone of commit bc3aa28; later
+commits change records and documents only. No pending row has a reason starting with 'tool:',
 so no own check stands in for a sign-off check.
 
 ## Open items
