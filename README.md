@@ -142,13 +142,13 @@ and `make DESIGN=maribor_hdc16 signoff` runs the derivative. Each block
 builds in its own folder, build/maribor_hdc or build/maribor_hdc16, which
 is not part of the repository. For maribor_hdc16 the Makefile obstructs
 M6 and M7 over the capture macros, stops the detailed router at pass 16,
-runs one ECO round (maribor_hdc up to three), and sets its full-load
-window.
+runs up to two ECO rounds (maribor_hdc up to three), and sets its
+full-load window.
 
 | Command | What it does |
 |---|---|
 | `make signoff` | the flow to GDS, the final reports and the own checks, then `signoff run` on signoff/DESIGN.toml |
-| `make signoff SIGNOFF_FLAGS=--record` | the same, writing runs/signoff.csv, which later runs are compared against (R14's is committed) |
+| `make signoff SIGNOFF_FLAGS=--record` | the same, writing runs/signoff.csv, which later runs are compared against (R19's is committed) |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage, rebuilding only stages whose inputs changed |
 | `make grt-trial` | a trial global route of the placed database with ideal clocks: congestion, and the worst setup of each clock, the broadcast and the first tree level |
 | `make eco ECO_FIRST_ROUND=N` | the ECO from round N on, from round N-1's saved database and extraction |
