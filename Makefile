@@ -56,7 +56,7 @@ OPENROAD    := openroad -no_init -exit
 FINGERPRINT := flow/fingerprint.sh
 STAGE_TCL   := flow/common.tcl
 
-.PHONY: synth floorplan scan place cts-trial grt-trial stitch cts grt route eco final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
+.PHONY: synth floorplan scan place cts-trial grt-trial stitch cts grt route eco fix final gds final-reports signoff scan-sim place-picture layout-picture check-floorplan check-faults ci-flow clean-flow FORCE
 .PHONY: ci-bench ci-coverage ci-mutants ci-early ci-floorplan ci-selftest ir-one-point
 
 synth:      $(BUILD)/1_synth.v
@@ -69,6 +69,7 @@ cts:        $(BUILD)/5_cts.odb
 grt:        $(BUILD)/6_grt.odb
 route:      $(BUILD)/7_route.odb
 eco:        $(BUILD)/8_eco.odb
+fix:        $(BUILD)/8_fix.odb
 final:      $(BUILD)/final.odb
 gds:        $(BUILD)/final.gds
 
@@ -106,7 +107,10 @@ $(BUILD)/stamps/route: $(BUILD)/stamps/grt FORCE
 $(BUILD)/stamps/eco: $(BUILD)/stamps/route FORCE
 	@STAMP_SETTINGS='$(ECO_ROUNDS)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl flow/eco.sh
 
-$(BUILD)/stamps/final: $(BUILD)/stamps/eco FORCE
+$(BUILD)/stamps/fix: $(BUILD)/stamps/eco FORCE
+	@STAMP_SETTINGS='$(ECO_ROUNDS) $(ROUTE_END_ITER)' $(FINGERPRINT) $@ $< $(STAGE_TCL) flow/corners.tcl flow/eco.tcl flow/route_fix.sh flow/route_fix.tcl
+
+$(BUILD)/stamps/final: $(BUILD)/stamps/fix FORCE
 	@$(FINGERPRINT) $@ $< $(STAGE_TCL) flow/final.tcl
 
 # ---- Stages ----
@@ -235,7 +239,17 @@ $(BUILD)/7_route.odb: $(BUILD)/stamps/route $(BUILD)/6_grt.odb
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco $(BUILD)/7_route.odb
 	bash flow/eco.sh
 
-$(BUILD)/final.odb: $(BUILD)/stamps/final $(BUILD)/8_eco.odb
+# Violations that the ECO's last reroute left are rerouted once more, with
+# the layer above each violation against a macro obstructed over the macro
+# beside it (flow/route_fix.sh). A database without violations passes on
+# unchanged. In runs R15 to R21 maribor_hdc16's router left 2 violations at
+# capture macro 1's east edge, both VIA45 landings from M5 tracks over the
+# 100 nm between the macro's M4 obstruction and its outline, in the route
+# and in each ECO reroute.
+$(BUILD)/8_fix.odb: $(BUILD)/stamps/fix $(BUILD)/8_eco.odb
+	bash flow/route_fix.sh
+
+$(BUILD)/final.odb: $(BUILD)/stamps/final $(BUILD)/8_fix.odb
 	FINAL_DEF=$(ORFS_RESULTS)/6_final.def $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/9_final.log
 
 # The flow's own stream-out merges the cell layouts into the final DEF. The

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage [file join $::env(BUILD_DIR) 8_eco.odb]
+load_stage [file join $::env(BUILD_DIR) 8_fix.odb]
 
 # ---- Fill ----
 # Fillers only: decap cells placed after routing can break the spacing to
@@ -18,4 +18,4 @@ check_placement -verbose
 save_stage [file join $::env(BUILD_DIR) final.odb]
 write_def $::env(FINAL_DEF)
 write_verilog [file join $::env(BUILD_DIR) final.v]
-file copy -force [file join $::env(BUILD_DIR) 8_eco.spef] [file join $::env(BUILD_DIR) final.spef]
+file copy -force [file join $::env(BUILD_DIR) 8_fix.spef] [file join $::env(BUILD_DIR) final.spef]
