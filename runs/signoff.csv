@@ -19,3 +19,22 @@ maribor_hdc,standard_cell_power_mw,19.5646
 maribor_hdc,synth_cells,56181
 maribor_hdc,timed_endpoints,60100
 maribor_hdc,wire_length_um,273039
+maribor_hdc16,bench_idle_end_ns,13027.6
+maribor_hdc16,bench_idle_start_ns,1027.6
+maribor_hdc16,bench_latency_cycles,12
+maribor_hdc16,bench_row_cycles,280
+maribor_hdc16,bench_samples_per_cycle,2
+maribor_hdc16,cell_area_um2,9307.97
+maribor_hdc16,core_area_um2,20533.3
+maribor_hdc16,die_area_um2,21170.2
+maribor_hdc16,excepted_endpoints,10209
+maribor_hdc16,exceptions,51
+maribor_hdc16,hold_slack_ns,0.008387
+maribor_hdc16,latency_spread_cycles,0
+maribor_hdc16,max_delays_ns,14.617
+maribor_hdc16,period_ns,0.941
+maribor_hdc16,power_mw,55.8527
+maribor_hdc16,setup_slack_ns,0.033232
+maribor_hdc16,synth_cells,63577
+maribor_hdc16,timed_endpoints,70564
+maribor_hdc16,wire_length_um,313781
