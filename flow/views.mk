@@ -59,9 +59,9 @@ $(VIEW_LEF): $(VIEW_ODB) flow/views_lef.tcl $(STAGE_TCL)
 
 # The SoC floorplans with release 1.0's abstract, so every pin keeps its
 # edge, layer, shape and order (pin table of run R11 in runs/).
-# maribor_hdc16's pins are compared with its first pass, run R15, whose
-# table is written from that run's abstract.
-VIEW_PIN_REFERENCE := $(if $(filter maribor_hdc16,$(DESIGN)),runs/r15_lef_pins.txt,runs/r11_lef_pins.txt)
+# maribor_hdc16's pins are compared with the first abstract written for it,
+# run R22's.
+VIEW_PIN_REFERENCE := $(if $(filter maribor_hdc16,$(DESIGN)),runs/r22_lef_pins.txt,runs/r11_lef_pins.txt)
 
 $(VIEW_DIR)/lef_pins.txt: $(VIEW_LEF) $(VIEW_PIN_REFERENCE) scripts/lef_pins
 	python3 scripts/lef_pins $(VIEW_LEF) --against $(VIEW_PIN_REFERENCE) 2>&1 | tee $@.log
