@@ -532,7 +532,7 @@ a figure, the row names the check that will give it.
        and macro clock pin at SS, TT and FF. The scan_clk trunk and the
        padding are not changed ahead of the tree, and the final layout is
        measured.
-     - Run R21, make check-clock-pins at SS, TT and FF: every flop and
+     - Runs R21 and R22, make check-clock-pins at SS, TT and FF: every flop and
        macro clock pin at or below 60 ps (flops 49.0, 40.2 and 36.8 ps),
        and sign-off clocks and electrical pass, after the ECO sized the
        scan_clk port buffer and split slow clock leaves. check-clock-pins
@@ -619,8 +619,11 @@ a figure, the row names the check that will give it.
        between crossing signals and the VDD and VSS straps on M4 to M7,
        which the global routes' track counts did not show. Runs R18, R20
        and R21 obstruct M6 and M7 over the capture macros: sign-off routing
-       reads 2 violations, both on M4 at capture macro 1's east edge. The
-       finding is open (signoff/pending, maribor_hdc16:routing).
+       reads 2 violations, both on M4 at capture macro 1's east edge, VIA45
+       landings from M5 tracks over the macro's edge. Run R22's routing
+       repair reroutes those 2 nets with M5 obstructed along that edge:
+       sign-off routing passes with 0 violations, and sign-off reads
+       SIGNOFF PASS.
 
 The areas, flop and chain sums, the die and core arithmetic, the bands,
 macro positions and channels, the pin counts and pitches, the adder widths

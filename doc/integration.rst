@@ -895,13 +895,17 @@ in maribor_hdc and 0x02 in maribor_hdc16 (Maribor-HDC Interface
 Description, section 4). maribor_hdc16 has COEF registers 0 to 15 at 0x40
 to 0x7C.
 
-The derivative's layout, run R21, does not pass sign-off: its router
-leaves 2 violations on M4 at capture macro 1's east edge (Maribor-HDC
-Implementation Runs, run R21). Its setup and hold are met in every mode
-and corner (+33.3 ps at SS, +8.4 ps at FF). Its die is 178.2 x 118.8 um,
-it has 26 scan chains of at most 338 flops, and sign-off reads 55.85 mW
-in the sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS)
-with maribor_hdc's bump array as feed points (1.46% and 1.55% with one
-feed point a bump, make ir-one-point). Its views were not written, so the
-figures of sections 2 to 9 hold for maribor_hdc only, and the derivative
-is not ready for integration.
+The derivative is signed off from run R22 (Maribor-HDC Implementation
+Runs, run R22): sign-off reads SIGNOFF PASS, and its release run passes
+with nothing open. Its setup and hold are met in every mode and corner
+(+33.2 ps at SS, +8.4 ps at FF). Its die is 178.2 x 118.8 um, it has 26
+scan chains of at most 338 flops, and sign-off reads 55.85 mW in the
+sign-off window and a static drop of 0.98% (VDD) and 1.36% (VSS) with
+maribor_hdc's bump array as feed points (1.46% and 1.55% with one feed
+point a bump, make ir-one-point). At full load one instance draws 59.95
+mW, 26.10 mW of it in standard cells (make load-power). Its views (GDS,
+abstract LEF, slow and fast Liberty with early models, netlists, SPEF and
+an SDC for each mode) are written by make views from R22's layout, and
+make views and make views-selftest pass on them. Its abstract's pins are
+the first written for it, so they were compared with no earlier table.
+The figures of sections 2 to 9 hold for maribor_hdc only.

@@ -20,7 +20,8 @@ engine on adp_clk (850 MHz) adapts the 12 coefficients from captured
 observation rows, and an AHB-Lite responder on hclk (400 MHz) controls it.
 The design holds ten SRAM macros and its sign-off covers the modes func,
 shift and capture at every corner. The derivative ``maribor_hdc16`` (TAPS =
-4) has no release yet.
+4) has no release yet; it is signed off from run R22 of the Maribor-HDC
+Implementation Runs.
 
 The RTL of release 1.0 was frozen at commit 770e5cd. Release 1.1 changes it
 once, at commit c18d734, for power (Maribor-HDC Block Specification,

@@ -281,3 +281,17 @@ the detailed router's violation count.
      - 27
      - 2 (router and sign-off)
      - r21_derivative.rst, r21_excerpts.txt, r21_layout.png
+   * - R22
+     - cc61604
+     - maribor_hdc16 with the routing repair on R21's ECO database
+       (commit 54e75dc), GDS and sign-off; SIGNOFF PASS with the figures
+       recorded
+     - 63,587
+     - 8,346
+     - +35.1 / 0 (after the repair, sign-off)
+     - +33.2 / 0 (after the repair, sign-off)
+     - met in every mode and corner (sign-off), worst +8.4 ps
+     - 27
+     - 0 (router and sign-off)
+     - r22_derivative.rst, r22_excerpts.txt, r21_layout.png (R22's picture
+       is byte-equal), r22_lef_pins.txt
