@@ -460,6 +460,32 @@ module maribor_hdc_tb;
     resolve_wanted = 1'b1;
   endfunction
 
+  // A pair driven from the model's stimulus file is compared with the model's
+  // file wherever the file's coefficient set with CORR_EN high, among the
+  // sets that may be applied, gives the pair. Where saturated outputs fit an
+  // earlier set too, the matcher keeps the earlier one, so the file set is
+  // looked for on its own.
+  function automatic bit file_set_gives(input int slot, input int first);
+    for (int c = first; c < coef_count; c++) begin
+      if (!coef_file[c % SETS])
+        continue;
+      for (int r = corr_now; r < corr_count; r++) begin
+        if (corr_list[r % SETS] &&
+            corrected(ring_x0[slot], ring_b0[slot], coef_set[c % SETS], 1'b1) == ring_out0[slot] &&
+            corrected(ring_x1[slot], ring_b1[slot], coef_set[c % SETS], 1'b1) == ring_out1[slot])
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void compare_file(input int slot);
+    file_checked++;
+    if (cor_file[ring_index[slot]] != {ring_out1[slot], ring_out0[slot]})
+      miss($sformatf("cor pair of stimulus index %0d is %h %h, the model's file gives %h",
+                     ring_index[slot], ring_out1[slot], ring_out0[slot], cor_file[ring_index[slot]]));
+  endfunction
+
   // 0: matched, 1: no known setting matches yet
   function automatic int match_output(input int slot);
     logic [COR_W-1:0] want0;
@@ -477,12 +503,8 @@ module maribor_hdc_tb;
           corr_now = r;
           if (set_first[c % SETS] < 0)
             set_first[c % SETS] = ring_edge[slot];
-          if (ring_file_ok[slot] && coef_file[c % SETS] && corr_list[r % SETS]) begin
-            file_checked++;
-            if (cor_file[ring_index[slot]] != {ring_out1[slot], ring_out0[slot]})
-              miss($sformatf("cor pair of stimulus index %0d is %h %h, the model's file gives %h",
-                             ring_index[slot], ring_out1[slot], ring_out0[slot], cor_file[ring_index[slot]]));
-          end
+          if (ring_file_ok[slot] && file_set_gives(slot, first))
+            compare_file(slot);
           return 0;
         end
       end
