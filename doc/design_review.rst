@@ -53,7 +53,11 @@ The table below lists them.
      - Rounding saturates at 511 and 8191.
      - Bench run ``fullscale`` with 0x7FF, 0x800 and 0x801 in every pairing
        on both lanes, checked bit-exactly, and one adaptation block against
-       the model's vectors in tests/cases.
+       the model's vectors in tests/cases. The pairs driven from the model's
+       stream are compared with the model's corrected pairs as well: 40,350
+       in maribor_hdc and 57,995 in maribor_hdc16 from commit 54bba12, where
+       the derivative's run had compared none, since the bench's matcher kept
+       an earlier coefficient set that its saturated outputs also fit.
    * - R4
      - Spending a spare stage moves cor_* to edge 13 while the error window
        still opens six cycles after the basis window, so every block moves w

@@ -38,12 +38,13 @@ out again, and every mode is checked at SS, TT and FF on the new
 extraction. Commit 4180cbf removes the derivative's routing and record
 rows from signoff/pending.
 
-R22 is the derivative's build at six threads at commit 4180cbf. The
-stages up to the ECO are R21's, since their inputs are byte-equal: `make
-fix DESIGN=maribor_hdc16` ran the repair alone, and `make signoff
-DESIGN=maribor_hdc16 SIGNOFF_FLAGS=--record` ran the final stage, the GDS,
-the final reports, every own check and `signoff run`. Nothing else ran
-beside the reroute.
+R22 is the derivative's build at six threads. The stages up to the ECO
+are R21's, since their inputs are byte-equal: `make fix
+DESIGN=maribor_hdc16` at commit 54e75dc ran the repair alone, and `make
+signoff DESIGN=maribor_hdc16 SIGNOFF_FLAGS=--record` at commit 4180cbf,
+which changes only signoff/pending, ran the final stage, the GDS, the
+final reports, every own check and `signoff run`. Nothing else ran beside
+the reroute.
 
 2 Routing Repair
 ================
@@ -205,7 +206,26 @@ each of the eight self-test cases rejects its broken input.
 The verdict lines, the repair's record, the own checks' summaries and the
 worst paths are in runs/r22_excerpts.txt.
 
-6 Open Items
+6 Sign-off with the Bench of Commit 54bba12
+==========================================
+
+The derivative's bench run fullscale had compared 0 of its 89,989
+corrected pairs with the model's file. Its file stream follows a write of
+every coefficient at its negative limit, and its saturated outputs fit
+that earlier set as well as the file's, so the bench's matcher kept the
+earlier set, and a pair was compared with the file only under the set
+that the matcher kept. Commit 54bba12 compares a pair driven from the
+model's stream wherever the file's set with CORR_EN high gives it. The
+fullscale run now compares 57,995 pairs in maribor_hdc16 and 40,350 in
+maribor_hdc, as before, with 0 misses. Run on a copy of the derivative's
+model file with 8,000 lines altered, the new bench fails fullscale and
+the earlier one passed it.
+
+make signoff at commit 54bba12 rebuilt no stage of either block, every
+own check passed, and `signoff run` read SIGNOFF PASS with 29 checks
+passed for each block, the record compared.
+
+7 Open Items
 ============
 
 - The ECO's first reroute try stops on DRT-1231 at a pin that the round

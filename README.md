@@ -59,7 +59,7 @@ stand in the Release Notes.
 | Idle standard-cell power | at most 15% of full load | 5.65% of the sign-off window, 4.95% of full load (22.33 mW) | 5.18% of the sign-off window, 4.40% of full load (26.10 mW) | idle-power, load-power |
 | Power, sign-off window (func, TT) | at most 71.5 mW, standard cells 23.2 mW | 52.61 mW, standard cells 19.57 mW | 55.85 mW, standard cells 22.19 mW (no goal set) | sign-off power and goals |
 | Static IR drop per rail | at most 2% | worst rail 1.16% | worst rail 1.36% (1.55% with one feed point a bump) | sign-off ir |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared | **SIGNOFF PASS**, 28 checks passed with its figures recorded, and 29 with the record compared (`signoff run --release`) | sign-off |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed with the record compared (commit 54bba12) | **SIGNOFF PASS**, 29 checks passed with the record compared (commit 54bba12; R22's figures recorded at 4180cbf) | sign-off |
 
 The Maribor-HDC Release Notes (section 2) hold every measured figure of
 releases 1.1 and 1.2, and give each release's commits, runs and changes;
@@ -108,6 +108,15 @@ which passed its database on unchanged, and the final stage, whose
 final.odb and final.v are byte-equal to R19's. Every own check passed,
 and it read SIGNOFF PASS with 29 checks passed, the record compared.
 
+The bench compares a pair driven from the model's stimulus stream with
+the model's own corrected pair wherever the model's coefficient set gives
+it (commit 54bba12). The derivative's run fullscale had compared none,
+since its saturated outputs also fit the coefficient set written before
+the stream, and now compares 57,995; maribor_hdc's compares 40,350, as
+before. make signoff at commit 54bba12 rebuilt no stage of either block,
+every own check passed, and it read SIGNOFF PASS with 29 checks passed
+for each block, the record compared.
+
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
 since OpenROAD's setup repair stops on a segmentation fault on every
 rerouted database that it was given (runs R13, R14 and R17). CI passed
@@ -142,9 +151,6 @@ so no own check stands in for a sign-off check.
 - The macros have typical views only, so their timing, power and IR share
   are estimates. The abstract LEF has no antenna data, and the timing
   models carry no OCV derate.
-- The bench's run fullscale checks every corrected pair against the
-  bench's own filter model, but 0 of them against the model's full-scale
-  expected file, at both sizes. The cause has not been traced.
 - The ECO's first reroute try stops on DRT-1231 at a pin that the round
   did not touch: on maribor_hdc at the same pin in every run
   (u_filter.u_lane0.replica[61]/SE), on the derivative at
