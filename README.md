@@ -120,7 +120,7 @@ for each block, the record compared.
 The ECO repairs setup from its second round on by Vt swaps from Tcl,
 since OpenROAD's setup repair stops on a segmentation fault on every
 rerouted database that it was given (runs R13, R14 and R17). CI passed
-its 16 steps in 1,442 s on a clean clone of commit bc3aa28; later
+its 16 steps in 1,358 s on a clean clone of commit 54bba12; later
 commits change records and documents only. No pending row has a reason starting with 'tool:',
 so no own check stands in for a sign-off check.
 
@@ -157,7 +157,7 @@ so no own check stands in for a sign-off check.
   u_rls.u_v_a.entry[5][4]/SI in round 1 and u_rls.u_k_a.entry[1][9]/SE in
   round 2 of run R21, each costing one reroute. The routing repair's
   reroute in run R22 ran through in its first try.
-- CI's time: 1,442 s, over the aimed 20 minutes.
+- CI's time: 1,358 s, over the aimed 20 minutes.
 
 ## Use
 
